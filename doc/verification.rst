@@ -118,7 +118,7 @@ without its last bypass stage.
 Known weaknesses
 ----------------
 
-* Three mutants survive, each with no effect at the ports that we could find:
+* Three mutants survive, each with no effect at the ports found so far:
   the cell queue's entry-3 hold (the queue never holds two cells while a pair is
   pushed and the writer stalls), column 10's fetch-end flag stuck while the column
   has finished (a finished column issues no read), and the drain's slot counter

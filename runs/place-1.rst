@@ -43,7 +43,7 @@ leg from ``u_bank0`` (launched after the falling edge) to the drain's channel
 register, which placement put by the middle of the bank column, about 1.2 mm away.
 The next are the cell writer's address sum (+1.31 ns) and the AXI4-Lite read of the
 core counters (+8.0 ns on cfg). The two sessions differ in their wire model, so the
-+0.64 ns of the placement log is the figure we keep. The
++0.64 ns of the placement log is the figure kept here. The
 layout picture (``runs/place-1-layout.png``, drawn by ``scripts/layout_png.py``)
 shows each unit's named cells in its own colour: scheduler and registers (blues) by
 the north pins, the LDPC (red) between and below the parity macros, the

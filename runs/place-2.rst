@@ -1,7 +1,7 @@
 place-2: the flow's own placement at eight threads
 ==================================================
 
-We ran ``make report`` from synthesis through the report stage on the RTL of commit
+``make report`` ran from synthesis through the report stage on the RTL of commit
 3f77439, with ``THREADS=8``. Before this run the placement stage gained a balanced
 buffer tree on every non-clock net of more than 200 loads, built ahead of timing-driven
 placement. Without it, on a netlist of the same size, the first ``repair_design`` after

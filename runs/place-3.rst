@@ -37,8 +37,8 @@ The worst setup path is the half-cycle read leg from ``u_bank3`` (``dout0[1]``,
 launched after the falling edge) to ``u_cil.u_drain.channel[1]_reg``. The worst hold
 path runs from ``s_axil_awaddr[8]`` to ``u_regs.write_word[6]_reg`` at the fast
 corner, with ideal clocks. Hold repair belongs to the clock-tree stage. The setup
-slack on the same read leg is 0.55 ns less than in place-2. We did not trace which
-change moved those cells, and the slack is still positive, against the -0.61 ns
+slack on the same read leg is 0.55 ns less than in place-2. Which
+change moved those cells was not traced, and the slack is still positive, against the -0.61 ns
 allowed before routing.
 
 ``ci-flow`` passed in both modes, with the 8,336 unstitched scan inputs counted
