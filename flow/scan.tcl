@@ -38,6 +38,8 @@ puts "scan flops: [llength $flops]"
 set next_stage [dict create]
 foreach cell [get_cells u_rst_*] {
   set inst [sta::sta_to_db_inst $cell]
+  # tie cells named after a stage have no Q
+  if {[$inst findITerm Q] eq "NULL"} continue
   foreach pin [[[$inst findITerm Q] getNet] getITerms] {
     if {[[$pin getMTerm] getName] eq "D" && [$pin getInst] ne $inst} {
       dict set next_stage $inst [$pin getInst]
