@@ -78,6 +78,9 @@ proc clock_sinks {net} {
     }
     if {[$master isBlock]} {
       lappend found [list $pin sram]
+    } elseif {![llength $outputs]} {
+      # antenna diodes
+      continue
     } elseif {[string match *dlclkp* [$master getName]]} {
       lappend found [list $pin gate]
       lappend found {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
@@ -151,13 +154,23 @@ check [expr {$skew <= $max_skew}] [format "%s %s both clocks: skew %.3f ns, limi
 
 # CLOCK SLEW
 # The SDC's transition limit covers the clock network too. Every network pin is held to it.
+# Names are compared without escapes, since the report prints none. CLOCK_SLEW_LIMIT, if
+# set, tightens the limit (used to see the check fail).
+if {[info exists ::env(CLOCK_SLEW_LIMIT)] && $::env(CLOCK_SLEW_LIMIT) ne ""} {
+  set_max_transition $::env(CLOCK_SLEW_LIMIT) [current_design]
+}
 set network [lsort -unique $network]
+set plain_names [lsort -unique [lmap pin $network { string map {\\ {}} $pin }]]
 sta::redirect_string_begin
 report_check_types -max_slew -violators -verbose
 set violations [sta::redirect_string_end]
+set reported [regexp -all -line {^Slack .*VIOLATED} $violations]
+set parsed [regexp -all -inline -line {^Pin (\S+) [\^v]$} $violations]
+check [expr {[llength $parsed] / 2 == $reported}] \
+  "$mode $corner: slew report parsed, [expr {[llength $parsed] / 2}] of $reported violations read"
 set over 0
-foreach {- pin} [regexp -all -inline -line {^Pin (\S+) } $violations] {
-  if {[lsearch -sorted $network $pin] >= 0} { incr over }
+foreach {- pin} $parsed {
+  if {[lsearch -sorted $plain_names $pin] >= 0} { incr over }
 }
 set worst 0.0
 foreach pin $network {

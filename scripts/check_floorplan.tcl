@@ -49,8 +49,11 @@ set area 0.0
 set macros {}
 set scan 0
 set plain 0
+set fill 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # filler cells are not counted, as the specification defines utilization
+  if {[string match *__fill_* [$master getName]]} { incr fill; continue }
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} { lappend macros $inst }
   set name [$master getName]
@@ -60,7 +63,8 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $area / $core_area}]
 check [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  [format "utilization %.1f %% (target %.0f +- %.1f)" $utilization $target_utilization $utilization_tolerance]
+  [format "utilization %.1f %% (target %.0f +- %.1f, %d filler cells not counted)" $utilization \
+  $target_utilization $utilization_tolerance $fill]
 check [expr {abs([um [$core dy]] / [um [$core dx]] - 1.3) < 0.01}] \
   [format "core %.1f x %.1f um" [um [$core dx]] [um [$core dy]]]
 
