@@ -260,7 +260,7 @@ empties the other, so a block takes the longer of the two plus the request's
 lead: about 3,040 cycles at 64-QAM, set by the cell writer, and at most about 2,300
 at 256-QAM, set by the LDPC at rate 3/5, against the specification's 4,000 at
 64-QAM and 256-QAM. The lead includes mode adaptation's
-answer to a request, which we assume starts the frame within 500 cycles. The
+answer to a request, which is assumed to start the frame within 500 cycles. The
 bench's workload measures the figure (``FIGURE fec_frame_cycles``): the longest
 interval between the ends of consecutive blocks on the east port in steady state,
 over all six rates at 64-QAM and 256-QAM, with the input always ready and the
@@ -406,6 +406,14 @@ The planned area is about 0.40 mm2 of standard cells (36,000 at about 11 um2),
 and macros over the core as the flow does, the core is about 7.5 mm2: 2,410 um wide
 and 3,130 um tall at 1.3 to 1. The outline is fixed at RTL freeze from the
 synthesized area.
+
+RTL freeze is declared on the RTL of commit 4195e16, the RTL of every layout run
+since place-2. The netlist of that RTL, with its flops swapped for scan flops,
+holds 418,048 um2 of cells for 2,845,385 um2 of macros, which at 44% with taps sets
+the outline that the floorplan settings now give explicitly: a core of 2,415.46 x
+3,138.88 um (7,581,839 um2) with its origin at (10.12, 10.88) um, inside a die of
+2,435.70 x 3,160.64 um, a die area of 7,698,367 um2. From here an RTL change needs a
+reason from a report, a review or a failing test.
 
 * West column: ``u_fb0``, ``u_par_e``, ``u_par_o``, ``u_fb1`` from north to south, 40
   um from the core edge. ``u_par_e`` is flipped (FS) above ``u_par_o`` (N), so both

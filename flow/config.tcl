@@ -2,8 +2,10 @@
 set core_utilization 0.44          ;# cells, taps and macros over the core
 set core_aspect 1.3                ;# height over width
 set core_margin 10.0               ;# die edge to core edge
-set core_width_um {}               ;# fixed outline once the RTL is frozen; empty: from the netlist
-set core_height_um {}
+# Outline fixed at RTL freeze: the figures that core_utilization, core_aspect and core_margin
+# gave for the frozen netlist. Empty lists size the outline from the netlist again.
+set die_area_um {0 0 2435.70 3160.64}      ;# 7,698,367 um2
+set core_area_um {10.12 10.88 2425.58 3149.76} ;# 2,415.46 x 3,138.88 um, 7,581,839 um2
 
 # MACROS
 set macro_master sky130_sram_2kbyte_1rw1r_32x512_8
@@ -13,7 +15,7 @@ set west_column {u_fb0 N u_par_e FS u_par_o N u_fb1 FS}
 set east_column {u_bank0 FS u_bank1 N u_bank2 FS u_bank3 N u_bank4 FS u_bank5 N}
 set parity_channel 150.0           ;# between u_par_e and u_par_o, holds the bypass and XOR
 set gcell_pitch 6.9                ;# global-route tile (15 met2 tracks)
-set macro_top_offset 0.8           ;# macro top edges sit this far above a tile edge
+set macro_top_offset 0.58          ;# macro top edges sit this far above a tile edge
 set mouth_depth 30.0               ;# soft blockage at each channel's inner end
 
 # PINS
@@ -35,12 +37,14 @@ set met5_strap {3.2 54.4}
 set min_routing_layer met1
 set max_routing_layer met4
 set clock_routing_layers met3-met4
+set gr_adjustment {met1 0.1 met2 0.1 met3 0.1 met4 0.1}   ;# capacity held back from global routing
+set route_threads 8                ;# detailed routing, fixed so that reruns route alike
 
 # SCAN
 set scan_chains 8
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.30
 set fanout_limit 200               ;# nets above this get a tree before timing-driven placement
 set fanout_group 20
 set fanout_buffer sky130_fd_sc_hd__buf_8

@@ -63,20 +63,24 @@ set core_area [expr {($cell_area + $macro_area - $tap_area_fraction * $blocked_a
   / ($core_utilization - $tap_area_fraction)}]
 set site_width 0.46
 set row_height 2.72
-if {$core_width_um eq ""} {
-  set core_width_um [expr {$site_width * round(sqrt($core_area / $core_aspect) / $site_width)}]
-  set core_height_um [expr {$row_height * round($core_aspect * $core_width_um / $row_height)}]
+set sized_width [expr {$site_width * round(sqrt($core_area / $core_aspect) / $site_width)}]
+set sized_height [expr {$row_height * round($core_aspect * $sized_width / $row_height)}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, sized core %.2f x %.2f um" \
+  $cell_area $macro_area $sized_width $sized_height]
+if {[llength $core_area_um]} {
+  lassign $core_area_um core_x0 core_y0 core_x1 core_y1
+  lassign $die_area_um die_x0 die_y0 die_x1 die_y1
+  puts [format "outline: fixed core %.2f x %.2f um" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+} else {
+  set margin_x [expr {$site_width * round($core_margin / $site_width)}]
+  set margin_y [expr {$row_height * round($core_margin / $row_height)}]
+  lassign [list $margin_x $margin_y [expr {$margin_x + $sized_width}] [expr {$margin_y + $sized_height}]] \
+    core_x0 core_y0 core_x1 core_y1
+  lassign [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] die_x0 die_y0 die_x1 die_y1
 }
-set margin_x [expr {$site_width * round($core_margin / $site_width)}]
-set margin_y [expr {$row_height * round($core_margin / $row_height)}]
-set core_x0 $margin_x
-set core_y0 $margin_y
-set core_x1 [expr {$margin_x + $core_width_um}]
-set core_y1 [expr {$margin_y + $core_height_um}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width_um $core_height_um]
-initialize_floorplan -site unithd \
-  -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
+set core_width_um [expr {$core_x1 - $core_x0}]
+set core_height_um [expr {$core_y1 - $core_y0}]
+initialize_floorplan -site unithd -die_area [list $die_x0 $die_y0 $die_x1 $die_y1] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 
 # TRACKS

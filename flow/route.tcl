@@ -26,7 +26,9 @@ if {![[$sram_master findMTerm clk0] hasDefaultAntennaModel]} {
 # ROUTING LAYERS
 # Signals and clocks stay on met1 to met4, met5 carries the straps only.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.1
+foreach {layer adjustment} $gr_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # GLOBAL ROUTE
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
@@ -57,8 +59,8 @@ check_antennas -report_file $reports/antenna_groute.txt
 elapsed antennas
 
 # DETAILED ROUTE
-# The thread count is fixed here, whatever the flow's, so that reruns route alike.
-set_thread_count 6
+# The thread count is fixed in the settings, whatever the flow's, so that reruns route alike.
+set_thread_count $route_threads
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 elapsed "detailed route"
 check_antennas -report_file $reports/antenna_route.txt

@@ -4,3 +4,6 @@ place-1,2026-12-25,placement,0.64,0.00,-0.01,,,3372613,34962 cells; ideal clocks
 place-2,2026-12-25,placement,1.19,0.00,-0.006,,,3376673,fanout trees; 71 slew and cap violations at SRAM pins
 place-3,2026-12-25,placement,0.64,0.00,-0.006,,,3376238,ties split and second repair; 0 electrical violations; ci-flow clean
 route-1,2026-12-25,detailed route (stopped),0.51,0.00,0.05,0,44099,,clock tree met; global route no overflow; detailed route not converging (met1 shorts)
+place-4,2026-12-25,clock tree,0.39,0.00,0.05,,,3416103,placer density 0.40; global route on its tree did not end without overflow (nets across u_par_e)
+place-5,2026-12-25,clock tree,0.14,0.00,0.05,,,3419359,placer density 0.30; global route without overflow; routed in route-3
+place-6,2026-12-25,clock tree,0.23,0.00,0.05,,,3417299,placer density 0.40 routability-driven; not routed
