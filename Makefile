@@ -327,9 +327,10 @@ $(SRAM_LEF_RUN): $(SRAM_LEF)
 	@mkdir -p $(@D)
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
-.PHONY: cts route finish gds check-clocks signoff
+.PHONY: cts route eco finish gds check-clocks signoff
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -343,9 +344,15 @@ $(BUILD_DIR)/route.sha1: $(BUILD_DIR)/cts.odb $(SRAM_LEF_RUN) FORCE
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sha1
 	$(call run,route,$(OPENROAD) $(FLOW_DIR)/route.tcl)
 
-$(BUILD_DIR)/final.sha1: $(BUILD_DIR)/route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/route.odb $(COMMON_TCL) $(FLOW_DIR)/finish.tcl,$(THREADS))
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def: $(BUILD_DIR)/final.sha1
+# Scripted ECO on the routed database: repairs what extraction shows, or copies it.
+$(BUILD_DIR)/eco.sha1: $(BUILD_DIR)/route.odb FORCE
+	$(call stamp,$(BUILD_DIR)/route.odb $(COMMON_TCL) $(FLOW_DIR)/eco.tcl $(SDC_FUNC),$(THREADS))
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sha1
+	$(call run,eco,$(OPENROAD) $(FLOW_DIR)/eco.tcl)
+
+$(BUILD_DIR)/final.sha1: $(BUILD_DIR)/eco.odb FORCE
+	$(call stamp,$(BUILD_DIR)/eco.odb $(COMMON_TCL) $(FLOW_DIR)/finish.tcl,$(THREADS))
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.sha1
 	$(call run,finish,$(OPENROAD) $(FLOW_DIR)/finish.tcl)
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(FLOW_DIR)/gds.py
@@ -364,6 +371,10 @@ check-clocks: $(BUILD_DIR)/final.odb
 # SIGN-OFF
 # The whole block from a clean build to GDS, the project's own checks, then the sign-off
 # command. Takes hours; not part of CI.
+# The port, reset and scan checks read the final netlist, whose scan outputs are driven.
+FINAL_CHECKS = CHECK_NETLIST=$(BUILD_DIR)/final.v SCAN_NETLIST=$(BUILD_DIR)/final.v \
+  CHECKS_DIR=$(BUILD_DIR)/checks_final CHECK_PORTS_TIED='w_req_pipe[5] s_axil_bresp[0] s_axil_rresp[0]'
 signoff: $(BUILD_DIR)/final.gds
-	$(MAKE) own-checks check-scan check-clocks
+	$(MAKE) own-checks check-scan $(FINAL_CHECKS)
+	$(MAKE) check-clocks check-floorplan CHECK_ODB=$(BUILD_DIR)/final.odb
 	signoff run signoff/bicm.toml -j $(THREADS)

@@ -115,6 +115,35 @@ east beat with the model. ``tests/unit/ldpc_hold_tb.sv`` does the same with
 with random data. Each failed on an RTL copy whose hold was broken, and on a copy
 without its last bypass stage.
 
+Own checks
+----------
+
+These are the project's own scripts for what the sign-off command does not
+measure. ``make signoff`` runs each on the final netlist or database; each was
+seen to fail once on a bad input, as stated.
+
+* ``make check-ports`` (scripts/check_ports.tcl, OpenSTA): no input port reaches an
+  output port without a flop, and every output bit comes from a flop or is a listed
+  constant (R14). It failed on a netlist with a combinational ARREADY.
+* ``make check-xsim`` (tests/xsim/reset_xsim_tb.sv, Icarus with the kit's cell
+  models, every flop starting unknown): no control output is unknown for 600 cycles
+  after both resets. It failed on a netlist with one BVALID reset removed.
+* ``make check-scan`` (tests/scan/scan_shift_tb.sv, Icarus): a walking one and a
+  pseudo-random pattern pass through each of the eight chains of the stitched
+  netlist, with the clocks aligned and with clk_cfg 10 ns late. It failed on a
+  netlist with two links swapped.
+* ``make check-floorplan`` (scripts/check_floorplan.tcl): the flow's settings and a
+  database against the floorplan and scan targets, utilization counted with taps
+  and without fillers (R15), macro order, orientation and gaps, channels, keep-outs,
+  pin sides and layers, routing layers and scan flops. It failed on a placement with
+  ``u_par_e`` turned to R0 (place-3).
+* ``make check-clocks`` (scripts/check_clocks.tcl): insertion delay and skew of
+  every sink of both clocks (flops, clock gates, the SRAMs' clk0 and clk1), per
+  clock and over both, at ss, tt and ff before derates, and the slew of every clock
+  network pin against the SDC's limit (R12). On the tree of place-4 it failed with
+  limits of 2.6 ns and 0.5 ns (insertion 2.652 ns, skew 0.643 ns), and with the slew
+  limit tightened to 0.2 ns (147 clock pins over it).
+
 Known weaknesses
 ----------------
 
