@@ -42,7 +42,8 @@ proc trunk_buffer {name master x y parent {rule NULL}} {
   $inst setLocation [expr {round(($core_x0 + $site * $site_width) * $dbu)}] \
     [expr {round(($core_y0 + $row * $row_height) * $dbu)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # The net is named apart from its driver, since Verilog takes no cell and wire of one name.
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   if {$rule ne "NULL"} { $net setNonDefaultRule $rule }
   [$inst findITerm A] connect $parent
@@ -69,6 +70,21 @@ proc split_sinks {sinks limit} {
     [split_sinks [lrange $sorted $half end] $limit]]
 }
 
+# Splits as split_sinks does until no group has more than limit sinks or spans more than
+# span um (width plus height).
+proc split_local {sinks limit span} {
+  if {[llength $sinks] <= 1} { return [list $sinks] }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit && $width + $height <= $span} { return [list $sinks] }
+  set sorted [lsort -real -index [expr {$width > $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_local [lrange $sorted 0 $half-1] $limit $span] \
+    [split_local [lrange $sorted $half end] $limit $span]]
+}
+
 proc centre {sinks} {
   set count [llength $sinks]
   set x [expr {[tcl::mathop::+ 0.0 {*}[lmap sink $sinks { lindex $sink 1 }]] / $count}]
@@ -86,8 +102,11 @@ proc move_sinks {sinks net} {
 # CLOCK GATES
 # A gate of size 1 driving 16 flops gives over 1 ns of slew at ss, and a gate's own delay
 # lies inside the skew budget, since its clock pin counts as a sink. Gates are sized up,
-# and those with more than gate_fanout flops are cloned, each copy beside its share.
+# and those with more than gate_fanout flops, or flops spread over more than gate_span um,
+# are cloned, each copy beside its share: route-3's gates drove 441 flop clock pins at
+# over 0.25 ns of slew at ss on flops up to a few hundred um apart.
 set gate_fanout 6
+set gate_span 60.0
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set clones 0
 foreach inst [$block getInsts] {
@@ -98,8 +117,13 @@ foreach inst [$block getInsts] {
   foreach iterm [$gated getITerms] {
     if {![$iterm isOutputSignal]} { lappend loads [list $iterm {*}[pin_location $iterm]] }
   }
+  if {![llength $loads]} continue
   set index 0
-  foreach group [lrange [split_sinks $loads $gate_fanout] 1 end] {
+  set groups [split_local $loads $gate_fanout $gate_span]
+  move_sinks [lindex $groups 0] $gated
+  lassign [centre [lindex $groups 0]] x y
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  foreach group [lrange $groups 1 end] {
     incr index
     set clone [odb::dbInst_create $block $gate_master [$inst getName]_clone_$index]
     lassign [centre $group] x y
@@ -184,6 +208,7 @@ proc hub {clock line} {
 }
 
 set tap_nets {}
+set tap_insts {}
 set hubs [dict create]
 foreach {clock port} {core clk_core cfg clk_cfg} {
   set port_net [[$block findBTerm $port] getNet]
@@ -197,6 +222,7 @@ foreach {clock port} {core clk_core cfg clk_cfg} {
     set net [trunk_buffer ${clock}_tap_$index $trunk_master $x $y [hub $clock $line]]
     move_sinks $region $net
     lappend tap_nets [$net getName]
+    lappend tap_insts ${clock}_tap_$index
     incr index
   }
 
@@ -205,6 +231,7 @@ foreach {clock port} {core clk_core cfg clk_cfg} {
     set net [trunk_buffer ${clock}_gate_tap_$index $trunk_master {*}[centre $group] [hub $clock gates]]
     move_sinks $group $net
     lappend tap_nets [$net getName]
+    lappend tap_insts ${clock}_gate_tap_$index
     incr index
   }
 
@@ -230,13 +257,13 @@ elapsed trunks
 
 # TREES BELOW THE TAPS
 # The tree builder moves each tap to the centre of its sinks unless the tap is fixed.
-foreach name $tap_nets {
+foreach name $tap_insts {
   [$block findInst $name] setPlacementStatus FIRM
 }
 clock_tree_synthesis -clk_nets $tap_nets -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -apply_ndr none
-foreach name $tap_nets {
+foreach name $tap_insts {
   [$block findInst $name] setPlacementStatus PLACED
 }
 elapsed "clock tree"

@@ -54,5 +54,25 @@ if empty:
 if not vias:
     sys.exit("gds: no via cells under the top cell")
 
+# MACRO PLACES
+# A DEF location is the lower-left corner of the placed outline. For the SRAM, which comes
+# from its GDS by name without a FOREIGN statement, the reader puts a flipped (FS) instance
+# below that corner instead: each instance is moved onto its outline, and checked after.
+sram = layout.cell("sky130_sram_2kbyte_1rw1r_32x512_8")
+moved = 0
+if sram is not None:
+    for inst in list(top_cell.each_inst()):
+        if inst.cell_index != sram.cell_index():
+            continue
+        corner = (inst.trans.disp.x, inst.trans.disp.y)
+        box = inst.bbox()
+        if (box.left, box.bottom) != corner:
+            inst.transform(pya.Trans(corner[0] - box.left, corner[1] - box.bottom))
+            moved += 1
+        box = inst.bbox()
+        if (box.left, box.bottom) != corner:
+            sys.exit(f"gds: an SRAM instance stays off its DEF corner {corner}")
+print(f"gds: {moved} SRAM instances moved onto their DEF outline")
+
 layout.write(gds_file)
 print(f"gds: {gds_file}, {top_cell.child_instances()} instances of {len(children)} cells, {len(vias)} of them vias")
