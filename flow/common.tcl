@@ -40,7 +40,17 @@ proc read_libraries {} {
 proc read_constraints {} {
   set ::test_ports_free 1
   read_sdc $::env(SDC_FUNC)
-  set_wire_rc -signal -layer met2
+  # Wire figures from extraction, not from the LEF, whose met2 gives 0.078 fF/um: route-3's
+  # nets over 200 um extracted at 0.19 fF/um at ss. Layers keep their ratios, scaled to that.
+  foreach {layer resistance capacitance} {
+    met1 8.93e-4 2.06e-4
+    met2 8.93e-4 1.63e-4
+    met3 1.57e-4 2.58e-4
+    met4 1.57e-4 1.78e-4
+  } {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  set_wire_rc -signal -resistance 8.93e-4 -capacitance 1.9e-4
   set_wire_rc -clock -layer met3
 }
 

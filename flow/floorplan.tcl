@@ -162,6 +162,23 @@ proc block_mouths {column side} {
 block_mouths $west_column east
 block_mouths $east_column west
 
+# EDGE STRIPS
+# The global placer keeps cells out of the strip between a macro column and the core edge
+# beside each macro: route-3 put bit-interleaver registers there whose nets took detours of
+# up to 2.6 mm round the macros. The blockage is soft, so the clock drivers of the SRAM
+# pins on those edges, and repair buffers, may still stand there.
+proc block_strips {column side} {
+  global macro_halo core_x0 core_x1
+  foreach name [dict keys $column] {
+    lassign [macro_box $name] x0 y0 x1 y1
+    set region [expr {$side eq "west" ? [list $core_x0 [expr {$y0 - $macro_halo}] $x0 [expr {$y1 + $macro_halo}]] \
+      : [list $x1 [expr {$y0 - $macro_halo}] $core_x1 [expr {$y1 + $macro_halo}]]}]
+    create_blockage -soft -region $region
+  }
+}
+block_strips $west_column west
+block_strips $east_column east
+
 # PINS
 source $::env(FLOW_DIR)/pins.tcl
 

@@ -1,5 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 load_checkpoint floorplan
+# The cells that synthesis may not use stay out of repair too (route-3 had probe and delay cells).
+set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 
 # PINS
