@@ -40,8 +40,9 @@ proc fix_antennas {label} {
 }
 
 proc worst {min_max scene} {
-  set path [lindex [find_timing_paths -path_delay $min_max -scenes $scene -group_path_count 1] 0]
-  return [$path slack]
+  set path [lindex [find_timing_paths -path_delay $min_max -scenes $scene -group_path_count 1 -sort_by_slack] 0]
+  # the path object gives seconds
+  return [expr {[$path slack] * 1e9}]
 }
 
 proc timing_summary {label} {
@@ -54,6 +55,8 @@ proc timing_summary {label} {
 
 fix_antennas route
 elapsed "antenna repair"
+# Written before extraction, which drops the router's patches.
+write_db $build/eco.odb
 extract_corners
 lassign [timing_summary before] setup hold
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.txt
@@ -64,7 +67,11 @@ elapsed extraction
 set hold_margin 0.02
 if {$setup >= 0 && $hold >= $hold_margin && $electrical == 0} {
   puts "eco: nothing to repair"
-  write_db $build/eco.odb
+  exit
+}
+# ECO_REPAIR_TIMING=0 stops here, with the antennas repaired and the timing as routed.
+if {[info exists ::env(ECO_REPAIR_TIMING)] && $::env(ECO_REPAIR_TIMING) eq "0"} {
+  puts "eco: timing repair left out (ECO_REPAIR_TIMING=0)"
   exit
 }
 
@@ -79,7 +86,6 @@ proc snapshot {} {
 }
 set before [snapshot]
 
-global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
@@ -121,7 +127,13 @@ dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+# Guides for every net from a fresh global route: its incremental mode had not ended after
+# 36 minutes of maze routing on route-3's database. The router keeps the wires that remain.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+foreach {layer adjustment} $gr_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 elapsed "eco repair"
 
 # DETAILED ROUTE AND ANTENNAS
@@ -131,6 +143,6 @@ detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 elapsed "eco detailed route"
 fix_antennas eco
 
+write_db $build/eco.odb
 extract_corners
 timing_summary after
-write_db $build/eco.odb

@@ -41,7 +41,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_clock_skew -scenes slow
 report_design_area
 foreach {label min_max scene} {"setup ss" max slow "hold ss" min slow "hold ff" min fast} {
-  set path [lindex [find_timing_paths -path_delay $min_max -scenes $scene -group_path_count 1] 0]
-  puts [format "%-9s worst slack %.3f ns" $label [$path slack]]
+  set path [lindex [find_timing_paths -path_delay $min_max -scenes $scene -group_path_count 1 -sort_by_slack] 0]
+  puts [format "%-9s worst slack %.3f ns" $label [expr {[$path slack] * 1e9}]]
 }
-puts [format "setup ss  total negative slack %.3f ns" [total_negative_slack -scenes slow -max]]
+report_tns

@@ -39,13 +39,15 @@ report_worst_slack -min
 report_tns -max
 
 # REPAIR ON ROUTED PARASITICS
+# The incremental router stopped during repair with GRT-0228 (an edge usage of 65535) on
+# every try, with or without the trunk's wide rule, so repair works on the first global
+# route's parasitics and a second full global route follows it.
 set hold_margin 0.05
-global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
