@@ -362,11 +362,14 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(FLOW_DIR)/gds.py
 CLOCK_MAX_INSERTION ?= 3.5
 CLOCK_MAX_SKEW ?= 0.7
 check-clocks: $(BUILD_DIR)/final.odb
-	@for corner in ss tt ff; do \
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; for corner in ss tt ff; do \
 	  env CHECK_ODB=$(BUILD_DIR)/final.odb CHECK_CORNER=$$corner CHECK_MODE=func CHECK_DIR=$(CHECKS_DIR)/clocks \
 	    CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
-	    $(OPENROAD) $(SCRIPTS_DIR)/check_clocks.tcl || exit 1; \
-	done
+	    $(OPENROAD) $(SCRIPTS_DIR)/check_clocks.tcl > $(CHECKS_DIR)/clocks_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(ok|FAIL|check_clocks)' $(CHECKS_DIR)/clocks_$$corner.log; \
+	  grep -q '^check_clocks .*: PASS' $(CHECKS_DIR)/clocks_$$corner.log || status=1; \
+	done; exit $$status
 
 # SIGN-OFF
 # The whole block from a clean build to GDS, the project's own checks, then the sign-off
@@ -374,7 +377,12 @@ check-clocks: $(BUILD_DIR)/final.odb
 # The port, reset and scan checks read the final netlist, whose scan outputs are driven.
 FINAL_CHECKS = CHECK_NETLIST=$(BUILD_DIR)/final.v SCAN_NETLIST=$(BUILD_DIR)/final.v \
   CHECKS_DIR=$(BUILD_DIR)/checks_final CHECK_PORTS_TIED='w_req_pipe[5] s_axil_bresp[0] s_axil_rresp[0]'
+# Every check runs even when one before it fails; the target fails if any did.
 signoff: $(BUILD_DIR)/final.gds
-	$(MAKE) own-checks check-scan $(FINAL_CHECKS)
-	$(MAKE) check-clocks check-floorplan CHECK_ODB=$(BUILD_DIR)/final.odb
-	signoff run signoff/bicm.toml -j $(THREADS)
+	@status=0; \
+	$(MAKE) own-checks $(FINAL_CHECKS) || status=1; \
+	$(MAKE) check-scan $(FINAL_CHECKS) || status=1; \
+	$(MAKE) check-clocks || status=1; \
+	$(MAKE) check-floorplan CHECK_ODB=$(BUILD_DIR)/final.odb || status=1; \
+	signoff run signoff/bicm.toml -j $(THREADS) || status=1; \
+	if [ $$status != 0 ]; then echo "make signoff: a check failed (see above)"; fi; exit $$status

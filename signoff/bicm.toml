@@ -17,6 +17,7 @@ sdc = ["flow/bicm_shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/bicm/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"   # the kit's LEF with a gate area on each input, as routed
 
 [[crossing]]
 scheme = "reset"
@@ -56,6 +57,14 @@ reason = "pipe numbers stop at 31 with 32 pipes, and only OKAY and SLVERR respon
 name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
+
+# Scan ports in functional mode, where scan_en holds them idle: half the core period, as the
+# functional SDC sets them.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
 
 # Scan shift at 25 MHz: the tester's budget is a quarter of the 40 ns period on every port.
 [[timing.port]]
