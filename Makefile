@@ -248,6 +248,8 @@ CHECKS_DIR ?= $(BUILD_DIR)/checks
 # response bits (only OKAY and SLVERR are answered) and the scan outputs, which stay tied
 # until the chains are stitched.
 CHECK_PORTS_TIED ?= w_req_pipe[5] s_axil_bresp[0] s_axil_rresp[0] scan_out[*]
+CHECK_PORTS_LATCHES ?=
+XSIM_DEFINES ?=
 XSIM_TB := tests/xsim/reset_xsim_tb.sv
 XSIM_MODELS := $(SC_DIR)/verilog/primitives.v $(SC_DIR)/verilog/sky130_fd_sc_hd.v
 XSIM_SRAM := $(CHECKS_DIR)/$(SRAM)_xsim.v
@@ -257,7 +259,7 @@ own-checks: check-ports check-xsim
 check-ports: $(CHECK_NETLIST)
 	@mkdir -p $(CHECKS_DIR)
 	@echo "check-ports: $(CHECKS_DIR)/check_ports.log"
-	@env CHECK_NETLIST=$(CHECK_NETLIST) CHECK_PORTS_TIED='$(CHECK_PORTS_TIED)' sta -no_splash -exit \
+	@env CHECK_NETLIST=$(CHECK_NETLIST) CHECK_PORTS_TIED='$(CHECK_PORTS_TIED)' CHECK_PORTS_LATCHES='$(CHECK_PORTS_LATCHES)' sta -no_splash -exit \
 	  $(SCRIPTS_DIR)/check_ports.tcl > $(CHECKS_DIR)/check_ports.log 2>&1 \
 	  || { grep -E '^(FAIL|Error|check_ports:)' $(CHECKS_DIR)/check_ports.log | head -40; \
 	  echo "check-ports: FAIL"; exit 1; }
@@ -277,7 +279,7 @@ $(XSIM_SRAM): $(SRAM_DIR)/verilog/$(SRAM).v
 check-xsim: $(CHECK_NETLIST) $(XSIM_SRAM)
 	@mkdir -p $(CHECKS_DIR)
 	@echo "check-xsim: $(CHECKS_DIR)/reset_xsim.log"
-	@iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s reset_xsim_tb -o $(CHECKS_DIR)/reset_xsim.vvp \
+	@iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 $(XSIM_DEFINES) -s reset_xsim_tb -o $(CHECKS_DIR)/reset_xsim.vvp \
 	  $(XSIM_TB) $(CHECK_NETLIST) $(XSIM_MODELS) $(XSIM_SRAM) > $(CHECKS_DIR)/reset_xsim_build.log 2>&1 \
 	  || { tail -30 $(CHECKS_DIR)/reset_xsim_build.log; echo "check-xsim: FAIL, compile error"; exit 1; }
 	@/usr/bin/time -f 'check-xsim: %e s elapsed, %M kB peak' -o $(CHECKS_DIR)/reset_xsim.time \
@@ -345,8 +347,11 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sha1
 	$(call run,route,$(OPENROAD) $(FLOW_DIR)/route.tcl)
 
 # Scripted ECO on the routed database: repairs what extraction shows, or copies it.
+# ECO_REPAIR_TIMING=1 adds the timing repair, which does not complete yet (runs/route-4.rst).
+ECO_REPAIR_TIMING ?= 0
+export ECO_REPAIR_TIMING
 $(BUILD_DIR)/eco.sha1: $(BUILD_DIR)/route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/route.odb $(COMMON_TCL) $(FLOW_DIR)/eco.tcl $(SDC_FUNC),$(THREADS))
+	$(call stamp,$(BUILD_DIR)/route.odb $(COMMON_TCL) $(FLOW_DIR)/eco.tcl $(SDC_FUNC),$(THREADS) $(ECO_REPAIR_TIMING))
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sha1
 	$(call run,eco,$(OPENROAD) $(FLOW_DIR)/eco.tcl)
 
@@ -376,7 +381,8 @@ check-clocks: $(BUILD_DIR)/final.odb
 # command. Takes hours; not part of CI.
 # The port, reset and scan checks read the final netlist, whose scan outputs are driven.
 FINAL_CHECKS = CHECK_NETLIST=$(BUILD_DIR)/final.v SCAN_NETLIST=$(BUILD_DIR)/final.v \
-  CHECKS_DIR=$(BUILD_DIR)/checks_final CHECK_PORTS_TIED='w_req_pipe[5] s_axil_bresp[0] s_axil_rresp[0]'
+  CHECKS_DIR=$(BUILD_DIR)/checks_final CHECK_PORTS_TIED='w_req_pipe[5] s_axil_bresp[0] s_axil_rresp[0]' \
+  CHECK_PORTS_LATCHES='scan_lockup_*' XSIM_DEFINES=-DSCAN_STITCHED
 # Every check runs even when one before it fails; the target fails if any did.
 signoff: $(BUILD_DIR)/final.gds
 	@status=0; \

@@ -69,9 +69,11 @@ if {$setup >= 0 && $hold >= $hold_margin && $electrical == 0} {
   puts "eco: nothing to repair"
   exit
 }
-# ECO_REPAIR_TIMING=0 stops here, with the antennas repaired and the timing as routed.
-if {[info exists ::env(ECO_REPAIR_TIMING)] && $::env(ECO_REPAIR_TIMING) eq "0"} {
-  puts "eco: timing repair left out (ECO_REPAIR_TIMING=0)"
+# The timing repair below runs only with ECO_REPAIR_TIMING=1. On route-4 its detailed route
+# stopped with DRT-0352 (input route guides are congested) after the full global route, so
+# by default the stage ends here, with the antennas repaired and the timing as routed.
+if {![info exists ::env(ECO_REPAIR_TIMING)] || $::env(ECO_REPAIR_TIMING) ne "1"} {
+  puts "eco: timing repair left out (ECO_REPAIR_TIMING is not 1)"
   exit
 }
 

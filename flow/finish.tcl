@@ -16,7 +16,9 @@ elapsed fill
 # The database and DEF are written before extraction, which drops the router's patches.
 write_db $build/final.odb
 write_def $build/final.def
-write_verilog -remove_cells [get_lib_cells {*__fill_* *__tapvpwrvgnd_1}] $build/final.v
+# Fillers have no Liberty, so they are named by master, as the taps are.
+write_verilog -remove_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 \
+  sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__tapvpwrvgnd_1} $build/final.v
 elapsed outputs
 
 # EXTRACTED TIMING

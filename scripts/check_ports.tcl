@@ -30,10 +30,22 @@ foreach clock {core cfg} {
   if {![llength [get_clocks -quiet $clock]]} { fail "clock $clock is not defined after reading the SDC" }
 }
 
-# The search below does not pass a latch from D to Q, so any latch other than a clock gate fails.
+# get_fanout stops at a latch's D. Latches named in CHECK_PORTS_LATCHES (the scan lockup
+# latches of a stitched netlist) are passed from D to Q by the search below, as if
+# transparent; any other latch fails.
+set latch_patterns [expr {[info exists ::env(CHECK_PORTS_LATCHES)] ? $::env(CHECK_PORTS_LATCHES) : {}}]
+set pass_latches [dict create]
 foreach latch [all_registers -level_sensitive -cells] {
-  fail "[get_full_name $latch] is a latch ([get_property $latch ref_name]), which the search does not pass"
+  set name [get_full_name $latch]
+  set listed 0
+  foreach pattern $latch_patterns { if {[string match $pattern $name]} { set listed 1 } }
+  if {$listed} {
+    dict set pass_latches $name 1
+  } else {
+    fail "$name is a latch ([get_property $latch ref_name]), which the search does not pass"
+  }
 }
+puts "latches passed as transparent: [dict size $pass_latches]"
 
 # FLOP OUTPUTS
 # The SRAMs count as registers in their Liberty but launch read data after the falling edge,
@@ -53,12 +65,26 @@ foreach port $outputs { dict set output_names [get_full_name $port] 1 }
 # the fanout of an input port is a path without a flop.
 set feed_through [dict create]
 foreach port $inputs {
-  foreach pin [get_fanout -from $port -flat -endpoints_only] {
-    set name [get_full_name $pin]
-    if {[dict exists $output_names $name]} {
-      fail "feed-through: [get_full_name $port] reaches $name without a flop"
-      dict set feed_through [get_full_name $port],$name 1
+  set frontier [list $port]
+  set passed [dict create]
+  while {[llength $frontier]} {
+    set next {}
+    foreach pin [get_fanout -from $frontier -flat -endpoints_only] {
+      set name [get_full_name $pin]
+      if {[dict exists $output_names $name]} {
+        if {![dict exists $feed_through [get_full_name $port],$name]} {
+          fail "feed-through: [get_full_name $port] reaches $name without a flop"
+          dict set feed_through [get_full_name $port],$name 1
+        }
+        continue
+      }
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $pass_latches $cell] && ![dict exists $passed $cell]} {
+        dict set passed $cell 1
+        lappend next {*}[get_pins -of_objects [get_cells $cell] -filter "direction == output"]
+      }
     }
+    set frontier $next
   }
 }
 puts "feed-through: [llength $inputs] inputs searched in functional mode,\

@@ -135,7 +135,11 @@ module reset_xsim_tb;
       expect_known("s_axil_arready", s_axil_arready, 1);
       expect_known("s_axil_rresp", s_axil_rresp, 2);
       expect_known("s_axil_rvalid", s_axil_rvalid, 1);
+`ifndef SCAN_STITCHED
+      // Tied low until the chains are stitched; after that each carries its chain's last
+      // flop, which is data, not control.
       expect_known("scan_out", scan_out, 8);
+`endif
     end
 
     if (cycle == SYNC_CYCLES + CHECK_CYCLES) begin
