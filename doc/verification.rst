@@ -144,6 +144,15 @@ seen to fail once on a bad input, as stated.
   limits of 2.6 ns and 0.5 ns (insertion 2.652 ns, skew 0.643 ns), and with the slew
   limit tightened to 0.2 ns (147 clock pins over it).
 
+On the final netlist and database of route-4 (``make signoff``'s own part, run by
+target): check-ports passes with the scan lockup latch passed as transparent
+(``CHECK_PORTS_LATCHES``; without that setting it fails on the latch), check-xsim
+passes with the scan outputs left out once the chains are stitched (each then carries
+its chain's last flop, data rather than control; with them in, it reported 2,400
+unknown values), check-scan passes through all eight chains in both runs,
+check-floorplan is clean (46.3% utilization without fillers), and check-clocks fails
+(core insertion 3.92 ns and skew 2.10 ns at ss), as signoff/pending lists.
+
 Known weaknesses
 ----------------
 

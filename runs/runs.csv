@@ -7,3 +7,6 @@ route-1,2026-12-25,detailed route (stopped),0.51,0.00,0.05,0,44099,,clock tree m
 place-4,2026-12-25,clock tree,0.39,0.00,0.05,,,3416103,placer density 0.40; global route on its tree did not end without overflow (nets across u_par_e)
 place-5,2026-12-25,clock tree,0.14,0.00,0.05,,,3419359,placer density 0.30; global route without overflow; routed in route-3
 place-6,2026-12-25,clock tree,0.23,0.00,0.05,,,3417299,placer density 0.40 routability-driven; not routed
+signoff-1,2026-12-25,sign-off (route-3 layout),-5.06,,0.011,0,,,complete run; FAIL; netlist names clashed; flipped SRAMs misplaced in GDS
+route-4,2026-12-25,final (antenna ECO),-0.755,-148.97,-0.173,0,0,3512742,extraction-scaled wire RC; 46745 placed cells; 12 trunk nets open
+signoff-2,2026-12-25,sign-off (route-4 layout),-0.755,,-0.240,0,17,,complete run; FAIL in rtl routing drc lvs parasitics slack clocks electrical

@@ -6,28 +6,39 @@ words for QPSK to 256-QAM and cell interleaving into six output banks, for every
 of the four multiplexes, with an earliest-deadline scheduler in front. It is one flat
 sky130hd block at 82.29 MHz with ten 512x32 SRAMs and about 35,000 placed cells.
 
-![Placed layout, run place-3](runs/place-3-layout.png)
+![Final layout, run route-4](runs/route-4-layout.png)
 
-*Placed layout of run place-3 (rebuilt from commit 9c0141d): SRAMs in grey, each unit's cells in its own colour.*
+*Final layout of run route-4 (flow of commit d908f0a): SRAMs dark, fillers grey, each
+unit's cells in its own colour.*
 
-**Status: not signed off.** Closed: the RTL at full size, the bench (lock, design,
-bench, coverage and mutants pass under `signoff`), placement on the designed
-floorplan with the early sign-off passing, and scan stitching. Open: the clock tree
-meets its targets on placement parasitics, but detailed routing does not converge
-yet (runs/route-1.rst), so there is no routed database, GDS or complete sign-off
-run, and every layout, timing and deck check of the sign-off is still open.
+**Status: not signed off.** One complete sign-off run of the routed block in both
+modes at every corner, signoff-2 (runs/signoff-2.rst), ends in SIGNOFF FAIL with 21
+checks passed and 8 failed; each failure stands in signoff/pending with its figure.
+The block is one level, so its timing is judged flat. RTL freeze is declared on the
+RTL of commit 4195e16, with the outline fixed in flow/config.tcl (die 2,435.70 x
+3,160.64 um); see the specification's floorplan section.
+
+Open, in order of weight: 12 clock trunk nets with the double-width rule left open by
+the router (routing, LVS, parasitics, 16 min-area markers in drc); setup -0.755 ns at
+ss on the cell drain's half-cycle SRAM read leg and hold misses of up to 0.24 ns; the
+clock tree (core skew 2.10 ns and insertion 3.92 ns at ss by the project's clock
+check, port skew and clock-pin slew in sign-off); 445 slew violations at ss; the rtl
+check, which finds two registers and two SRAM chip selects of ``u_bil`` that differ
+from the RTL while equivalence with the synthesized netlist and the bench on the final
+netlist pass. The ECO stage repairs antennas; its timing repair does not complete yet
+(runs/route-4.rst).
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| 82.29 MHz (12.152 ns), setup at ss 1.60 V 100 C | +0.64 ns worst slack after placement, ideal clocks (limit before routing: -0.61 ns) | place-3, 9c0141d |
-| Hold at ss and ff, 50 ps uncertainty | +0.05 ns after the clock tree's repair at both corners, placement parasitics | route-1, c82d8cf |
-| One FEC frame per 4,000 cycles at 64- and 256-QAM | 3,064 cycles (bench workload) | bench, 0b4108a |
-| About 36,000 placed cells, 32 pipes (16 to 40 accepted) | 34,668 before clock tree and hold repair, 32 pipes | place-3, 9c0141d |
-| Outline 1.3 to 1 from 44% starting utilization | core 2,415 x 3,139 um, 44.5% | place-3, 9c0141d |
-| Full scan in eight chains | 8 chains of 1,042 flops, 1 lockup latch, shift simulation passes | scan stage on place-1, 7765750 |
-| Insertion delay 3.5 ns, skew 0.7 ns | 2.59 ns and 0.699 ns at ss on placement parasitics (not routed) | route-1, c82d8cf |
-| Static IR drop 2.5% per rail | not measured yet | |
-| Routing on met1 to met4 | global route without overflow; detailed route not converging (44,099 markers, met1 shorts) | route-1, c82d8cf |
+| 82.29 MHz (12.152 ns), setup at ss 1.60 V 100 C | -0.755 ns, 50 of 21,778 endpoints (open) | signoff-2, d908f0a |
+| Hold at every corner, 50 ps uncertainty | -0.144 ns ss, -0.240 ns tt, -0.173 ns ff (open) | signoff-2, d908f0a |
+| One FEC frame per 4,000 cycles at 64- and 256-QAM | 3,064 cycles (bench workload) | signoff-2 (bench), d908f0a |
+| About 36,000 placed cells, 32 pipes (16 to 40 accepted) | 46,745 placed cells (31,507 synthesized), 32 pipes | signoff-2, d908f0a |
+| Outline 1.3 to 1 from 44% starting utilization | core 2,415.46 x 3,138.88 um fixed; 46.3% with the tree, repair and antenna cells | signoff-2, d908f0a |
+| Full scan in eight chains | 8 chains of 1,042 flops, 1 lockup latch; shift simulation passes on the final netlist | route-4, d908f0a |
+| Insertion delay 3.5 ns, skew 0.7 ns (own clock check, every sink) | core 3.92 ns and 2.10 ns at ss, cfg 3.02 and 0.60 ns (open) | route-4, d908f0a |
+| Static IR drop 2.5% per rail | 0.088% (1.58 mV), fed over every met5 strap, so a lower bound | signoff-2, d908f0a |
+| Routing on met1 to met4 | detailed route with 0 markers; 12 trunk nets open; drc 17 markers (open) | signoff-2, d908f0a |
 | One cell per cycle into the banks | met at QPSK, 16-QAM, 256-QAM; 16 cells in 18 cycles at 64-QAM (open, see doc/design_review.rst) | unit test of the cell writer |
 
 ## Documents
@@ -49,8 +60,12 @@ under `signoff`, the flow through global placement with its checks, the own chec
 (port structure, four-state reset simulation) and the early sign-off on the placed
 database. Other targets: `make test` (model, unit benches and bench only), `make
 synth`, `make place`, `make scan`, `make check-scan`, `make cts`, `make route`,
-`make gds`, `make vectors`, and `make signoff`, which rebuilds the block from a clean
-checkout to GDS and runs the own checks and the sign-off command (hours; not in CI).
+`make eco`, `make gds`, `make vectors`, and `make signoff`, which rebuilds the block
+from a clean checkout to GDS, runs the own checks on the final netlist and database
+(port structure, four-state reset simulation, scan shift, clock insertion, skew and
+slew, floorplan and utilization) and then the sign-off command (about 90 minutes on
+eight threads; not in CI). The own checks and what each was seen to fail on are in
+doc/verification.rst; the clock check fails on route-4 and stands in signoff/pending.
 
 Tools needed: Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog,
 Python 3 with numpy and pytest, the sky130A kit with sky130_sram_macros in
