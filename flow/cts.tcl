@@ -26,8 +26,9 @@ set middle_y [expr {($parity_bottom + $parity_top) / 2.0}]
 # TRUNK BUFFERS
 # Each trunk buffer goes on the nearest row site and drives a net of its own. The long
 # nets (root, hubs and SRAM branches) get the double-width rule.
-create_ndr -name clock_trunk -width {met1 0.28 met2 0.28 met3 0.6 met4 0.6} \
-  -spacing {met1 0.28 met2 0.28 met3 0.6 met4 0.6}
+# The rule covers met3 and met4 only, where the trunk runs: with it on met1 and met2 too,
+# the router left 12 trunk nets open at their cells' pins in route-3 and route-4.
+create_ndr -name clock_trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_master sky130_fd_sc_hd__clkbuf_16
 set site_width 0.46
