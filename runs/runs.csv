@@ -10,3 +10,5 @@ place-6,2026-12-25,clock tree,0.23,0.00,0.05,,,3417299,placer density 0.40 routa
 signoff-1,2026-12-25,sign-off (route-3 layout),-5.06,,0.011,0,,,complete run; FAIL; netlist names clashed; flipped SRAMs misplaced in GDS
 route-4,2026-12-25,final (antenna ECO),-0.755,-148.97,-0.173,0,0,3512742,extraction-scaled wire RC; 46745 placed cells; 12 trunk nets open
 signoff-2,2026-12-25,sign-off (route-4 layout),-0.755,,-0.240,0,17,,complete run; FAIL in rtl routing drc lvs parasitics slack clocks electrical
+route-5,2026-12-25,final (antenna ECO),-0.735,-19.21,-0.382,0,0,3513133,trunk wide rule on met3 and met4 only; 9 trunk nets still open
+signoff-3,2026-12-25,sign-off (route-5 layout),-0.735,,-0.382,0,18,,complete run; OPEN (every failure pending) in rtl routing drc lvs parasitics slack clocks electrical
