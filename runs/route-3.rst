@@ -69,7 +69,7 @@ routing, ``route_threads``)::
 
 Iteration 0 began with about as many markers as route-1 (45,300 against 59,268, still
 mostly met1 shorts, spread over every area that holds logic), but the third iteration
-cleared most of them, and the router ended clean after 13 iterations in about 25
+cleared most of them, and the router ended clean after 14 iterations (0 to 13) in about 25
 minutes. Wire: 4,140 mm (met1 1,419, met2 1,827, met3 503, met4 391 mm), a quarter
 more than route-1's 3,339 mm. The worst setup path after repair was again the read
 leg from ``u_bank3``'s dout0 to ``u_cil.u_drain.channel``, with no slack to spare on
