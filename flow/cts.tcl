@@ -58,21 +58,7 @@ proc pin_location {iterm} {
 }
 
 # Splits sinks {iterm x y} at the median of their longer side until no group has more
-# than limit.
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} { return [list $sinks] }
-  set xs [lmap sink $sinks { lindex $sink 1 }]
-  set ys [lmap sink $sinks { lindex $sink 2 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -real -index [expr {$width > $height ? 1 : 2}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 $half-1] $limit] \
-    [split_sinks [lrange $sorted $half end] $limit]]
-}
-
-# Splits as split_sinks does until no group has more than limit sinks or spans more than
-# span um (width plus height).
+# than limit sinks or spans more than span um (width plus height).
 proc split_local {sinks limit span} {
   if {[llength $sinks] <= 1} { return [list $sinks] }
   set xs [lmap sink $sinks { lindex $sink 1 }]
@@ -84,6 +70,11 @@ proc split_local {sinks limit span} {
   set half [expr {[llength $sorted] / 2}]
   return [concat [split_local [lrange $sorted 0 $half-1] $limit $span] \
     [split_local [lrange $sorted $half end] $limit $span]]
+}
+
+# The same by count alone.
+proc split_sinks {sinks limit} {
+  return [split_local $sinks $limit Inf]
 }
 
 proc centre {sinks} {
