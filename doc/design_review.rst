@@ -111,9 +111,11 @@ document. The plan and the specification carry every fix below.
      - serious
      - Banks alternate N and FS so channels pair like edges; the east port uses a
        top-to-top channel; parity macros face their read edges across a 150 um
-       channel; buffers at every read-data pin.
-     - global-route congestion and the slow-corner report of the SRAM read legs
-       (not built yet)
+       channel; buffers at every read-data pin. After signoff-3 the cell drain
+       registers each bank's read data at its pins, ahead of its six-way select.
+     - global-route congestion and the slow-corner timing of sign-off; signoff-3
+       showed the drain's leg through the select 0.735 ns short at ss (the change
+       has not been through layout yet)
    * - R14
      - AXI4-Lite budgets add up to 24.76 ns against a 24.304 ns period, and the
        east leaves 0.79 ns, so no port can feed through.

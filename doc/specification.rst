@@ -223,7 +223,10 @@ and 256-QAM and not at 64-QAM.
 
 Full banks drain in the order they filled, 507 words each, through a four-entry
 skid buffer into the east port's output register, with every bit past 16,200
-forced to zero. The valid rises only when a whole bank is full. Reads are issued
+forced to zero. The valid rises only when a whole bank is full. Each bank's read
+data is registered at its own pins, and the six-way select and the forcing to zero
+act on those registers in the next cycle, in front of the buffer and the output
+register, so nothing but wire sits in the half-cycle read leg. Reads are issued
 from registered state only, since ``e_cell_tready`` may reach nothing but the
 output register, so five words are in flight between the issue decision and the
 port, and the buffer and the output register together must hold all five when
@@ -342,9 +345,11 @@ All ten are sky130_sram_2kbyte_1rw1r_32x512_8 (683.1 x 416.54 um), through
 Every SRAM input comes from a register. The macros sample on the rising edge and
 launch read data after the falling edge (27.6 fF maximum load), so a read leg has
 about 5.2 ns at the slow corner after clock-to-output and uncertainty, and a buffer
-at each data pin. They have a typical Liberty view only, so every timing figure
-that passes through them is an estimate, with 10% derate. In test mode every chip
-select is held inactive.
+at each data pin. Every read leg ends in one register per macro and port with no
+select in front of it, except the parity read-XOR-write loop, which keeps its
+bypass, XOR and write-data select in the half cycle. They have a typical Liberty
+view only, so every timing figure that passes through them is an estimate, with 10%
+derate. In test mode every chip select is held inactive.
 
 Clocks and resets
 -----------------
@@ -407,13 +412,16 @@ and macros over the core as the flow does, the core is about 7.5 mm2: 2,410 um w
 and 3,130 um tall at 1.3 to 1. The outline is fixed at RTL freeze from the
 synthesized area.
 
-RTL freeze is declared on the RTL of commit 4195e16, the RTL of every layout run
-since place-2. The netlist of that RTL, with its flops swapped for scan flops,
-holds 418,048 um2 of cells for 2,845,385 um2 of macros, which at 44% with taps sets
-the outline that the floorplan settings now give explicitly: a core of 2,415.46 x
-3,138.88 um (7,581,839 um2) with its origin at (10.12, 10.88) um, inside a die of
-2,435.70 x 3,160.64 um, a die area of 7,698,367 um2. From here an RTL change needs a
-reason from a report, a review or a failing test.
+RTL freeze was declared on the RTL of commit 4195e16, the RTL of every layout run
+since place-2, and moves to the commit that registers the cell drain's read data at
+each bank (see the timing plan). The netlist of the 4195e16 RTL, with its flops
+swapped for scan flops, holds 418,048 um2 of cells for 2,845,385 um2 of macros,
+which at 44% with taps sets the outline that the floorplan settings now give
+explicitly: a core of 2,415.46 x 3,138.88 um (7,581,839 um2) with its origin at
+(10.12, 10.88) um, inside a die of 2,435.70 x 3,160.64 um, a die area of 7,698,367
+um2. The drain change adds 160 flip-flops and 4,213 um2 in synthesis (357,592 um2
+against 353,379 um2), about 0.06% of the core, so the outline stays as fixed. From
+here an RTL change needs a reason from a report, a review or a failing test.
 
 * West column: ``u_fb0``, ``u_par_e``, ``u_par_o``, ``u_fb1`` from north to south, 40
   um from the core edge. ``u_par_e`` is flipped (FS) above ``u_par_o`` (N), so both
@@ -450,6 +458,20 @@ Placed timing at the slow corner, with scan flops, clock gates, derates and
 uncertainty, must be within 5% of the period (0.61 ns) before routing starts. Long
 paths are fixed in the RTL by pipelining inside a unit, with every port kept
 cycle-exact, which the bench's port trace of the workload guards.
+
+The slow corner of signoff-3 failed setup on 44 endpoints. The worst 0.735 ns and 23
+of the endpoints run from ``u_bank3`` read data through the drain's six-way select
+into its channel register. The other 21, up to 0.187 ns, are in the scheduler
+(``u_sched``). The drain now registers the read data at each bank and selects in the
+next cycle, which takes the place of the channel register, so words reach the east
+port in the same cycles as before. The workload's port trace and its 3,064 cycles
+are unchanged.
+
+In the same run the frame-buffer read-back had 0.71 ns of slack (``u_fb0`` port 1,
+wire only into its channel register) and the parity loop 0.93 ns (``u_par_o``, four
+gates of bypass, XOR and write-data select). The read-back already ends in a
+register at the pins, and a register on the parity read data would add a cycle to
+the loop and so to every LDPC frame, so both stay as they are.
 
 ECO readiness
 -------------

@@ -83,15 +83,20 @@ module bicm_cil_drain (
   end
 
   // READ PIPELINE
-  // Address in cycle a, macro output in cycle a + 1, channel register in cycle a + 2.
-  logic       address_valid;
-  logic [2:0] address_bank;
-  logic       address_last;
-  logic       data_valid;
-  logic [2:0] data_bank;
-  logic       data_last;
-  logic       channel_valid;
-  beat_t      channel;
+  // Address in cycle a, macro output in cycle a + 1, bank register in cycle a + 2.
+  // The macros launch read data after the falling edge, so each bank's data is registered at its own pins
+  // and the six-way select follows in cycle a + 2, where the word goes to the buffer or the output register.
+  logic             address_valid;
+  logic [2:0]       address_bank;
+  logic             address_last;
+  logic             data_valid;
+  logic [2:0]       data_bank;
+  logic             data_last;
+  logic [5:0][31:0] bank_data;
+  logic             channel_valid;
+  logic [2:0]       channel_bank;
+  logic             channel_last;
+  beat_t            channel;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -113,12 +118,20 @@ module bicm_cil_drain (
     end
     data_bank <= address_bank;
     data_last <= address_last;
+    for (int k = 0; k < 6; k++) begin
+      if (data_valid && (data_bank == 3'(k))) begin
+        bank_data[k] <= read_data[k];
+      end
+    end
     if (data_valid) begin
-      channel.last <= data_last;
-      channel.bank <= data_bank;
-      channel.data <= read_data[data_bank] & (data_last ? LAST_WORD_BITS : 32'hffffffff);
+      channel_bank <= data_bank;
+      channel_last <= data_last;
     end
   end
+
+  assign channel.last = channel_last;
+  assign channel.bank = channel_bank;
+  assign channel.data = bank_data[channel_bank] & (channel_last ? LAST_WORD_BITS : 32'hffffffff);
 
   // SKID BUFFER
   beat_t      buffer [DEPTH];
