@@ -17,6 +17,7 @@ SC_LEF := $(SC_DIR)/lef/sky130_fd_sc_hd.lef
 SRAM_LEF := $(SRAM_DIR)/lef/$(SRAM).lef
 SLOW_LIB := $(SC_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 FAST_LIB := $(SC_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TYPICAL_LIB := $(SC_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 SRAM_LIB := $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LIB_RUN := $(BUILD_DIR)/views/$(SRAM)_TT_1p8V_25C.lib
 
@@ -375,6 +376,51 @@ check-clocks: $(BUILD_DIR)/final.odb
 	  grep -E '^(ok|FAIL|check_clocks)' $(CHECKS_DIR)/clocks_$$corner.log; \
 	  grep -q '^check_clocks .*: PASS' $(CHECKS_DIR)/clocks_$$corner.log || status=1; \
 	done; exit $$status
+
+# HAND-OFF VIEWS
+# GDS, abstract, netlists, SPEF and a Liberty model at each corner, and both modes' SDC, from
+# the final database of a revision's build folder (VIEWS_DIR). Nothing is rebuilt here, so
+# the folder must already hold the finished block.
+VIEWS_DIR ?= $(BUILD_DIR)
+HANDOFF_DIR ?= $(VIEWS_DIR)/handoff
+# Ports that the functional mode leaves without a timing arc in the models: constant
+# outputs, unread inputs and the test controls under case analysis. e_pause is unread in
+# the base revision only.
+VIEWS_UNTIMED ?= w_req_pipe[5] s_axil_bresp[0] s_axil_rresp[0] e_pause s_axil_awaddr[0] s_axil_awaddr[1] \
+  s_axil_araddr[0] s_axil_araddr[1] s_axil_wdata[26] s_axil_wdata[27] s_axil_wdata[28] s_axil_wdata[29] \
+  s_axil_wdata[30] s_axil_wdata[31] test_mode scan_en
+VIEWS_INPUTS := final.odb final.gds final_slow.spef final_fast.spef
+VIEWS_ENV = VIEWS_DIR=$(VIEWS_DIR) HANDOFF_DIR=$(HANDOFF_DIR) TYPICAL_LIB=$(TYPICAL_LIB)
+
+# One session for each corner and each mode, as a view written with several corners
+# loaded takes the slow corner's clock-to-output.
+define views_run
+@echo "views $(1) $(2): $(HANDOFF_DIR)/logs/$(1)_$(2).log"
+@/usr/bin/time -f 'views $(1) $(2): %e s elapsed, %M kB peak' -o $(HANDOFF_DIR)/logs/$(1)_$(2).time \
+  env $(VIEWS_ENV) VIEWS_CORNER=$(1) VIEWS_STEP=$(2) $(OPENROAD) $(FLOW_DIR)/views.tcl \
+  > $(HANDOFF_DIR)/logs/$(1)_$(2).log 2>&1 || { tail -30 $(HANDOFF_DIR)/logs/$(1)_$(2).log; exit 1; }
+@cat $(HANDOFF_DIR)/logs/$(1)_$(2).time
+endef
+
+.PHONY: views check-views
+views: $(SRAM_LIB_RUN)
+	@for file in $(VIEWS_INPUTS); do test -s $(VIEWS_DIR)/$$file \
+	  || { echo "views: $(VIEWS_DIR)/$$file is missing; finish the block first"; exit 1; }; done
+	rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)/logs
+	cp $(VIEWS_DIR)/final.gds $(HANDOFF_DIR)/bicm.gds
+	$(call views_run,ss,physical)
+	$(call views_run,ss,model)
+	$(call views_run,tt,model)
+	$(call views_run,ff,model)
+	$(call views_run,ss,func)
+	$(call views_run,ss,shift)
+	$(MAKE) check-views
+	cd $(HANDOFF_DIR) && sha1sum bicm* > SHA1SUMS
+
+check-views:
+	python3 $(SCRIPTS_DIR)/check_views.py --handoff $(HANDOFF_DIR) --build $(VIEWS_DIR) \
+	  --sdc $(SDC_FUNC) $(SDC_SHIFT) --untimed '$(VIEWS_UNTIMED)'
 
 # SIGN-OFF
 # The whole block from a clean build to GDS, the project's own checks, then the sign-off
