@@ -143,6 +143,16 @@ seen to fail once on a bad input, as stated.
   network pin against the SDC's limit (R12). On the tree of place-4 it failed with
   limits of 2.6 ns and 0.5 ns (insertion 2.652 ns, skew 0.643 ns), and with the slew
   limit tightened to 0.2 ns (147 clock pins over it).
+* ``make check-views`` (scripts/check_views.py), run at the end of ``make views``: the
+  hand-off views against the database and each other. Ports of both netlists, the
+  abstract and the three timing models agree, the abstract's size is the die, each
+  model has its corner's voltage and supply pins, each port has the arcs its clock
+  and kind call for, clock tree and clock-to-output arcs grow from ff to tt to ss,
+  OpenSTA links each model, the SPEFs hold the same nets, and each mode's SDC keeps
+  its clocks and names only ports and registers that exist. It failed with the ss and
+  ff models swapped (views-1). flow/views.tcl also stops when an input still has a
+  driving cell in the model's SDC, which it did on an SDC with ``set_driving_cell``
+  after another command on one line.
 
 On the final netlist and database of route-4 (``make signoff``'s own part, run by
 target): check-ports passes with the scan lockup latch passed as transparent

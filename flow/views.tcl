@@ -14,8 +14,7 @@ read_db $source/final.odb
 
 # PHYSICAL VIEWS
 # The block uses every layer up to met5 across its whole outline, so each layer is blocked
-# in full. Blocked shape by shape, the abstract came to 32 MB with gaps that no chip-level
-# route could use.
+# in full. Blocked shape by shape, the abstract came to 32 MB.
 if {$step eq "physical"} {
   write_abstract_lef -bloat_occupied_layers $out/bicm.lef
   set fillers {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

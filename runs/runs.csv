@@ -12,3 +12,4 @@ route-4,2026-12-25,final (antenna ECO),-0.755,-148.97,-0.173,0,0,3512742,extract
 signoff-2,2026-12-25,sign-off (route-4 layout),-0.755,,-0.240,0,17,,complete run; FAIL in rtl routing drc lvs parasitics slack clocks electrical
 route-5,2026-12-25,final (antenna ECO),-0.735,-19.21,-0.382,0,0,3513133,trunk wide rule on met3 and met4 only; 9 trunk nets still open
 signoff-3,2026-12-25,sign-off (route-5 layout),-0.735,,-0.382,0,18,,complete run; OPEN (every failure pending) in rtl routing drc lvs parasitics slack clocks electrical
+views-1,2026-12-25,hand-off views (route-5 layout),,,,,,,Liberty models at ss tt ff and mode SDCs; check-views passes

@@ -1,0 +1,330 @@
+Integration of bicm
+===================
+
+bicm is one flat sky130hd block of 2,435.70 x 3,160.64 um with 233 signal pins on
+its four edges and its supplies on met5 straps that cross the whole block. It runs
+from two related clocks, ``clk_core`` at 12.152 ns and ``clk_cfg`` at twice that,
+and every port is registered at a flip-flop inside. The chip places it as a hard
+macro from the views that ``make views`` writes.
+
+Figures below name their run. route-5 is the routed layout, and its clock figures
+come from the project's own clock check. signoff-3 is the sign-off run of that
+layout, and views-1 wrote its hand-off views.
+
+Views
+-----
+
+``make views`` reads the finished block of a build folder (``VIEWS_DIR``, by default
+build/bicm) and writes into its ``handoff`` folder. Nothing is rebuilt. A session of
+OpenROAD runs for each corner and each mode, so that each model sees one corner
+only. ``make check-views`` then checks the views against each other and the
+database, and ``SHA1SUMS`` is written only when that check passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``bicm.gds``
+     - the finished layout, copied
+   * - ``bicm.lef``
+     - abstract with every signal pin and the VDD and VSS straps as pins, and li1 to
+       met5 blocked in full
+   * - ``bicm.v``
+     - netlist without supply ports, fillers and taps left out
+   * - ``bicm_pwr.v``
+     - netlist with VDD and VSS, taps kept and fillers left out
+   * - ``bicm_ss.spef``, ``bicm_tt.spef``, ``bicm_ff.spef``
+     - extracted with the max, nominal and min rules of the kit
+   * - ``bicm_ss.lib``, ``bicm_tt.lib``, ``bicm_ff.lib``
+     - timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+   * - ``bicm_func.sdc``, ``bicm_shift.sdc``
+     - each mode's constraints as the flow reads them, written out at ss
+
+The abstract blocks each layer in full because the block uses every layer up to met5
+across its outline. Blocked shape by shape it came to 32 MB (719,867 rectangles)
+against 53 kB.
+
+The timing models are for functional mode, with ``test_mode`` and ``scan_en`` held at
+0. They are written from the functional SDC without its driving cells, because the
+writer counts a port's driving cell into every arc from that port and the chip's own
+driver would then be counted twice. At ss the driver added 64 to 66 ps to every clock
+tree and clock-to-output arc. The models carry no derate, uncertainty or port delay.
+Setup and hold are single values, and clock-to-output is a table over the load that
+holds the late arrival only, so hold at the chip is best checked once with the
+netlist and SPEF of the same corner.
+
+The mode SDCs refer every port delay to the clock pin of one named register, the one
+whose arrival lies nearest the mean of its clock. They are for timing the block on
+its own with its netlist and SPEF, not for the chip.
+
+Pins
+----
+
+Every pin sits at the die edge, with met3 pins of 0.80 x 0.30 um on the west and
+east edges and met2 pins of 0.14 x 0.485 um on the north and south edges. Each group
+on the west and east edges enters through a channel between the macros, and the
+north and south pins sit over the centre column, as the specification's floorplan
+section explains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Span along the edge (um)
+   * - west
+     - met3
+     - ``w_bb_*``, ``w_req_*``, ``clk_core``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``
+     - 53
+     - y 1,515.38 to 1,643.22
+   * - east
+     - met3
+     - ``e_cell_*``, ``e_pause``
+     - 52
+     - y 1,535.78 to 1,605.14
+   * - north
+     - met2
+     - ``s_axil_*``, ``fs_strobe``
+     - 110
+     - x 743.59 to 1,692.11
+   * - south
+     - met2
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 18
+     - x 743.59 to 759.23
+
+``clk_core`` and ``clk_cfg`` enter 1.36 um apart on the west edge, at y 1,591.54 and
+1,592.90 um.
+
+Clocks
+------
+
+The chip must give ``clk_cfg`` as ``clk_core`` divided by two, with its rising edges
+on every other rising edge of ``clk_core``. The block times every path between the
+two clocks with both edges aligned at its pins, so any skew between the two pins
+comes straight off those paths.
+
+The port budgets of the interface document count from the mean clock arrival at
+the block's registers. The chip must therefore balance its tree so that the block's
+registers clock with its own, which means giving each clock pin its edge earlier by
+the block's mean insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` mean arrival (ns)
+     - ``clk_cfg`` mean arrival (ns)
+   * - ss
+     - 3.012
+     - 3.218
+   * - tt
+     - 1.686
+     - 1.783
+   * - ff
+     - 1.115
+     - 1.177
+
+These are from views-1, counted from an ideal edge at the pin. The models' clock tree
+paths give the first and last register of each tree on the same terms, for example
+2.407 to 3.783 ns for ``clk_core`` at ss.
+
+The project's clock check on route-5 measures every sink, clock gates included,
+before derates and with the SDC's driver at the pin. The targets are 3.5 ns of
+insertion and 0.7 ns of skew. The core tree misses both at ss and its skew at tt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion, first to last sink (ns)
+     - Skew (ns)
+   * - ``clk_core``
+     - ss
+     - 2.471 to 3.847
+     - 1.376
+   * - ``clk_core``
+     - tt
+     - 1.360 to 2.218
+     - 0.857
+   * - ``clk_core``
+     - ff
+     - 0.902 to 1.467
+     - 0.565
+   * - ``clk_cfg``
+     - ss
+     - 2.830 to 3.443
+     - 0.612
+   * - ``clk_cfg``
+     - tt
+     - 1.591 to 1.903
+     - 0.313
+   * - ``clk_cfg``
+     - ff
+     - 1.056 to 1.254
+     - 0.198
+
+Over both clocks together the skew equals the core's at each corner. The earliest
+core sink is clk1 of ``u_bil.u_fb0.u_macro`` and the latest is a flop of ``u_ldpc``.
+
+Port timing
+-----------
+
+The models give the following ranges over all ports, rise and fall, from the clock
+pin of each port's clock. Clock-to-output is read at 10 fF. Hold is positive and
+setup negative because every port register sees its clock one insertion delay after
+the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner (views-1)
+     - Clock-to-output (ns)
+     - Setup (ns)
+     - Hold (ns)
+   * - ss
+     - 4.145 to 7.573
+     - -2.390 to -0.152
+     - 0.507 to 2.532
+   * - tt
+     - 2.268 to 4.058
+     - -1.391 to -0.187
+     - 0.319 to 1.435
+   * - ff
+     - 1.497 to 2.652
+     - -0.940 to -0.161
+     - 0.249 to 1.001
+
+The AXI4-Lite ports are timed against ``clk_cfg`` and the rest against ``clk_core``,
+except that the scan chains that start or end on ``clk_cfg`` flops give ``scan_in[7]``,
+``scan_out[6]`` and ``scan_out[7]`` arcs to ``clk_cfg``. The longest clock-to-output
+is ``scan_out[5]``. Ports without any arc are the constant outputs
+(``w_req_pipe[5]``, ``s_axil_bresp[0]``, ``s_axil_rresp[0]``), the unread inputs
+(``e_pause`` in the base revision, address bits 1 and 0, ``s_axil_wdata[31:26]``)
+and ``test_mode`` and ``scan_en``.
+
+Resets and test controls
+------------------------
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer in their own domain, so the chip can drive them from any
+reset source without timing the release. The models give each reset a setup arc,
+which is the block's own bound of 6 ns from the pin to its synchronizer, and no
+hold arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - After release
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles
+     - the parity memories are cleared for 240 cycles before the first request
+   * - ``rst_cfg_n``
+     - 4 ``clk_cfg`` cycles
+     - every context reads zero, so no pipe is enabled until software writes one
+
+The two resets need no order. Each one acts alone as the interface document's
+section on clocks and resets describes, and the bench runs each alone and both
+together at these lengths. At power-up both must be low for at least their minimum
+lengths with both clocks running, since the lengths count clock cycles.
+
+``test_mode`` and ``scan_en`` must be low in functional operation. In shift mode
+both clocks run at 40 ns with aligned edges, both resets are held high, and the
+eight chains run from ``scan_in`` to ``scan_out`` on the south edge.
+
+Refresh pause
+-------------
+
+``e_pause`` comes from the frame builder on the east edge with the east budget of
+5.5 ns. The base revision ignores it: no logic reads it, and its models have no arc
+and no load on it. In the pause revision, while it is high, the cell
+writer holds on its current cell and the parity accumulator stops after its current
+entry, as the specification's section on ECO readiness describes. The chip should connect it in both revisions, so that
+one chip netlist serves either.
+
+The pause revision's views come from its own build folder, with ``e_pause`` taken out
+of the untimed ports, for example::
+
+    make views VIEWS_DIR=build/bicm_pause VIEWS_UNTIMED='w_req_pipe[5] s_axil_bresp[0] \
+      s_axil_rresp[0] s_axil_awaddr[0] s_axil_awaddr[1] s_axil_araddr[0] s_axil_araddr[1] \
+      s_axil_wdata[26] s_axil_wdata[27] s_axil_wdata[28] s_axil_wdata[29] s_axil_wdata[30] \
+      s_axil_wdata[31] test_mode scan_en'
+
+Power
+-----
+
+The block's supply pins are its met5 straps, which run the full width of the die and
+end at its west and east edges, so the chip's grid joins them there. Inside, met4
+stripes between the macros join the straps to the met1 rails, and the straps drop
+straight onto each SRAM's met4 ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Width (um)
+     - Pitch (um)
+     - Straps
+     - First strap, y (um)
+   * - VDD
+     - met5
+     - 3.2
+     - 54.4
+     - 57
+     - 63.68
+   * - VSS
+     - met5
+     - 3.2
+     - 54.4
+     - 58
+     - 36.48
+
+signoff-3 found 198.7 mW at tt and a static IR drop of 0.088% (1.58 mV), with the
+supply fed at every met5 strap. The chip can reach the straps only at the two edges,
+so the drop there will be larger and this figure is a lower bound. The specification's limit is 2.5%
+per rail, and the chip's own drop adds to the block's.
+
+SRAM views
+----------
+
+The ten sky130_sram_2kbyte_1rw1r_32x512_8 macros have only a typical Liberty view
+(TT, 1.8 V, 25 C), which the flow reads at every corner. The SDCs give them twice the
+cell derate (0.90 early, 1.10 late) to cover that. The following figures are
+therefore estimates:
+
+* every timing path through a macro, at every corner, among them the setup miss at
+  ss on the cell drain's read leg (signoff-3)
+* the SRAMs' 125.7 mW of the 198.7 mW at tt (signoff-3), and with it the IR drop
+* the load of the SRAM clock pins on the tree at ss and ff, and so the clock figures
+  at those pins
+
+No port arc in the models passes through a macro, since every port is registered at
+a flip-flop. They depend on the SRAM view only through the clock tree.
+
+Open items
+----------
+
+The block is not signed off. Every item that fails stands in signoff/pending with
+its figure. These matter at the chip:
+
+* Nine clock trunk nets are left open at a cell pin by the router, among them
+  ``clk_core`` and ``clk_cfg`` between the pin and the root buffer. LVS fails on them
+  (signoff-3), and their parasitics are partial in every SPEF, so the clock figures
+  above leave out that wire.
+* The core tree misses its insertion and skew targets (route-5), and port skew is
+  0.551 ns against 0.5 ns (signoff-3).
+* Setup is -0.735 ns at ss and hold down to -0.382 ns inside the block (signoff-3).
+  The models carry no internal path, so timing at the chip with them will not show
+  these.
+* 36 ports reach logic with no buffer between (signoff-3), so the chip's wire at
+  those pins loads the block's cells directly.
+* The pause revision's views are not written yet.
+* The models were read by OpenSTA and Yosys only, and the abstract has not been
+  through a chip-level router.

@@ -48,6 +48,7 @@ does not complete yet (runs/route-4.rst).
 - doc/interface.rst: ports, formats, registers and timing, as verified by the bench
 - doc/design_review.rst: the review findings and what covers each
 - doc/verification.rst: the model's checks, the bench's runs and the known weaknesses
+- doc/integration.rst: pins, clocks, resets, power and the hand-off views for the chip
 - runs/: a record of each run that decided something, and runs/runs.csv
 
 ## Building and testing
@@ -61,7 +62,8 @@ under `signoff`, the flow through global placement with its checks, the own chec
 (port structure, four-state reset simulation) and the early sign-off on the placed
 database. Other targets: `make test` (model, unit benches and bench only), `make
 synth`, `make place`, `make scan`, `make check-scan`, `make cts`, `make route`,
-`make eco`, `make gds`, `make vectors`, and `make signoff`, which rebuilds the block
+`make eco`, `make gds`, `make views` (the hand-off views of a finished block, with
+their check), `make vectors`, and `make signoff`, which rebuilds the block
 from a clean checkout to GDS, runs the own checks on the final netlist and database
 (port structure, four-state reset simulation, scan shift, clock insertion, skew and
 slew, floorplan and utilization) and then the sign-off command (about 90 minutes on
