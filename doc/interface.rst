@@ -108,7 +108,7 @@ Ports
      - in
      - 1
      - core
-     - frame builder's refresh pause; ignored in this revision
+     - frame builder's refresh pause, ignored by the base revision (see Refresh pause)
    * - ``fs_strobe``
      - in
      - 4
@@ -347,6 +347,142 @@ to the lowest pipe number. The comparison is pipelined, so a request reflects th
 pipes' state at most 8 cycles before ``w_req_valid`` rises. When the request rises,
 its block index is blocks per frame minus blocks left, and blocks left falls by
 one.
+
+Refresh pause
+-------------
+
+The frame builder raises ``e_pause`` while its DRAM refreshes. The base revision
+ignores the input, which reaches no flip-flop. In the pause revision (``bicm_pause``)
+it holds the two loops that fill the banks and the parity memories, and every cell
+leaves exactly as in the base, only later.
+
+``e_pause`` is registered at the pin, so its value in cycle n is the registered
+pause in cycle n + 1. In every cycle in which the registered pause is high:
+
+* the cell writer takes no cell and issues no new cell to its banks, so the next
+  cell waits at its input and the cells in its address pipeline keep their places;
+* the parity accumulator issues no window that begins an address-table entry. The
+  windows left of an entry already begun are issued one per cycle as usual, so the
+  accumulator stops only at the end of its current entry.
+
+Both go on in the first cycle in which the registered pause is low, which is the
+cycle after the first cycle with ``e_pause`` low. Reads and writes already issued
+complete in both units, and their bypasses follow them as in the base. At 64-QAM the
+second write of a cell that straddles two words is issued in the cycle after its
+first write even when the pause is high by then, because it finishes a cell already
+issued.
+
+The example runs at 16-QAM with a cell ready in every cycle. Entry B follows entry A,
+and windows are numbered 0 to 14 within an entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - ``e_pause``
+     - Registered pause
+     - Cell writer
+     - Accumulator
+   * - 0
+     - 0
+     - 0
+     - takes cell 10, issues cell 6
+     - window 10 of A
+   * - 1
+     - 1
+     - 0
+     - takes cell 11, issues cell 7
+     - window 11 of A
+   * - 2
+     - 1
+     - 1
+     - holds, cell 12 waits at the input and cell 8 waits for issue
+     - window 12 of A
+   * - 3
+     - 1
+     - 1
+     - holds
+     - window 13 of A
+   * - 4
+     - 1
+     - 1
+     - holds
+     - window 14 of A
+   * - 5
+     - 1
+     - 1
+     - holds
+     - holds before window 0 of B
+   * - 6
+     - 0
+     - 1
+     - holds
+     - holds
+   * - 7
+     - 0
+     - 0
+     - takes cell 12, issues cell 8
+     - window 0 of B
+   * - 8
+     - 0
+     - 0
+     - takes cell 13, issues cell 9
+     - window 1 of B
+
+Cells 6 and 7 go through their read, merge and write during the hold. Had
+``e_pause`` been high in cycles 1 to 3 only, the cell writer would have held in
+cycles 2 to 4 and the accumulator not at all.
+
+At the ports a pause changes only when things happen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - In the pause revision
+   * - ``e_cell_*``
+     - Every block leaves as the same 507 beats with the same ``e_cell_tuser``, in
+       the same order. ``e_cell_tvalid`` still rises only when a whole bank is full
+       and stays high until beat 506 has transferred, so a pause never opens a gap
+       inside a burst. It delays the filling of the next bank, so the gaps between
+       bursts grow. Banks already full drain as ``e_cell_tready`` allows.
+   * - ``w_req_*``
+     - A request still waits until the previous frame has passed the LDPC encoder, a
+       frame buffer is free and fewer than six banks are reserved, so it rises later.
+       A request already raised stays high until it transfers.
+   * - ``w_bb_*``
+     - Not held. After a request transfers, ``w_bb_tready`` follows Baseband frames
+       in, and the frame is written into its buffer during a pause.
+   * - ``fs_strobe``
+     - Acts as in the base.
+   * - registers
+     - No counter counts a pause. ``CNT_BLOCKS`` counts each block as it leaves.
+       ``STATUS`` bits 1 and 2 stay set while a held frame occupies a buffer.
+
+A request belongs to the pipe and interleaving frame chosen when it rises
+(Scheduling). A pause that delays a request past a frame-start strobe can therefore
+change its block index or leave blocks unrequested at the strobe, which are dropped
+and counted in ``CNT_UNFINISHED``, as a late answer from mode adaptation or a long
+stall on ``e_cell_tready`` can in the base. For the same requests the cells at
+``e_cell`` are the base's.
+
+A pause may last any length of time, a whole frame or more. The cell writer and the
+accumulator keep their state throughout. During a long pause the full banks drain and
+``e_cell_tvalid`` then stays low, the frame in the accumulator waits after its
+current entry and no further request is raised. When the pause ends, both loops go on
+from the held cell and the next entry.
+
+The pause register is cleared by ``rst_core_n`` like every other core flip-flop. It
+first samples ``e_pause`` at the third rising edge of ``clk_core`` after
+``rst_core_n`` rises, so ``e_pause`` high in the first cycle after the reset holds
+from the second cycle, as in any other cycle. Nothing can be held so early, because
+the 240-cycle parity clear runs first and no block has reached the cell writer. The
+parity clear, the staircase passes and everything outside the two loops are never
+held. ``rst_cfg_n`` has no effect on the pause.
+
+Each cycle of registered pause costs the cell writer one cycle, except a cycle it
+spends on the second write of a straddling cell, in which it takes no cell anyway.
+The accumulator loses only the paused cycles after the end of its current entry.
 
 Register map
 ------------

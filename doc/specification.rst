@@ -462,3 +462,38 @@ issued always complete and the bypasses follow the entries in flight cycle by
 cycle, so holding either enable low changes nothing but timing. Spare cells, among
 them scan flops, are placed after global placement near those two enables and the
 ``e_pause`` input.
+
+Pause revision
+--------------
+
+The pause revision, ``bicm_pause``, is the base with the refresh pause connected.
+Its cycle rule and what it shows at the ports are in the interface document
+(Interface of bicm, Refresh pause). The change adds one flip-flop and a few gates to
+the routed base.
+
+* The pause register samples ``e_pause`` at the pin on ``clk_core`` and is cleared by
+  the core reset, like the strobe register.
+* ``cell_advance`` also goes low while the registered pause is high. The second write
+  of a straddling cell does not wait for ``cell_advance``, so it completes as in the
+  base.
+* ``entry_advance`` is gated after its flip-flop, while the registered pause is high
+  and the window count is zero, so that only the first window of an entry waits. Every
+  reader of the net, the issue stage's own next-state logic included, sees the gated
+  value, which is how the accumulator's hold test forces it.
+
+The registered pause reaches these two enables and nothing else. Holding
+``entry_advance`` low in any window only delays the accumulator, as its hold test
+shows (Verification, Unit benches). The pause stops it at the end of an entry because
+that is the specified behaviour, not because of a hazard.
+
+A block takes the longer of its LDPC and its cell write plus the request's lead, and
+a pause holds both loops at once, so a block's period grows by about the length of
+the pause within it. At 64-QAM the bench measures 3,064 cycles per block, so up to
+about 930 cycles of pause per block still meet the required 4,000. The throughput
+figure itself is measured without a pause.
+
+The model's tests hold the cycle rule of both loops, and show that with random
+pauses the cell writer issues the base's writes in the base's order and the banks
+and parity come out equal. The bench's pause run compares the port trace with a run
+without the pause, which holds only for the base. For the pause revision it must
+compare the bursts and their order instead, since the trace then differs by design.

@@ -17,7 +17,12 @@ codeword against it; check every BCH codeword for divisibility by the generator;
 check every permutation (parity interleave, column twist, demultiplexer,
 L\ :sub:`r` for several r, the whole position map) for being a bijection; round-trip
 the port formats; and check the earliest-deadline choice across the wrap of the
-16-bit time. Each check has a negative case that must fail.
+16-bit time. The model also holds the cycle rule of the refresh pause for the cell
+writer and the parity accumulator (Interface of bicm, Refresh pause). Its tests run
+both loops under random, alternating and frame-long pauses, check each cycle against
+the rule, and rebuild the bank from the cell writer's writes and the parity from the
+accumulator's windows, which must equal the encoder's. Each check has a negative case
+that must fail.
 
 Because the parity-check test builds H from the same table, a mistyped address
 would pass it. For rates 1/3, 2/5, 3/5 and 2/3 the addresses fall evenly over the

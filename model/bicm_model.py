@@ -388,3 +388,106 @@ class Scheduler:
             now = start + slot * step
             grants.append((now & 0xFFFF, self.request(now)))
         return grants
+
+
+# REFRESH PAUSE
+# Cycle order of the two loops that the pause revision holds. Cycle 0 is the first cycle after the core
+# reset, with the pause register still clear, and every cell or group is ready as soon as it is wanted.
+# A pause trace holds e_pause per cycle and is low past its end.
+
+WRITER_STAGES = 4
+ENTRY_WINDOWS = 15
+WINDOW_BITS = 24
+
+
+def registered_pause(pause, cycle):
+    return 0 < cycle <= len(pause) and bool(pause[cycle - 1])
+
+
+def cell_straddles(constellation, block):
+    eta, _ = constellation_parameters(constellation)
+    offsets = (cell_positions(constellation, block) * eta) % WORD_BITS
+    return offsets + eta > WORD_BITS
+
+
+def cell_writer_schedule(straddles, pause):
+    # Returns the intake cycle of every cell and the issue order of the word writes as (cycle, cell, upper)
+    cells = len(straddles)
+    takes = []
+    writes = []
+    stages = [None] * WRITER_STAGES
+    second = None
+    cycle = 0
+    while len(takes) < cells or stages != [None] * WRITER_STAGES or second is not None:
+        if second is not None:
+            writes.append((cycle, second, True))
+            second = None
+        elif not registered_pause(pause, cycle):
+            issued = stages[-1]
+            if issued is not None:
+                writes.append((cycle, issued, False))
+                if straddles[issued]:
+                    second = issued
+            taken = len(takes)
+            if taken < cells:
+                takes.append(cycle)
+                stages = [taken] + stages[:-1]
+            else:
+                stages = [None] + stages[:-1]
+        cycle += 1
+    return takes, writes
+
+
+def write_bank(constellation, block, cells, writes):
+    eta, _ = constellation_parameters(constellation)
+    streams = cell_positions(constellation, block) * eta
+    cell_mask = (1 << eta) - 1
+    word_mask = (1 << WORD_BITS) - 1
+    words = [0] * OUTPUT_BEATS
+    for _, cell, upper in writes:
+        stream = int(streams[cell])
+        offset = stream % WORD_BITS
+        shift = WORD_BITS if upper else 0
+        bits = ((int(cells[cell]) & cell_mask) << offset >> shift) & word_mask
+        mask = (cell_mask << offset >> shift) & word_mask
+        word = stream // WORD_BITS + int(upper)
+        words[word] = (words[word] & ~mask) | bits
+    return words
+
+
+def ldpc_entries(rate):
+    return [(group, address)
+            for group, addresses in enumerate(tables.LDPC_ADDRESSES[rate])
+            for address in addresses]
+
+
+def accumulator_schedule(entry_count, pause):
+    # Issue order of the accumulation windows as (cycle, entry, window)
+    windows = []
+    entry = 0
+    window = 0
+    cycle = 0
+    while entry < entry_count:
+        if window > 0 or not registered_pause(pause, cycle):
+            windows.append((cycle, entry, window))
+            window += 1
+            if window == ENTRY_WINDOWS:
+                entry += 1
+                window = 0
+        cycle += 1
+    return windows
+
+
+def accumulate_windows(rate, bch_bits, windows):
+    _, kldpc, q = code_parameters(rate)
+    parity_bits = tables.NLDPC - kldpc
+    bch_bits = np.asarray(bch_bits, dtype=np.uint8)
+    entries = ldpc_entries(rate)
+    sums = np.zeros(parity_bits, dtype=np.uint8)
+    for _, entry, window in windows:
+        group, address = entries[entry]
+        offsets = np.arange(window * WINDOW_BITS, (window + 1) * WINDOW_BITS)
+        np.bitwise_xor.at(sums, (address + offsets * q) % parity_bits,
+                          bch_bits[group * tables.GROUP_SIZE + offsets])
+    parity = np.bitwise_xor.accumulate(sums)
+    return np.concatenate([bch_bits, parity])

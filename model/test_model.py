@@ -438,6 +438,241 @@ def test_scheduler_serves_until_empty():
     assert grants[2][0] == 0x0000
 
 
+# REFRESH PAUSE
+
+def pause_trace(seed, cycles, longest):
+    # Runs of e_pause high and low with lengths drawn from 1 to longest
+    rng = np.random.default_rng(seed)
+    trace = []
+    level = int(rng.integers(0, 2))
+    while len(trace) < cycles:
+        trace += [level] * int(rng.integers(1, longest + 1))
+        level ^= 1
+    return trace[:cycles]
+
+
+PAUSE_TRACES = {
+    "none": [],
+    "short runs": pause_trace(1, 12000, 3),
+    "long runs": pause_trace(2, 12000, 60),
+    "alternate": [1, 0] * 6000,
+    "whole frame": [1] * 9000,
+}
+
+
+def second_write_cycles(writes):
+    return {cycle for cycle, _, upper in writes if upper}
+
+
+def writer_problems(takes, writes, base_writes, pause):
+    problems = []
+    if [event[1:] for event in writes] != [event[1:] for event in base_writes]:
+        problems.append("write order differs from the run without a pause")
+    seconds = second_write_cycles(writes)
+    firsts = {cycle: cell for cycle, cell, upper in writes if not upper}
+    intake = set(takes)
+    if len(intake) != len(takes) or takes != sorted(takes):
+        problems.append("cells taken out of order")
+    for cycle in intake | set(firsts):
+        if model.registered_pause(pause, cycle):
+            problems.append(f"advance in paused cycle {cycle}")
+        if cycle in seconds:
+            problems.append(f"advance beside a second write in cycle {cycle}")
+    for cycle, cell, upper in writes:
+        if upper and firsts.get(cycle - 1) != cell:
+            problems.append(f"second write of cell {cell} not in the cycle after its first")
+    # Resume: every free cycle with work left advances
+    last = max(cycle for cycle, _, _ in writes)
+    for cycle in range(last + 1):
+        free = not model.registered_pause(pause, cycle) and cycle not in seconds
+        work_left = cycle <= takes[-1] or cycle <= max(firsts)
+        if free and work_left and cycle not in intake and cycle not in firsts:
+            problems.append(f"idle in free cycle {cycle}")
+    return problems
+
+
+def accumulator_problems(windows, base_windows, pause):
+    problems = []
+    if [event[1:] for event in windows] != [event[1:] for event in base_windows]:
+        problems.append("window order differs from the run without a pause")
+    previous_cycle = -1
+    for cycle, entry, window in windows:
+        if window > 0 and cycle != previous_cycle + 1:
+            problems.append(f"entry {entry} held before window {window}")
+        if window == 0:
+            if model.registered_pause(pause, cycle):
+                problems.append(f"entry {entry} started in paused cycle {cycle}")
+            for free in range(previous_cycle + 1, cycle):
+                if not model.registered_pause(pause, free):
+                    problems.append(f"entry {entry} not started in free cycle {free}")
+                    break
+        previous_cycle = cycle
+    return problems
+
+
+@pytest.mark.parametrize("constellation", CONSTELLATIONS)
+@pytest.mark.parametrize("trace", sorted(PAUSE_TRACES))
+def test_pause_cell_writer_rule(constellation, trace):
+    pause = PAUSE_TRACES[trace]
+    straddles = model.cell_straddles(constellation, 3)
+    _, base_writes = model.cell_writer_schedule(straddles, [])
+    takes, writes = model.cell_writer_schedule(straddles, pause)
+    assert writer_problems(takes, writes, base_writes, pause) == []
+
+
+@pytest.mark.parametrize("constellation", CONSTELLATIONS)
+@pytest.mark.parametrize("seed", range(3))
+def test_pause_keeps_cell_stream(constellation, seed):
+    rate = (seed + constellation) % len(RATES)
+    block = BLOCKS[seed + 2]
+    frame = random_frame(rate, 40 + seed)
+    cells = model.encode_stages(rate, constellation, block, frame)["cells"]
+    straddles = model.cell_straddles(constellation, block)
+    _, base_writes = model.cell_writer_schedule(straddles, [])
+    _, writes = model.cell_writer_schedule(straddles, pause_trace(50 + seed, 12000, 40))
+    expected = model.encode_block(rate, constellation, block, frame)
+    assert model.write_bank(constellation, block, cells, base_writes) == expected
+    assert model.write_bank(constellation, block, cells, writes) == expected
+    assert writes[-1][0] > base_writes[-1][0]
+
+
+@pytest.mark.parametrize("rate", RATES)
+@pytest.mark.parametrize("trace", sorted(PAUSE_TRACES))
+def test_pause_accumulator_rule(rate, trace):
+    pause = PAUSE_TRACES[trace]
+    entries = len(model.ldpc_entries(rate))
+    base_windows = model.accumulator_schedule(entries, [])
+    windows = model.accumulator_schedule(entries, pause)
+    assert accumulator_problems(windows, base_windows, pause) == []
+
+
+@pytest.mark.parametrize("rate", RATES)
+def test_pause_keeps_parity(rate):
+    bch_bits = model.bch_encode(rate, random_frame(rate, 60 + rate))
+    entries = len(model.ldpc_entries(rate))
+    windows = model.accumulator_schedule(entries, pause_trace(70 + rate, 3000, 40))
+    codeword = model.accumulate_windows(rate, bch_bits, windows)
+    assert np.array_equal(codeword, model.ldpc_encode(rate, bch_bits))
+    assert satisfies_parity_checks(rate, codeword)
+
+
+def test_pause_whole_frame():
+    # Held from the first cycle: the writer takes cell 0 and the accumulator finishes entry 0 first
+    length = 9000
+    pause = PAUSE_TRACES["whole frame"]
+    straddles = model.cell_straddles(2, 0)
+    _, base_writes = model.cell_writer_schedule(straddles, [])
+    takes, writes = model.cell_writer_schedule(straddles, pause)
+    assert takes[:2] == [0, length + 1]
+    assert writes[-1][0] - base_writes[-1][0] == length
+    base_windows = model.accumulator_schedule(120, [])
+    windows = model.accumulator_schedule(120, pause)
+    assert [cycle for cycle, _, _ in windows[:16]] == list(range(15)) + [length + 1]
+    assert windows[-1][0] - base_windows[-1][0] == length + 1 - model.ENTRY_WINDOWS
+
+
+def test_pause_first_cycle_after_reset():
+    # e_pause high in cycle 0 leaves cycle 0 free and holds cycle 1
+    straddles = model.cell_straddles(1, 0)
+    takes, _ = model.cell_writer_schedule(straddles, [1])
+    assert takes[:3] == [0, 2, 3]
+    windows = model.accumulator_schedule(2, [1])
+    assert [cycle for cycle, _, window in windows if window == 0] == [0, 15]
+
+
+def test_pause_entry_boundary():
+    # Registered high in cycle 15, the first free cycle for entry 1, and in cycle 16 past it
+    starts = [[cycle for cycle, _, window in model.accumulator_schedule(2, pause) if window == 0]
+              for pause in ([0] * 14 + [1], [0] * 15 + [1], [0] * 14 + [1, 1])]
+    assert starts == [[0, 16], [0, 15], [0, 17]]
+
+
+def test_pause_interface_example():
+    # The interface document's table: cycle 0 there is cycle 10 here, at 16-QAM
+    pause = [0] * 11 + [1] * 5
+    takes, writes = model.cell_writer_schedule(model.cell_straddles(1, 0), pause)
+    taken = {cycle - 10: cell for cell, cycle in enumerate(takes) if 10 <= cycle <= 18}
+    issued = {cycle - 10: cell for cycle, cell, _ in writes if 10 <= cycle <= 18}
+    windows = {cycle - 10: (entry, window) for cycle, entry, window in model.accumulator_schedule(3, pause)
+               if 10 <= cycle <= 18}
+    assert taken == {0: 10, 1: 11, 7: 12, 8: 13}
+    assert issued == {0: 6, 1: 7, 7: 8, 8: 9}
+    assert windows == {0: (0, 10), 1: (0, 11), 2: (0, 12), 3: (0, 13), 4: (0, 14), 7: (1, 0), 8: (1, 1)}
+    short = model.accumulator_schedule(3, [0] * 11 + [1] * 3)
+    assert [cycle for cycle, _, window in short if window == 0] == [0, 15, 30]
+
+
+def damaged_writer_schedules(straddles, pause):
+    takes, writes = model.cell_writer_schedule(straddles, pause)
+    paused = next(cycle for cycle in range(1, len(pause) + 1) if model.registered_pause(pause, cycle))
+    resumed = next(cycle for cycle in range(paused, len(pause) + 2) if not model.registered_pause(pause, cycle))
+    upper = next(index for index, event in enumerate(writes) if event[2] and model.registered_pause(pause, event[0]))
+    first = next(index for index, event in enumerate(writes) if not event[2] and event[0] > paused)
+
+    lost = writes[:first] + writes[first + 1:]
+    yield "lost cell", "write order differs", takes, lost
+
+    # The pause gating the whole issue stage drops a pending second write
+    dropped = writes[:upper] + writes[upper + 1:]
+    yield "second write dropped", "write order differs", takes, dropped
+
+    swapped = list(writes)
+    swapped[first] = (writes[first][0], *writes[first + 1][1:])
+    swapped[first + 1] = (writes[first + 1][0], *writes[first][1:])
+    yield "cells swapped", "write order differs", takes, swapped
+
+    late_takes = [cycle + (cycle >= resumed) for cycle in takes]
+    late_writes = [(cycle + (cycle >= resumed), cell, upper) for cycle, cell, upper in writes]
+    yield "late resume", f"idle in free cycle {resumed}", late_takes, late_writes
+
+    early = sorted(set(takes) | {paused})
+    yield "taken while paused", f"advance in paused cycle {paused}", early, writes
+
+
+def test_pause_writer_checks_reject_damaged_schedule():
+    constellation, block, rate = 2, 1, 3
+    frame = random_frame(rate, 80)
+    cells = model.encode_stages(rate, constellation, block, frame)["cells"]
+    expected = model.encode_block(rate, constellation, block, frame)
+    straddles = model.cell_straddles(constellation, block)
+    pause = pause_trace(81, 4000, 20)
+    _, base_writes = model.cell_writer_schedule(straddles, [])
+    for name, problem, takes, writes in damaged_writer_schedules(straddles, pause):
+        problems = writer_problems(takes, writes, base_writes, pause)
+        assert any(found.startswith(problem) for found in problems), name
+    for name, _, _, writes in list(damaged_writer_schedules(straddles, pause))[:2]:
+        assert model.write_bank(constellation, block, cells, writes) != expected, name
+
+
+def test_pause_accumulator_checks_reject_damaged_schedule():
+    rate = 4
+    entries = len(model.ldpc_entries(rate))
+    pause = pause_trace(90, 3000, 20)
+    bch_bits = model.bch_encode(rate, random_frame(rate, 91))
+    base_windows = model.accumulator_schedule(entries, [])
+    windows = model.accumulator_schedule(entries, pause)
+    start = next(index for index, event in enumerate(windows)
+                 if event[2] == 0 and event[1] > 0 and windows[index - 1][0] + 1 < event[0])
+    entry = windows[start][1]
+
+    early = list(windows)
+    early[start] = (windows[start - 1][0] + 1, *windows[start][1:])
+    middle = [(cycle + (index >= start + 5), *event) for index, (cycle, *event) in enumerate(windows)]
+    late = [(cycle + (index >= start), *event) for index, (cycle, *event) in enumerate(windows)]
+    lost = windows[:start] + windows[start + 1:]
+    cases = [
+        ("early start", early, f"entry {entry} started in paused cycle"),
+        ("held mid-entry", middle, f"entry {entry} held before window 5"),
+        ("late start", late, f"entry {entry} not started in free cycle {windows[start][0]}"),
+        ("lost window", lost, "window order differs"),
+    ]
+    for name, damaged, problem in cases:
+        problems = accumulator_problems(damaged, base_windows, pause)
+        assert any(found.startswith(problem) for found in problems), name
+    codeword = model.accumulate_windows(rate, bch_bits, lost)
+    assert not np.array_equal(codeword, model.ldpc_encode(rate, bch_bits))
+
+
 # VECTORS
 
 def read_hex(path):
