@@ -175,3 +175,155 @@ document. The plan and the specification carry every fix below.
 
 Open against the requirements: at 64-QAM a bank takes 16 cells in 18 cycles, since
 one write port cannot place 2,700 six-bit cells in 512 words without straddles.
+
+Pause revision
+--------------
+
+A third round (P1 to P10) read the refresh-pause sections of the interface document
+and the specification against the requirements, the RTL of both named enables and
+the routed base of route-5. At RTL the cycle rule holds with the registered pause
+brought to the two enables alone. These cases were worked through and found sound:
+
+* a 64-QAM straddle whose second write falls in the first paused cycle
+* a pause at a bank boundary, since the base permutation, the shift P(r) and the bank
+  pointer step only with the intake
+* the parity clear and both staircase passes, which are never held
+* reads and writes in flight, whose bypass matches follow valid entries only, so the
+  bubbles of a pause cannot hit
+* frame-start strobes, and the ``e_cell`` handshake, since the drain is not held
+
+A trial of the RTL change on a scratch copy (the pause register and the two gated
+enables) delivered every block equal to the model with pauses from one cycle to
+26,012 cycles at all four constellations. The findings below concern the netlist,
+the documents' claims and the tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - In the route-5 netlist ``cell_advance`` is not one net. ``cell_ready``, an
+       inverter of ``second_pending``, enables the intake and the stage data
+       registers, but the stage valid registers hold on ``second_pending`` directly
+       and ``issue_valid`` is the OR of ``second_pending`` and ``stage4_valid``. An
+       ECO that gates ``cell_ready`` alone lets the valids move on and issues the
+       held stage-4 cell again in every paused cycle. An RTL copy built that way
+       delivered 0 of 6 blocks in about 450,000 cycles with 5-cycle pauses, yet passed
+       a run with 200-cycle pauses.
+     - serious
+     - The specification (ECO readiness, Pause revision) now names every point the
+       pause must reach in the cell writer: ``cell_ready``, the hold of every stage
+       valid register, and ``stage4_valid`` where it enters ``issue_valid`` and the
+       set of ``second_pending``.
+     - ``rtl`` check of ``signoff/bicm_pause.toml`` (the ECO netlist against the
+       patched RTL); ``gatesim`` of the same configuration with the pause runs
+   * - P2
+     - ``entry_advance``'s flip-flop output is also the scan data input of
+       ``entry_shift_reg``, and ``stage4_valid`` is that of a ``second_op`` flop.
+       A gate after the flip-flop for every reader puts the pause gate into a scan
+       chain, so shifted data depends on the pause and window-count flops.
+     - serious
+     - The specification now keeps scan data pins on the base's flip-flop outputs,
+       and the pause flop joins a chain between two core flip-flops.
+     - ``make check-scan`` on the ECO netlist, both patterns through all eight chains
+   * - P3
+     - The specification promised spare cells near both enables and an ``e_pause``
+       input buffer. The routed base has neither. The pin is on the east edge, about
+       2,060 um (Manhattan) from ``entry_advance``'s flip-flop and 890 um from
+       ``second_pending``'s, and both must see the registered pause in the same
+       cycle. The worst path from ``entry_advance`` has 3.81 ns of setup slack at ss.
+     - serious
+     - The specification now says that the change adds all its cells (the flip-flop
+       at the pin, repeaters, a gate beside each enable) within the 150 allowed, and
+       must keep that path's slack positive.
+     - ``slack`` and ``frozen`` checks of ``signoff/bicm_pause.toml``; the ECO run's
+       record with its added and moved cell counts
+   * - P4
+     - "Every cell leaves exactly as in the base" and "in the same order" fail when a
+       pause delays a request past a strobe of its multiplex: the request takes the
+       new frame's block index, or blocks are dropped and counted. Nothing said
+       that with ``e_pause`` low the revision must be cycle-exact with the base.
+     - minor
+     - The interface (Refresh pause) now states equality for the same requests, and
+       cycle-for-cycle equality while ``e_pause`` stays low. A strobe that meets a
+       long pause changes the requests as a stall on ``e_cell_tready`` does in the
+       base.
+     - pause-revision bench: every other run with ``e_pause`` low, the workload's
+       trace against ``tests/cases/workload_trace.hex`` included; the pause run
+       comparing its list of bursts (``e_cell_tuser`` and 507 beats) with a run
+       without pauses; a strobe inside a long pause, checked by the scheduler
+       reference and ``CNT_UNFINISHED``
+   * - P5
+     - "During a long pause no further request is raised" is false. The staircase is
+       never held, so a frame can pass the LDPC encoder during the pause and the next
+       request rises. In trial runs whose longest pauses were 11,883 to 26,012
+       cycles, one request rose and a whole baseband frame (198 or 333 beats) was
+       taken in within a single pause.
+     - minor
+     - The interface now says that a request can rise while no frame is held in the
+       accumulator, and that its frame waits before its first entry, so at most one
+       request rises during one pause.
+     - pause-revision bench, long-pause segment counting ``w_req_valid`` rises in
+       each pause and failing at two
+   * - P6
+     - "Each cycle of registered pause costs the cell writer one cycle" is not so
+       while the writer has no cell, and "about 930 cycles of pause per block" holds
+       only for the pause within one block's interval. In the trial at 64-QAM, 930
+       paused cycles in every 4,000 gave 3,994 cycles per block, but 500 in every
+       3,500 gave 4,046, because two pauses fell into one block.
+     - minor
+     - The interface now says at most one cycle, and the specification says within
+       the interval of any one block, with short pauses adding up.
+     - pause-revision workload segment with a periodic pause of 930 cycles in 4,000,
+       printing its own figure, which must stay at or below 4,000
+   * - P7
+     - The bench cannot check the pause revision as it stands. Its pause run compares
+       the port trace with a quiet run, which differs by design (on the trial copy it
+       failed with "e_pause changed the port trace"). Its 40,000-cycle no-progress
+       watchdog fails legal traffic under long pauses (seen with pauses of up to
+       20,000 cycles at QPSK, no block out by cycle 51,072). Its toggling, in runs of
+       about 16 cycles at 64-QAM and 256-QAM only, never holds a block for long.
+     - serious
+     - None in the design. The pause revision's bench compares burst lists instead of
+       traces, counts only unpaused cycles in its watchdog, and pauses for longer than
+       one block at every constellation, within the 40 s budget.
+     - pause-revision bench pause run with those segments, seen to fail once on a
+       burst list with two blocks swapped and once on the RTL copy of P1
+   * - P8
+     - In the base ``cell_ready`` is low for at most one cycle at a time and only at
+       64-QAM, so the bit interleaver's drain and its six-entry cell queue have never
+       been held longer. The queue's entry-3 hold mutant survives for that reason,
+       and ``cil_hold_tb`` feeds the cell interleaver from its own source. A pause
+       holds them for any length at every constellation.
+     - minor
+     - None needed so far, since the trial passed at every constellation, but no
+       committed test covers it.
+     - pause-revision bench long-pause segment at QPSK, 16-QAM, 64-QAM and 256-QAM;
+       ``mutants`` check of the pause configuration, which must kill the queue's
+       entry-3 hold mutant
+   * - P9
+     - The cycle rule is stated at the two enables, which the top-level bench sees
+       only through the ports, and the unit benches force the enables instead of
+       driving a pause. No bench checks that a paused cycle takes no cell, that the
+       second write still goes ahead, that only window 0 of an entry waits, or that
+       both loops resume in the first unpaused cycle.
+     - minor
+     - None in the documents, since the rule is exact and checkable inside the units.
+     - unit benches of the pause patch driving the registered pause, asserting those
+       four points every cycle against ``model.cell_writer_schedule`` and
+       ``model.accumulator_schedule``, each seen to fail on a copy that resumes a
+       cycle late
+   * - P10
+     - "Nothing can be held so early" leaves the first-cycle rule after a reset with
+       no effect at the ports. What the ports can show is that the parity clear is
+       never held.
+     - minor
+     - None. The first request's cycle is the check.
+     - pause-revision resets run: ``e_pause`` high from before the release of
+       ``rst_core_n`` through the first block, ``w_req_valid`` rising in the same
+       cycle as with ``e_pause`` low, and the first burst equal to the model's

@@ -353,8 +353,9 @@ Refresh pause
 
 The frame builder raises ``e_pause`` while its DRAM refreshes. The base revision
 ignores the input, which reaches no flip-flop. In the pause revision (``bicm_pause``)
-it holds the two loops that fill the banks and the parity memories, and every cell
-leaves exactly as in the base, only later.
+it holds the two loops that fill the banks and the parity memories. For the same
+requests every cell leaves as in the base, only later. While ``e_pause`` stays low,
+every port of the pause revision behaves cycle for cycle as in the base.
 
 ``e_pause`` is registered at the pin, so its value in cycle n is the registered
 pause in cycle n + 1. In every cycle in which the registered pause is high:
@@ -441,11 +442,12 @@ At the ports a pause changes only when things happen.
    * - Port
      - In the pause revision
    * - ``e_cell_*``
-     - Every block leaves as the same 507 beats with the same ``e_cell_tuser``, in
-       the same order. ``e_cell_tvalid`` still rises only when a whole bank is full
-       and stays high until beat 506 has transferred, so a pause never opens a gap
-       inside a burst. It delays the filling of the next bank, so the gaps between
-       bursts grow. Banks already full drain as ``e_cell_tready`` allows.
+     - For the same requests, every block leaves as the same 507 beats with the same
+       ``e_cell_tuser``, in the same order. ``e_cell_tvalid`` still rises only when
+       a whole bank is full and stays high until beat 506 has transferred, so a
+       pause never opens a gap inside a burst. It delays the filling of the next
+       bank, so the gaps between bursts grow. Banks already full drain as
+       ``e_cell_tready`` allows.
    * - ``w_req_*``
      - A request still waits until the previous frame has passed the LDPC encoder, a
        frame buffer is free and fewer than six banks are reserved, so it rises later.
@@ -463,14 +465,16 @@ A request belongs to the pipe and interleaving frame chosen when it rises
 (Scheduling). A pause that delays a request past a frame-start strobe can therefore
 change its block index or leave blocks unrequested at the strobe, which are dropped
 and counted in ``CNT_UNFINISHED``, as a late answer from mode adaptation or a long
-stall on ``e_cell_tready`` can in the base. For the same requests the cells at
-``e_cell`` are the base's.
+stall on ``e_cell_tready`` can in the base.
 
 A pause may last any length of time, a whole frame or more. The cell writer and the
 accumulator keep their state throughout. During a long pause the full banks drain and
-``e_cell_tvalid`` then stays low, the frame in the accumulator waits after its
-current entry and no further request is raised. When the pause ends, both loops go on
-from the held cell and the next entry.
+``e_cell_tvalid`` then stays low, and the frame in the accumulator waits after its
+current entry. A request can still rise while no frame is held in the accumulator,
+for example once a frame has passed the LDPC encoder during the pause (its staircase
+is never held). That request's frame is taken in and waits before its first entry,
+and no further request rises, so at most one request rises during one pause. When
+the pause ends, both loops go on from the held cell and the next entry.
 
 The pause register is cleared by ``rst_core_n`` like every other core flip-flop. It
 first samples ``e_pause`` at the third rising edge of ``clk_core`` after
@@ -480,9 +484,10 @@ the 240-cycle parity clear runs first and no block has reached the cell writer. 
 parity clear, the staircase passes and everything outside the two loops are never
 held. ``rst_cfg_n`` has no effect on the pause.
 
-Each cycle of registered pause costs the cell writer one cycle, except a cycle it
-spends on the second write of a straddling cell, in which it takes no cell anyway.
-The accumulator loses only the paused cycles after the end of its current entry.
+Each cycle of registered pause costs the cell writer at most one cycle. It costs
+nothing in a cycle the writer spends on the second write of a straddling cell, or
+while it has no cell at its input or in its address pipeline. The accumulator loses
+at most the paused cycles after the end of its current entry.
 
 Register map
 ------------

@@ -481,9 +481,18 @@ parity accumulator finish its current entry. Each unit keeps its advance in one
 named enable (``cell_advance`` in the cell writer: cell intake and address issue;
 ``entry_advance`` in the accumulator: the issue stage). Reads and writes already
 issued always complete and the bypasses follow the entries in flight cycle by
-cycle, so holding either enable low changes nothing but timing. Spare cells, among
-them scan flops, are placed after global placement near those two enables and the
-``e_pause`` input.
+cycle, so holding either enable low changes nothing but timing.
+
+Each enable is one net in the RTL, but in the routed base (route-5) only
+``entry_advance`` still is, as the output of its own flip-flop. Synthesis merged
+``cell_advance`` into the logic of ``second_pending``: an inverter drives
+``cell_ready``, which enables the intake and the address stages' data registers,
+while the stage valid registers hold on ``second_pending`` directly and
+``issue_valid`` is the OR of ``second_pending`` and ``stage4_valid``, which also
+feeds the set of ``second_pending``. Gating ``cell_ready`` alone leaves the valids
+moving and issues the held stage-4 cell again in every paused cycle. No spare cells
+were placed in the base, and ``e_pause`` has no input buffer, so the change adds
+every cell it needs.
 
 Pause revision
 --------------
@@ -491,17 +500,28 @@ Pause revision
 The pause revision, ``bicm_pause``, is the base with the refresh pause connected.
 Its cycle rule and what it shows at the ports are in the interface document
 (Interface of bicm, Refresh pause). The change adds one flip-flop and a few gates to
-the routed base.
+the routed base, plus the repeaters that carry the registered pause from the east
+pin to the accumulator.
 
 * The pause register samples ``e_pause`` at the pin on ``clk_core`` and is cleared by
   the core reset, like the strobe register.
 * ``cell_advance`` also goes low while the registered pause is high. The second write
   of a straddling cell does not wait for ``cell_advance``, so it completes as in the
-  base.
+  base. In the netlist the pause gates ``cell_ready``, the hold of every stage valid
+  register, and ``stage4_valid`` where it enters ``issue_valid`` and the set of
+  ``second_pending``.
 * ``entry_advance`` is gated after its flip-flop, while the registered pause is high
   and the window count is zero, so that only the first window of an entry waits. Every
-  reader of the net, the issue stage's own next-state logic included, sees the gated
-  value, which is how the accumulator's hold test forces it.
+  functional reader of the net, the issue stage's own next-state logic included, sees
+  the gated value, which is how the accumulator's hold test forces it.
+* Scan data inputs stay on the flip-flop outputs that they read in the base
+  (``entry_advance`` feeds the next flop of its chain, and ``stage4_valid`` another),
+  so that scan shift never passes through a pause gate. The pause flip-flop joins a
+  chain between two flip-flops of the core clock.
+* The pause flip-flop sits at the east pin and both enables must see it in the same
+  cycle. ``entry_advance``'s flip-flop lies about 2,060 um (Manhattan) from the pin
+  in route-5, and its worst path has 3.81 ns of setup slack at ss, which the
+  repeaters and the gate must leave positive.
 
 The registered pause reaches these two enables and nothing else. Holding
 ``entry_advance`` low in any window only delays the accumulator, as its hold test
@@ -511,8 +531,9 @@ that is the specified behaviour, not because of a hazard.
 A block takes the longer of its LDPC and its cell write plus the request's lead, and
 a pause holds both loops at once, so a block's period grows by about the length of
 the pause within it. At 64-QAM the bench measures 3,064 cycles per block, so up to
-about 930 cycles of pause per block still meet the required 4,000. The throughput
-figure itself is measured without a pause.
+about 930 cycles of pause within the interval of any one block still meet the
+required 4,000. Short pauses that fall into one block's interval add up. The
+throughput figure itself is measured without a pause.
 
 The model's tests hold the cycle rule of both loops, and show that with random
 pauses the cell writer issues the base's writes in the base's order and the banks
