@@ -438,3 +438,36 @@ signoff: $(BUILD_DIR)/final.gds
 	$(MAKE) check-floorplan CHECK_ODB=$(BUILD_DIR)/final.odb || status=1; \
 	signoff run signoff/bicm.toml -j $(THREADS) || status=1; \
 	if [ $$status != 0 ]; then echo "make signoff: a check failed (see above)"; fi; exit $$status
+
+# PAUSE REVISION
+# The refresh-pause revision is the frozen base plus the patches in eco/, each applied to a fresh
+# copy under PAUSE_DIR. A patch that does not apply exactly fails the target.
+PAUSE_DIR := build/bicm_pause
+PAUSE_JSON := eco/design_pause.json
+PAUSE_PATCH := patch --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet -p1 -d $(PAUSE_DIR)
+
+.PHONY: pause-rtl pause-tb pause-synth pause-cones
+pause-rtl: $(PAUSE_DIR)/rtl.stamp
+pause-tb: $(PAUSE_DIR)/tb.stamp
+
+$(PAUSE_DIR)/rtl.stamp: eco/pause_rtl.patch $(wildcard rtl/*.sv)
+	rm -rf $(PAUSE_DIR)/rtl $@
+	@mkdir -p $(PAUSE_DIR)
+	cp -r rtl $(PAUSE_DIR)/rtl
+	$(PAUSE_PATCH) < eco/pause_rtl.patch
+	@touch $@
+
+$(PAUSE_DIR)/tb.stamp: eco/pause_tb.patch $(wildcard tb/*)
+	rm -rf $(PAUSE_DIR)/tb $@
+	@mkdir -p $(PAUSE_DIR)
+	cp -r tb $(PAUSE_DIR)/tb
+	$(PAUSE_PATCH) < eco/pause_tb.patch
+	@touch $@
+
+pause-synth: pause-rtl
+	$(MAKE) synth BUILD_DIR=$(PAUSE_DIR) DESIGN_JSON=$(PAUSE_JSON)
+
+# Gates of the pause netlist that differ from the base, cone by cone, for the physical ECO.
+pause-cones: pause-synth synth
+	python3 $(SCRIPTS_DIR)/eco_cones.py --pause $(PAUSE_DIR)/synth.v --base $(BUILD_DIR)/synth.v \
+	  --source pause_pin_reg --liberty $(SLOW_LIB) --macro-liberty $(SRAM_LIB) --out $(PAUSE_DIR)/eco_cones.txt
