@@ -503,17 +503,23 @@ Its cycle rule and what it shows at the ports are in the interface document
 the routed base, plus the repeaters that carry the registered pause from the east
 pin to the accumulator.
 
-* The pause register samples ``e_pause`` at the pin on ``clk_core`` and is cleared by
-  the core reset, like the strobe register.
+* The pause register (``pause_pin`` in ``bicm``) samples ``e_pause`` at the pin on
+  ``clk_core`` and is cleared by the core reset, like the strobe register. Both units
+  take it as their input ``pause``.
 * ``cell_advance`` also goes low while the registered pause is high. The second write
   of a straddling cell does not wait for ``cell_advance``, so it completes as in the
   base. In the netlist the pause gates ``cell_ready``, the hold of every stage valid
   register, and ``stage4_valid`` where it enters ``issue_valid`` and the set of
-  ``second_pending``.
+  ``second_pending``. It must also gate the intake term (``take``), which synthesis
+  forms from the output of ``second_pending``'s flip-flop rather than from
+  ``cell_ready``. That term drives ``block_start`` and enables ``fill_bank``, the base
+  permutation, the shift and ``bank_user``.
 * ``entry_advance`` is gated after its flip-flop, while the registered pause is high
-  and the window count is zero, so that only the first window of an entry waits. Every
-  functional reader of the net, the issue stage's own next-state logic included, sees
-  the gated value, which is how the accumulator's hold test forces it.
+  and the window count is zero, so that only the first window of an entry waits. The
+  flip-flop keeps its name and the gated net is ``window_issue``. Every functional
+  reader reads ``window_issue``, the issue stage's own next-state logic included, so
+  forcing the flip-flop's output low in the accumulator's hold test still holds every
+  reader.
 * Scan data inputs stay on the flip-flop outputs that they read in the base
   (``entry_advance`` feeds the next flop of its chain, and ``stage4_valid`` another),
   so that scan shift never passes through a pause gate. The pause flip-flop joins a
@@ -522,6 +528,14 @@ pin to the accumulator.
   cycle. ``entry_advance``'s flip-flop lies about 2,060 um (Manhattan) from the pin
   in route-5, and its worst path has 3.81 ns of setup slack at ss, which the
   repeaters and the gate must leave positive.
+
+The patch of the RTL is ``eco/pause_rtl.patch``, and ``make pause-rtl`` applies it to a
+copy under ``build/bicm_pause``. ``make pause-cones`` compares the synthesized pause
+revision with the base. With the pause register held low, every register, macro and
+port input computes the base's function on random patterns. The re-synthesized cones
+are no source of cells for the ECO, because synthesis re-derives whole cones around
+the new terms (194 differing gates against the 150 cells allowed), so the ECO gates
+the base at the points listed above instead.
 
 The registered pause reaches these two enables and nothing else. Holding
 ``entry_advance`` low in any window only delays the accumulator, as its hold test
