@@ -348,11 +348,8 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sha1
 	$(call run,route,$(OPENROAD) $(FLOW_DIR)/route.tcl)
 
 # Scripted ECO on the routed database: repairs what extraction shows, or copies it.
-# ECO_REPAIR_TIMING=1 adds the timing repair, which does not complete yet (runs/route-4.rst).
-ECO_REPAIR_TIMING ?= 0
-export ECO_REPAIR_TIMING
 $(BUILD_DIR)/eco.sha1: $(BUILD_DIR)/route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/route.odb $(COMMON_TCL) $(FLOW_DIR)/eco.tcl $(SDC_FUNC),$(THREADS) $(ECO_REPAIR_TIMING))
+	$(call stamp,$(BUILD_DIR)/route.odb $(COMMON_TCL) $(FLOW_DIR)/eco.tcl $(SDC_FUNC),$(THREADS))
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sha1
 	$(call run,eco,$(OPENROAD) $(FLOW_DIR)/eco.tcl)
 

@@ -54,6 +54,12 @@ proc read_constraints {} {
   set_wire_rc -clock -layer met3
 }
 
+proc pad_cells {} {
+  foreach {master sites} $::padded_cells {
+    set_placement_padding -masters $master -left [lindex $sites 0] -right [lindex $sites 1]
+  }
+}
+
 proc load_checkpoint {name} {
   read_libraries
   read_db $::env(BUILD_DIR)/$name.odb

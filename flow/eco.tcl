@@ -5,7 +5,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_cells
 
 # ECO ON THE ROUTED DATABASE
 # Timing is read on extracted parasitics, ss with the maximum and ff with the minimum
@@ -64,18 +64,18 @@ set electrical [regexp -all -line {VIOLATED} [read [open $reports/eco_electrical
 puts "eco before: $electrical slew or capacitance violations"
 elapsed extraction
 
-set hold_margin 0.02
+set hold_margin 0.03
 if {$setup >= 0 && $hold >= $hold_margin && $electrical == 0} {
   puts "eco: nothing to repair"
   exit
 }
-# The timing repair below runs only with ECO_REPAIR_TIMING=1. On route-4 its detailed route
-# stopped with DRT-0352 (input route guides are congested) after the full global route, so
-# by default the stage ends here, with the antennas repaired and the timing as routed.
-if {![info exists ::env(ECO_REPAIR_TIMING)] || $::env(ECO_REPAIR_TIMING) ne "1"} {
-  puts "eco: timing repair left out (ECO_REPAIR_TIMING is not 1)"
-  exit
+# The global router starts from the routed nets, so that only the nets changed below are
+# routed again. route-4's full second global route left congested guides (DRT-0352).
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+foreach {layer adjustment} $gr_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
+global_route -start_incremental
 
 # Snapshot: every cell's master and place, and every net's pins.
 proc snapshot {} {
@@ -129,13 +129,7 @@ dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-# Guides for every net from a fresh global route: its incremental mode had not ended after
-# 36 minutes of maze routing on route-3's database. The router keeps the wires that remain.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
-foreach {layer adjustment} $gr_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 elapsed "eco repair"
 
 # DETAILED ROUTE AND ANTENNAS

@@ -5,7 +5,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_cells
 
 # SRAM ANTENNA VIEW
 # The kit's SRAM LEF has no antenna values, so the repair would leave the macros' inputs

@@ -101,14 +101,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # STITCHING
 # A lockup latch follows the last flop of one clock and is transparent while that flop's
 # clock is low, so the first flop of the other clock still takes the old bit when its edge
-# comes up to half a period late. The scan outputs keep their port buffers.
+# comes up to half a period late. Each chain starts behind a buffer at its scan input, and
+# the scan outputs keep their port buffers.
 set latch_master [[ord::get_db] findMaster sky130_fd_sc_hd__dlxtn_1]
 set lockups {}
 set chain_file [open $build/scan_chains.txt w]
 puts $chain_file "# chain position instance kind clock"
 set chain 0
 foreach members $chains {
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_buffer_scan_in_$chain]
+  set previous [odb::dbNet_create $block port_buffer_scan_in_${chain}_net]
+  [$buffer findITerm A] connect [$scan_in getNet]
+  [$buffer findITerm X] connect $previous
+  $buffer setLocation [[$scan_in getBBox] xMin] [[$scan_in getBBox] yMin]
+  $buffer setPlacementStatus PLACED
   set previous_flop ""
   set position 0
   foreach flop $members {
@@ -160,7 +167,7 @@ repair_design
 elapsed repair
 
 # LEGALIZATION
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose
