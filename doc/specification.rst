@@ -442,12 +442,63 @@ here an RTL change needs a reason from a report, a review or a failing test.
 Clock tree
 ----------
 
-Both trees start at the west-edge clock pins: a placed clkbuf_16 trunk on met3 and
-met4 with a double-width rule to a spine and both macro columns, and the tree
-builder below it. The farthest sink, clk1 of ``u_bank0``, is about 3.8 mm of route
-from the pin, about 3.05 ns at ss with that trunk, so the target is 3.3 ns at ss
-before derate on every sink against the specification's 3.5 ns, with 0.7 ns of
-skew.
+Both clocks have the same tree, built by script from their west-edge pins, and every
+sink of either clock sees the same six drivers from its pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Place
+     - Drives
+   * - root
+     - clkbuf_16
+     - beside the clock pin
+     - one centre driver for each non-empty quadrant
+   * - centre
+     - clkbuf_16
+     - core centre
+     - the quadrant drivers of its quadrant, one net of about 1.4 mm
+   * - quadrant
+     - clkbuf_16
+     - quadrant centre
+     - the cell drivers of one cell of a 4x4 grid, one net of about 1 mm
+   * - cell
+     - clkbuf_2 to clkbuf_16
+     - cell centre
+     - up to 6 cluster buffers in the cell
+   * - cluster
+     - clkbuf_2 to clkbuf_16
+     - centre of its leaf drivers
+     - up to 8 leaf drivers within 250 um
+   * - leaf
+     - clkbuf_2 to clkbuf_16, or sdlclkp_1 to sdlclkp_4
+     - centre of its sinks
+     - up to 16 ungated flops within 150 um, up to 8 flops behind a clock gate
+       within 150 um, or one SRAM clock pin
+
+A clock gate is itself a leaf driver, so gated and free flops are at the same depth.
+A gate whose flops exceed the count or the span is cloned, each copy at the centre
+of its share. Each SRAM's ``clk0`` and ``clk1`` have a leaf buffer of their own
+beside the pin. Above the cell drivers every net runs from one centre to one point,
+and the nets of a level have the same length, so the loads that differ are those of
+the lower three stages. The cell drivers, clusters and leaf drivers are sized in
+place, one level at a time from the top, so that the mean arrival at ss of the pins
+that each drives, on placement parasitics, lands nearest the 75th percentile of its
+level, within 0.25 ns of slew at the flops and 0.5 ns above them. The tree keeps its
+stage count through this, and spare flops are leaf sinks like any other.
+
+The clock nets have no wide rule. With double width and spacing the router left 9 to
+12 trunk nets open at a cell pin (route-3 to route-5), which also cut their
+extraction short, so the clock figures of those runs are incomplete.
+
+The specification's limits are 3.5 ns of insertion delay and 0.7 ns of skew at ss
+before derate, over flops, clock gates and SRAM clock pins of both clocks. The tree
+aims at 3.3 ns and 0.5 ns at ss on placement parasitics, which leaves room for
+extraction, and at most 150 ps of slew at every clock pin at tt, sign-off's limit.
+The port registers must lie within 0.5 ns of their clock's mean arrival at every
+corner.
 
 Timing plan
 -----------

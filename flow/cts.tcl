@@ -3,7 +3,7 @@ load_checkpoint scan
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_cells
 
 # CLOCK WIRES
 # The LEF's met3 capacitance leaves out coupling. Clock nets are estimated with the figures
@@ -14,28 +14,44 @@ set_wire_rc -clock {*}$clock_wire_rc
 # FLOORPLAN LANDMARKS
 lassign [macro_box u_par_o] west_x0 - west_x1 parity_bottom
 lassign [macro_box u_par_e] - parity_top
-lassign [macro_box u_fb0] - - - fb0_top
-lassign [macro_box u_fb1] - fb1_bottom
 lassign [macro_box u_bank0] east_x0 - east_x1
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set spine_x [expr {($west_x1 + $east_x0) / 2.0}]
 set middle_y [expr {($parity_bottom + $parity_top) / 2.0}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_boxes [macro_box [$inst getName]] }
+}
 
-# TRUNK BUFFERS
-# Each trunk buffer goes on the nearest row site and drives a net of its own. The long
-# nets (root, hubs and SRAM branches) get the double-width rule.
-# The rule covers met3 and met4 only, where the trunk runs: with it on met1 and met2 too,
-# the router left 12 trunk nets open at their cells' pins in route-3 and route-4.
-create_ndr -name clock_trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-set trunk_master sky130_fd_sc_hd__clkbuf_16
+# CLOCK BUFFERS
+# Each buffer goes on the nearest row site outside the macros and their halos, and drives a
+# net of its own. No clock net gets a wide rule: with one, the router left 9 to 12 trunk
+# nets open at their cells' pins (route-3 to route-5).
 set site_width 0.46
 set row_height 2.72
 
-proc trunk_buffer {name master x y parent {rule NULL}} {
+proc outside_macros {x y} {
+  set clearance [expr {$::macro_halo + 3.0}]
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {$x0 - $clearance}]
+    set y0 [expr {$y0 - $clearance}]
+    set x1 [expr {$x1 + $clearance}]
+    set y1 [expr {$y1 + $clearance}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+    }
+  }
+  return [list $x $y]
+}
+
+proc clock_buffer {name master x y parent} {
   global block dbu site_width row_height core_x0 core_y0
+  lassign [outside_macros $x $y] x y
   set row [expr {round(($y - $core_y0) / $row_height)}]
   set site [expr {round(($x - $core_x0) / $site_width)}]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -46,8 +62,7 @@ proc trunk_buffer {name master x y parent {rule NULL}} {
   # The net is named apart from its driver, since Verilog takes no cell and wire of one name.
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  if {$rule ne "NULL"} { $net setNonDefaultRule $rule }
-  [$inst findITerm A] connect $parent
+  if {$parent ne "NULL"} { [$inst findITerm A] connect $parent }
   [$inst findITerm X] connect $net
   return $net
 }
@@ -72,11 +87,6 @@ proc split_local {sinks limit span} {
     [split_local [lrange $sorted $half end] $limit $span]]
 }
 
-# The same by count alone.
-proc split_sinks {sinks limit} {
-  return [split_local $sinks $limit Inf]
-}
-
 proc centre {sinks} {
   set count [llength $sinks]
   set x [expr {[tcl::mathop::+ 0.0 {*}[lmap sink $sinks { lindex $sink 1 }]] / $count}]
@@ -92,13 +102,12 @@ proc move_sinks {sinks net} {
 }
 
 # CLOCK GATES
-# A gate of size 1 driving 16 flops gives over 1 ns of slew at ss, and a gate's own delay
-# lies inside the skew budget, since its clock pin counts as a sink. Gates are sized up,
-# and those with more than gate_fanout flops, or flops spread over more than gate_span um,
-# are cloned, each copy beside its share: route-3's gates drove 441 flop clock pins at
-# over 0.25 ns of slew at ss on flops up to a few hundred um apart.
-set gate_fanout 6
-set gate_span 60.0
+# Each gate drives its flops as a leaf driver of the tree. Gates are sized up, and those
+# with more than gate_fanout flops, or flops spread over more than gate_span um, are
+# cloned, each copy at the centre of its share: route-3's gates of size 1 drove 441 flop
+# clock pins at over 0.25 ns of slew at ss.
+set gate_fanout 8
+set gate_span 150.0
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set clones 0
 foreach inst [$block getInsts] {
@@ -113,12 +122,12 @@ foreach inst [$block getInsts] {
   set index 0
   set groups [split_local $loads $gate_fanout $gate_span]
   move_sinks [lindex $groups 0] $gated
-  lassign [centre [lindex $groups 0]] x y
+  lassign [outside_macros {*}[centre [lindex $groups 0]]] x y
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   foreach group [lrange $groups 1 end] {
     incr index
     set clone [odb::dbInst_create $block $gate_master [$inst getName]_clone_$index]
-    lassign [centre $group] x y
+    lassign [outside_macros {*}[centre $group]] x y
     $clone setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $clone setPlacementStatus PLACED
     foreach pin {CLK GATE SCE} {
@@ -132,195 +141,288 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates: $clones clones"
 
-# SINKS
-# Flops and clock gates of each clock, and the SRAM clock pins, which are all on core
+# LEAF DRIVERS
+# Every clock pin hangs on a leaf driver: its clock gate, a leaf buffer for a group of
+# ungated flops, or a buffer beside an SRAM clock pin, so that every sink of both clocks
+# sees the same number of stages from its port.
+set leaf_fanout 16
+set leaf_span 150.0
+set leaf_master sky130_fd_sc_hd__clkbuf_8
 foreach {clock port} {core clk_core cfg clk_cfg} {
-  foreach kind {flops gates macros} { set sinks($clock,$kind) {} }
+  set leaves($clock) {}
+  set flops {}
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    set master [[$iterm getInst] getMaster]
-    set kind [expr {[$master isBlock] ? "macros" : [string match *sdlclkp* [$master getName]] ? "gates" : "flops"}]
-    lappend sinks($clock,$kind) [list $iterm {*}[pin_location $iterm]]
-  }
-}
-
-# TRUNKS
-# Each clock runs from its west pin through the parity channel to hubs at the centre of the
-# spine. The hubs drive the spine north and south and the line through the parity channel
-# and the middle bank channel west and east. Flops are split into regions of at most
-# region_limit, and each region's tap sits on the nearest of those lines, where the tree
-# builder starts its tree. The clock gates get a hub of their own and taps at their centre,
-# so that their tree has one level fewer than the flops', since each gate adds about a
-# buffer's delay. Each SRAM clock pin gets a branch on the nearest line and a driver beside
-# the pin.
-set hub_lines [list \
-  north $spine_x $middle_y $spine_x [expr {$fb0_top - 40}] \
-  south $spine_x $middle_y $spine_x [expr {$fb1_bottom + 40}] \
-  west $spine_x $middle_y [expr {$west_x0 + 30}] $middle_y \
-  east $spine_x $middle_y [expr {$east_x1 - 30}] $middle_y]
-set region_limit 100
-set gate_limit 60
-
-# The nearest point on any hub line, {line x y}, preferring one that a straight wire
-# reaches without crossing a macro
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend macro_boxes [macro_box [$inst getName]] }
-}
-
-proc crosses_macro {x0 y0 x1 y1} {
-  foreach box $::macro_boxes {
-    lassign $box mx0 my0 mx1 my1
-    if {max($x0, $x1) > $mx0 && min($x0, $x1) < $mx1 && max($y0, $y1) > $my0 && min($y0, $y1) < $my1} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc on_hub_line {x y} {
-  set best {}
-  foreach {name x0 y0 x1 y1} $::hub_lines {
-    set px [expr {min(max($x, min($x0, $x1)), max($x0, $x1))}]
-    set py [expr {min(max($y, min($y0, $y1)), max($y0, $y1))}]
-    set cost [expr {abs($px - $x) + abs($py - $y) + 10000 * [crosses_macro $px $py $x $y]}]
-    if {$best eq "" || $cost < [lindex $best 1]} { set best [list [list $name $px $py] $cost] }
-  }
-  return [lindex $best 0]
-}
-
-# Hubs are made as their lines are first used.
-proc hub {clock line} {
-  global hubs spine_x middle_y trunk_master
-  if {![dict exists $hubs $clock $line]} {
-    set count [llength [dict keys [dict get $hubs $clock]]]
-    dict set hubs $clock $line [trunk_buffer ${clock}_hub_$line $trunk_master \
-      [expr {$spine_x + 14 * $count}] $middle_y [dict get $hubs $clock root] $::trunk_rule]
-  }
-  return [dict get $hubs $clock $line]
-}
-
-set tap_nets {}
-set tap_insts {}
-set hubs [dict create]
-foreach {clock port} {core clk_core cfg clk_cfg} {
-  set port_net [[$block findBTerm $port] getNet]
-  $port_net setNonDefaultRule $trunk_rule
-  set pin_y [expr {[[[$block findBTerm $port] getBBox] yMin] / double($dbu)}]
-  dict set hubs $clock root [trunk_buffer ${clock}_root $trunk_master [expr {$core_x0 + 12}] $pin_y $port_net $trunk_rule]
-
-  set index 0
-  foreach region [split_sinks $sinks($clock,flops) $region_limit] {
-    lassign [on_hub_line {*}[centre $region]] line x y
-    set net [trunk_buffer ${clock}_tap_$index $trunk_master $x $y [hub $clock $line]]
-    move_sinks $region $net
-    lappend tap_nets [$net getName]
-    lappend tap_insts ${clock}_tap_$index
-    incr index
-  }
-
-  set index 0
-  foreach group [split_sinks $sinks($clock,gates) $gate_limit] {
-    set net [trunk_buffer ${clock}_gate_tap_$index $trunk_master {*}[centre $group] [hub $clock gates]]
-    move_sinks $group $net
-    lappend tap_nets [$net getName]
-    lappend tap_insts ${clock}_gate_tap_$index
-    incr index
-  }
-
-  foreach sink $sinks($clock,macros) {
-    lassign $sink iterm x y
     set inst [$iterm getInst]
-    lassign [macro_box [$inst getName]] mx0 my0 mx1 my1
-    if {min(abs($x - $mx0), abs($x - $mx1)) < min(abs($y - $my0), abs($y - $my1))} {
-      set x [expr {abs($x - $mx0) < abs($x - $mx1) ? $mx0 - 22 : $mx1 + 15}]
+    set master [$inst getMaster]
+    if {[string match *sdlclkp* [$master getName]]} {
+      lappend leaves($clock) [list $iterm {*}[pin_location $iterm]]
+    } elseif {[$master isBlock]} {
+      lassign [pin_location $iterm] x y
+      lassign [macro_box [$inst getName]] mx0 my0 mx1 my1
+      if {min(abs($x - $mx0), abs($x - $mx1)) < min(abs($y - $my0), abs($y - $my1))} {
+        set x [expr {abs($x - $mx0) < abs($x - $mx1) ? $mx0 - 22 : $mx1 + 15}]
+      } else {
+        set y [expr {abs($y - $my0) < abs($y - $my1) ? $my0 - 15 : $my1 + 12}]
+      }
+      set name ${clock}_leaf_[lindex [split [$inst getName] .] end-1]_[[$iterm getMTerm] getName]
+      set net [clock_buffer $name $leaf_master $x $y NULL]
+      move_sinks [list [list $iterm]] $net
+      set driver [$block findInst $name]
+      lappend leaves($clock) [list [$driver findITerm A] {*}[pin_location [$driver findITerm A]]]
     } else {
-      set y [expr {abs($y - $my0) < abs($y - $my1) ? $my0 - 15 : $my1 + 12}]
+      lappend flops [list $iterm {*}[pin_location $iterm]]
     }
-    lassign [on_hub_line $x $y] line branch_x branch_y
-    set name [lindex [split [$inst getName] .] end-1]_[[$iterm getMTerm] getName]
-    set branch [trunk_buffer ${clock}_branch_$name $trunk_master $branch_x $branch_y [hub $clock $line] $trunk_rule]
-    set driver [trunk_buffer ${clock}_pin_$name sky130_fd_sc_hd__clkbuf_8 $x $y $branch]
-    $iterm disconnect
-    $iterm connect $driver
   }
+  set index 0
+  foreach group [split_local $flops $leaf_fanout $leaf_span] {
+    set name ${clock}_leaf_$index
+    set net [clock_buffer $name $leaf_master {*}[centre $group] NULL]
+    move_sinks $group $net
+    set driver [$block findInst $name]
+    lappend leaves($clock) [list [$driver findITerm A] {*}[pin_location [$driver findITerm A]]]
+    incr index
+  }
+  puts "$clock: [llength $leaves($clock)] leaf drivers, $index of them for [llength $flops] ungated flops"
 }
-puts "clock taps: [llength $tap_nets]"
-elapsed trunks
+elapsed "leaf drivers"
 
-# TREES BELOW THE TAPS
-# The tree builder moves each tap to the centre of its sinks unless the tap is fixed.
-foreach name $tap_insts {
-  [$block findInst $name] setPlacementStatus FIRM
+# BRANCHES
+# Above the leaf drivers the tree is an H-tree over the core. Within each cell of a 4x4
+# grid, leaf drivers are grouped by count and span under cluster buffers, and the clusters
+# by count under cell drivers at the cell's centre. Each quadrant's centre holds one driver
+# for each of its non-empty cells, and the core's centre one driver for each non-empty
+# quadrant, fed by the root buffer at the clock pin. Every net above the cell drivers thus
+# runs from a centre to one point, of the same length at each level, and every sink of
+# both clocks sees root, quadrant, quadrant cell, cell, cluster and leaf drivers.
+set grid_levels {2 4}
+set cluster_fanout 8
+set cluster_span 250.0
+set node_fanout 6
+set branch_master sky130_fd_sc_hd__clkbuf_16
+set cluster_master sky130_fd_sc_hd__clkbuf_8
+set node_offset {core 0.0 cfg 20.0}
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+set centre_x [expr {$core_x0 + $core_width / 2}]
+set centre_y [expr {$core_y0 + $core_height / 2}]
+
+proc grid_cell {x y size} {
+  global core_x0 core_y0 core_width core_height
+  set column [expr {min($size - 1, max(0, int(($x - $core_x0) * $size / $core_width)))}]
+  set row [expr {min($size - 1, max(0, int(($y - $core_y0) * $size / $core_height)))}]
+  return [list $column $row]
 }
-clock_tree_synthesis -clk_nets $tap_nets -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable -apply_ndr none
-foreach name $tap_insts {
-  [$block findInst $name] setPlacementStatus PLACED
+
+proc cell_centre {column row size} {
+  global core_x0 core_y0 core_width core_height
+  return [list [expr {$core_x0 + ($column + 0.5) * $core_width / $size}] \
+    [expr {$core_y0 + ($row + 0.5) * $core_height / $size}]]
+}
+
+proc input_sink {name} {
+  set iterm [[$::block findInst $name] findITerm A]
+  return [list $iterm {*}[pin_location $iterm]]
+}
+
+foreach {clock port} {core clk_core cfg clk_cfg} {
+  set offset [dict get $node_offset $clock]
+
+  # Clusters within the finest cells
+  set finest [lindex $grid_levels end]
+  set cells [dict create]
+  foreach leaf $leaves($clock) {
+    dict lappend cells [grid_cell [lindex $leaf 1] [lindex $leaf 2] $finest] $leaf
+  }
+  set children [dict create]
+  set index 0
+  dict for {cell members} $cells {
+    foreach group [split_local $members $cluster_fanout $cluster_span] {
+      set name ${clock}_cluster_$index
+      lassign [centre $group] x y
+      move_sinks $group [clock_buffer $name $cluster_master [expr {$x + $offset}] $y NULL]
+      dict lappend children $cell [input_sink $name]
+      incr index
+    }
+  }
+  puts "$clock: $index cluster buffers in [dict size $cells] cells"
+
+  # Grid levels, finest first
+  foreach size [lreverse [lrange $grid_levels 0 end-1]] {
+    set parents [dict create]
+    dict for {cell members} $children {
+      lassign $cell column row
+      lassign [cell_centre $column $row $finest] x y
+      set part 0
+      foreach share [split_local $members $node_fanout Inf] {
+        set name ${clock}_node_${finest}_${column}_${row}_$part
+        move_sinks $share [clock_buffer $name $branch_master [expr {$x + $offset}] \
+          [expr {$y + $part * $row_height}] NULL]
+        dict lappend parents [list [expr {$column * $size / $finest}] [expr {$row * $size / $finest}]] \
+          [input_sink $name]
+        incr part
+      }
+    }
+    puts "$clock: [dict size $children] nodes on the ${finest}x$finest grid"
+    set children $parents
+    set finest $size
+  }
+
+  # Quadrant cells and the drivers at the core's centre
+  set port_net [[$block findBTerm $port] getNet]
+  set pin_y [expr {[[[$block findBTerm $port] getBBox] yMin] / double($dbu)}]
+  set root [clock_buffer ${clock}_root $branch_master [expr {$core_x0 + 12}] $pin_y $port_net]
+  set quadrant 0
+  set next [lindex $grid_levels 1]
+  dict for {cell members} $children {
+    lassign $cell column row
+    lassign [cell_centre $column $row $finest] x y
+    set branches [dict create]
+    foreach member $members {
+      dict lappend branches [grid_cell [lindex $member 1] [lindex $member 2] $next] $member
+    }
+    set drive [clock_buffer ${clock}_quadrant_$quadrant $branch_master \
+      [expr {$centre_x + $offset}] [expr {$centre_y + 2 * $row_height * $quadrant}] $root]
+    set part 0
+    dict for {branch share} $branches {
+      set name ${clock}_node_${finest}_${column}_${row}_$part
+      move_sinks $share [clock_buffer $name $branch_master [expr {$x + $offset}] \
+        [expr {$y + $part * $row_height}] $drive]
+      incr part
+    }
+    incr quadrant
+  }
+  puts "$clock: $quadrant quadrant drivers"
 }
 elapsed "clock tree"
 
 # BALANCE
-# The tree builder balances the tree below each tap, not the taps against each other. Each
-# tap and SRAM pin driver whose sinks arrive early at ss gets a clkbuf_2 in front of it, one
-# a pass, until its sinks' mean lies within balance_margin of the latest at the first pass.
+# Loads differ from cell to cell below the quadrant cells, so the cell drivers, clusters
+# and leaf drivers are resized in place, one level at a time from the top. The tree keeps
+# its cells and its stage count.
 set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock {*}$clock_wire_rc
-set balance_margin 0.12
-set balance_master sky130_fd_sc_hd__clkbuf_2
+estimate_parasitics -placement
+set max_leaf_slew 0.25
+set max_branch_slew 0.5
+set size_quantile 0.75
+set buffer_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+set gate_sizes {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
 
-# Register and SRAM clock pins below a net, through buffers and clock gates
-proc leaf_pins {net} {
+proc load_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match *clkbuf* $master]} {
-      set output [[$inst findITerm X] getNet]
-      if {$output ne "NULL"} { lappend pins {*}[leaf_pins $output] }
-    } elseif {[string match *sdlclkp* $master]} {
-      lappend pins {*}[leaf_pins [[$inst findITerm GCLK] getNet]]
-    } else {
-      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
-    }
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
   return $pins
 }
 
 proc mean_arrival {pins} {
   set total 0.0
-  foreach pin $pins { set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}] }
+  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
   return [expr {$total / [llength $pins]}]
 }
 
-set trims {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(core|cfg)_(tap|gate_tap|pin)_} [$inst getName]]} {
-    lappend trims [list [$inst getName] [leaf_pins [[$inst findITerm X] getNet]]]
-  }
+proc worst_slew {pins} {
+  set worst 0.0
+  foreach pin $pins { set worst [expr {max($worst, [get_property $pin slew_max_rise])}] }
+  return $worst
 }
-set latest {}
-for {set pass 0} {$pass < 10} {incr pass} {
-  estimate_parasitics -placement
-  set means [lmap trim $trims { mean_arrival [lindex $trim 1] }]
-  if {$latest eq ""} { set latest [tcl::mathfunc::max {*}$means] }
-  set added 0
-  foreach trim $trims mean $means {
-    if {$mean >= $latest - $balance_margin} continue
-    set driver [$block findInst [lindex $trim 0]]
-    set input [$driver findITerm A]
-    lassign [$driver getLocation] x y
-    set delay [trunk_buffer [lindex $trim 0]_delay_$pass $balance_master [expr {$x / double($dbu)}] \
-      [expr {$y / double($dbu) + $row_height}] [$input getNet]]
-    $input disconnect
-    $input connect $delay
-    incr added
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# Each entry: instance, its input pin, and the pins that its output drives. Resizing drops
+# the estimated parasitics of the nets at the cell, so every entry is set to its n-th size
+# at once and estimated, for each n. Each entry then takes the size whose stage delay,
+# added to its present input arrival, lands nearest to the target within the slew limit.
+proc size_level {entries sizes_of quantile max_slew} {
+  set inputs [lmap entry $entries { get_property [lindex $entry 1] arrival_max_rise }]
+  set trials [dict create]
+  foreach step {0 1 2 3} {
+    foreach entry $entries {
+      set inst [lindex $entry 0]
+      set sizes [dict get $sizes_of [[$inst getMaster] getName]]
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {min($step, [llength $sizes] - 1)}]]]
+    }
+    estimate_parasitics -placement
+    set index 0
+    foreach entry $entries {
+      lassign $entry inst input pins
+      set stage [expr {[mean_arrival $pins] - [get_property $input arrival_max_rise]}]
+      dict lappend trials $index [list [[$inst getMaster] getName] \
+        [expr {[lindex $inputs $index] + $stage}] [worst_slew $pins]]
+      incr index
+    }
   }
-  puts [format "balance pass %d: earliest %.3f ns, latest %.3f ns, %d delays added" $pass \
-    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $added]
-  if {!$added} break
+  set fastest {}
+  dict for {index options} $trials {
+    set feasible [lmap option $options { expr {[lindex $option 2] <= $max_slew ? [lindex $option 1] : 1e9} }]
+    set quickest [tcl::mathfunc::min {*}$feasible]
+    if {$quickest >= 1e9} { set quickest [tcl::mathfunc::min {*}[lmap option $options { lindex $option 1 }]] }
+    lappend fastest $quickest
+  }
+  set sorted [lsort -real $fastest]
+  set target [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
+  set index 0
+  foreach entry $entries {
+    set best {}
+    foreach option [dict get $trials $index] {
+      lassign $option name arrival slew
+      set error [expr {abs($arrival - $target) + ($slew > $max_slew ? 10.0 : 0.0)}]
+      if {$best eq "" || $error < [lindex $best 1]} { set best [list $name $error] }
+    }
+    [lindex $entry 0] swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    incr index
+  }
+  estimate_parasitics -placement
+  return $target
+}
+
+set sizes_of [dict create]
+foreach name $buffer_sizes { dict set sizes_of $name $buffer_sizes }
+foreach name $gate_sizes { dict set sizes_of $name $gate_sizes }
+proc driven {inst} {
+  set gate [string match *sdlclkp* [[$inst getMaster] getName]]
+  set net [[$inst findITerm [expr {$gate ? "GCLK" : "X"}]] getNet]
+  if {$net eq "NULL"} { return [list $inst {} {}] }
+  set pins [load_pins $net]
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] \
+    -filter "direction==output"]]
+  return [list $inst [get_pins [get_full_name $driver]/[expr {$gate ? "CLK" : "A"}]] $pins]
+}
+
+proc children {entries} {
+  set found {}
+  foreach entry $entries {
+    foreach pin [lindex $entry 2] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[[$inst getMaster] isBlock] || ![string match *clk* [[$inst getMaster] getName]]} continue
+      set entry [driven $inst]
+      if {[llength [lindex $entry 2]]} { lappend found $entry }
+    }
+  }
+  return $found
+}
+
+foreach clock {core cfg} {
+  set level [list [driven [$block findInst ${clock}_root]]]
+  set depth 0
+  while {[llength [set level [children $level]]]} {
+    incr depth
+    if {$depth < 3} continue
+    set before [lmap entry $level { mean_arrival [lindex $entry 2] }]
+    set max_slew [expr {[llength [children $level]] ? $max_branch_slew : $max_leaf_slew}]
+    size_level $level $sizes_of $size_quantile $max_slew
+    set target [size_level $level $sizes_of $size_quantile $max_slew]
+    set after [lmap entry $level { mean_arrival [lindex $entry 2] }]
+    puts [format "%s level %d: %.3f to %.3f ns before, %.3f to %.3f ns after, target %.3f" \
+      $clock $depth [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \
+      [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] $target]
+  }
 }
 elapsed balance
 
