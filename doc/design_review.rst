@@ -175,3 +175,158 @@ document. The plan and the specification carry every fix below.
 
 Open against the requirements: at 64-QAM a bank takes 16 cells in 18 cycles, since
 one write port cannot place 2,700 six-bit cells in 512 words without straddles.
+
+Clock tree
+----------
+
+The clock tree of the specification (Clock tree) replaces the trunk of R12. It was
+read against the requirements and against flow/cts.tcl, which builds it. The
+committed script stops at its sixth line (C1), so we built the tree from route-5's
+scan database with a copy of the script in which that line is the padding command
+of flow/eco.tcl, and nothing else differs (four threads, 677 s). That database
+predates the drain change, which adds 160 flops. Figures are at ss before derates on
+placement parasitics, with the tree's own clock-wire figures (0.12 ohm/um,
+0.17 fF/um) unless a row names others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - flow/cts.tcl calls ``pad_cells`` on its sixth line and no file defines it, so
+       ``make cts`` stops at once (``invalid command name "pad_cells"``). The
+       committed script has never built the tree that the section describes, and CI
+       stops at global placement, so it does not see this.
+     - serious
+     - Open in the flow: restore the padding command that the previous script and
+       flow/eco.tcl use (``set_placement_padding`` on conb_1), or define the
+       procedure in flow/common.tcl.
+     - ``make cts``; nothing in CI
+   * - C2
+     - A clock gate is the sixth driver of its flops, so its own clock pin sees five
+       drivers and lies one stage ahead, yet the section said every sink sees six
+       and its limits count gate pins. Core gate pins arrive at 2.44 to 2.60 ns and
+       flops at 2.60 to 3.12 ns, so core skew is 0.69 ns over all sinks against
+       0.52 ns over flops, and 0.77 ns over both clocks (earliest a cfg context-lane
+       gate at 2.36 ns). scripts/check_clocks.tcl on the same database reads
+       0.78 ns and 0.87 ns and fails.
+     - serious
+     - Specification corrected (gate pins see five drivers). Open in the flow: the
+       balance step sizes each level to a mean and never weighs gate pins against
+       flops. It must hold both in one window, for example with a later target for
+       the clusters that drive gates and larger gates below them.
+     - ``make check-clocks`` (skew per clock and over both clocks)
+   * - C3
+     - Nothing checks the aims of 3.3 ns and 0.5 ns. The balance step aims each
+       level at a quantile and prints no insertion or skew against either. After
+       sizing, the leaf drivers' means still spread from 2.72 to 3.28 ns (the
+       stage's own line, with derates), and flop skew is 0.52 ns. The clock check
+       on a placed database estimates clock wires with the LEF's met3 figures and
+       reads core insertion 3.81 ns and cfg 3.57 ns (fail) where the tree's
+       figures give 3.12 and 2.94 ns, so the aims cannot be judged at placement as
+       the section stated.
+     - serious
+     - Specification now says that the script does not check the aims and that
+       check-clocks judges the limits on the routed layout. Open in the flow: a
+       report at the tree stage against the aims, on the tree's wire figures.
+     - ``make check-clocks`` on the routed layout
+   * - C4
+     - Leaf drivers are held to 0.25 ns of slew at ss at the flops, which is more
+       than 150 ps at tt (the clock check read tt at 0.64 of ss). At placement, 825
+       core and 54 cfg flop clock pins are over 150 ps at tt (worst 171 ps), and
+       the gate clock pins, held to 0.5 ns at ss, reach 275 ps. signoff-3 measured
+       up to 528 ps on the previous tree. The section also applied sign-off's limit
+       to every clock pin, where sign-off holds register clock pins.
+     - serious
+     - Specification now quotes sign-off's limit at register clock pins. Open in
+       the flow: a leaf limit of about 0.2 ns at ss.
+     - sign-off clocks item (slew at tt); check-clocks holds every clock-network
+       pin to the SDC's 0.75 ns only
+   * - C5
+     - The quadrant stage's net was given as about 1 mm. A quadrant centre is about
+       0.7 mm from a cell centre, and the nets measure 0.54 to 0.75 mm. The nets of a
+       level are not of one length either: the east quadrant centres fall in the
+       bank column and move 133 um west (centre nets 1.26 mm against 1.40 mm), and
+       cell centres in both macro columns move up to about 120 um.
+     - minor
+     - Specification corrected. Sizing at the cell level takes up the difference.
+     - ``make check-clocks``
+   * - C6
+     - The section called spare flops leaf sinks like any other, but no script
+       places spare cells (nor those of the specification's ECO readiness), so the
+       tree holds none.
+     - minor
+     - Specification corrected here. Spare cells stay open in the flow. Until they
+       exist, a new ECO flop joins the nearest existing leaf net.
+     - none yet; the pause ECO's run
+   * - C7
+     - The section gave the sizing target as a plain ss figure. The stage reads the
+       SDC with its 5% derates and both corners, so its printed targets (3.108 ns at
+       the core leaves) sit about 5% above the figures that the limits use. The
+       target is the 75th percentile of the earliest arrivals that the drivers can
+       reach, not of their present ones.
+     - minor
+     - Specification corrected.
+     - stage log
+   * - C8
+     - Each tree is balanced to its own target, and the section did not say how
+       the two relate. The flop means differ by 0.10 ns (core later). After the
+       stage's hold repair, the 2,093 cfg-to-core endpoints hold with 0.335 ns at
+       ss, 17 of them through hold buffers, and the 34 core-to-cfg endpoints with
+       1.107 ns.
+     - minor
+     - Specification now states it. Hold repair covers the difference.
+     - ``make check-clocks`` (skew over both clocks); sign-off hold at ss and ff
+   * - C9
+     - An SRAM clock pin has a leaf buffer to itself, which cannot be slowed to the
+       leaf target, so the SRAM pins sit 0.19 ns ahead of the flops on average
+       (2.74 ns against 2.93 ns). On the half-cycle read legs the capture
+       register's clock minus the macro's runs from -0.12 ns (``u_bank2`` clk0) to
+       +0.36 ns, so the 5.2 ns read leg loses up to 0.12 ns.
+     - minor
+     - Specification now states that no useful skew is used. No change.
+     - sign-off setup at ss
+   * - C10
+     - The tree estimates clock wires at 0.12 ohm/um and 0.17 fF/um, which the
+       script calls extraction figures. Route-5's extraction at ss of 20 two-pin
+       clock nets over 300 um at default width on met3 and met4 (11.8 mm) gives
+       0.24 ohm/um and 0.15 fF/um. At 0.24 ohm/um the insertion moves by 0.015 ns
+       only. Capacitance is what counts: at the flow's met3 and met4 signal
+       figures (0.157 ohm/um, 0.22 fF/um) core insertion is 3.51 ns, so the 0.38 ns
+       left below the limit is about what 28% more wire capacitance adds.
+     - minor
+     - No change to the figures. The script comment overstates their source (open
+       in the flow).
+     - ``make check-clocks`` on the routed layout
+   * - C11
+     - The section held port registers to 0.5 ns at every corner. Sign-off's bar is
+       0.5 ns for core and 0.73 ns for cfg (3% of its period), and no check of our
+       own measures cfg against 0.5 ns. The tree does nothing for these registers.
+       At placement the worst is -0.33 ns for core (``u_cil.e_cell_tdata[24]``) and
+       -0.20 ns for cfg.
+     - minor
+     - Specification now gives sign-off's bars.
+     - sign-off clocks item (port skew at every corner)
+   * - C12
+     - Route-3's 17 open clock nets came from the clash of cell and net names
+       (signoff-1), not from the wide rule, which left 12 (route-4) and 9 (route-5).
+     - minor
+     - Specification corrected. A comment in flow/cts.tcl still gives route-3 to
+       route-5 (open).
+     - none
+
+Checked without a fault:
+
+* Every flop, the lockup latch and every SRAM ``clk0`` and ``clk1`` of both clocks
+  sees exactly six drivers (7,154 and 20 pins on core, 1,183 on cfg). Each SRAM
+  clock pin has its own clkbuf_8 beside it, and after 294 clones no gate drives more
+  than 8 flops (337 gates on core, 245 on cfg).
+* The lockup latch ``scan_lockup_6_0`` hangs on a core leaf. In shift mode its path
+  into ``u_regs.s_axil_rdata[21]`` holds with 21.1 ns at ss.
+* After the stage's own repair no clock-gating check fails at ss, and the worst
+  setup endpoints are scheduler data paths.

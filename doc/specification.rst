@@ -443,7 +443,7 @@ Clock tree
 ----------
 
 Both clocks have the same tree, built by script from their west-edge pins, and every
-sink of either clock sees the same six drivers from its pin:
+flop, latch and SRAM clock pin of either clock sees the same six drivers from its pin:
 
 .. list-table::
    :header-rows: 1
@@ -463,7 +463,7 @@ sink of either clock sees the same six drivers from its pin:
    * - quadrant
      - clkbuf_16
      - quadrant centre
-     - the cell drivers of one cell of a 4x4 grid, one net of about 1 mm
+     - the cell drivers of one cell of a 4x4 grid, one net of about 0.7 mm
    * - cell
      - clkbuf_2 to clkbuf_16
      - cell centre
@@ -478,27 +478,40 @@ sink of either clock sees the same six drivers from its pin:
      - up to 16 ungated flops within 150 um, up to 8 flops behind a clock gate
        within 150 um, or one SRAM clock pin
 
-A clock gate is itself a leaf driver, so gated and free flops are at the same depth.
-A gate whose flops exceed the count or the span is cloned, each copy at the centre
-of its share. Each SRAM's ``clk0`` and ``clk1`` have a leaf buffer of their own
-beside the pin. Above the cell drivers every net runs from one centre to one point,
-and the nets of a level have the same length, so the loads that differ are those of
-the lower three stages. The cell drivers, clusters and leaf drivers are sized in
-place, one level at a time from the top, so that the mean arrival at ss of the pins
-that each drives, on placement parasitics, lands nearest the 75th percentile of its
-level, within 0.25 ns of slew at the flops and 0.5 ns above them. The tree keeps its
-stage count through this, and spare flops are leaf sinks like any other.
+A clock gate is itself a leaf driver, so gated and free flops are at the same depth,
+and the gate's own clock pin sees five drivers, one stage ahead of its flops. A gate
+whose flops exceed the count or the span is cloned, each copy at the centre of its
+share. Each SRAM's ``clk0`` and ``clk1`` have a leaf buffer of their own
+beside the pin. Above the cell drivers every net runs from one centre to one point.
+A centre that falls on a macro moves to its edge (the east quadrant centres and the
+cell centres in both macro columns), so the nets of a level differ by up to about
+0.2 mm, and most of the load difference lies in the lower three stages. The cell
+drivers, clusters and leaf drivers are sized in place, one level at a time from the
+top, so that the mean arrival at ss of the pins that each drives, on placement
+parasitics and with the SDC's derates, lands nearest the 75th percentile of the
+earliest arrivals that the drivers of its level can reach. The slew at those pins
+is held to 0.25 ns at the flops and 0.5 ns above them, which includes the clock
+gates' own pins. The tree keeps its stage count through this. The scan lockup latch
+hangs on a leaf of the clock that launches into it. Spare flops placed before the
+tree would be leaf sinks like any other, but the flow places none yet.
+
+Each tree is balanced to its own target and not to the other's, so the difference
+between them shows in the hold checks of the paths between the clocks, which hold
+repair covers. No useful skew is used.
 
 The clock nets have no wide rule. With double width and spacing the router left 9 to
-12 trunk nets open at a cell pin (route-3 to route-5), which also cut their
+12 trunk nets open at a cell pin (route-4 and route-5), which also cut their
 extraction short, so the clock figures of those runs are incomplete.
 
 The specification's limits are 3.5 ns of insertion delay and 0.7 ns of skew at ss
-before derate, over flops, clock gates and SRAM clock pins of both clocks. The tree
-aims at 3.3 ns and 0.5 ns at ss on placement parasitics, which leaves room for
-extraction, and at most 150 ps of slew at every clock pin at tt, sign-off's limit.
-The port registers must lie within 0.5 ns of their clock's mean arrival at every
-corner.
+before derate, over flops, clock gates and SRAM clock pins of both clocks, and
+``make check-clocks`` judges them on the routed layout. The tree aims at 3.3 ns and
+0.5 ns at ss on placement parasitics, which leaves room for extraction. The script
+does not check these aims, and the clock check's estimate on a placed database uses
+the LEF's met3 figures rather than the tree's, so its figures there are not
+comparable. Sign-off holds the slew at every register clock pin to 150 ps at tt. The
+port registers must lie within sign-off's bar of their clock's mean arrival at every
+corner: 0.5 ns for core and 0.73 ns (3% of the period) for cfg.
 
 Timing plan
 -----------
