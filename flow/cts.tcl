@@ -6,8 +6,9 @@ set dbu [$block getDbUnitsPerMicron]
 pad_cells
 
 # CLOCK WIRES
-# The LEF's met3 capacitance leaves out coupling. Clock nets are estimated with the figures
-# that extraction of the routed trees gave instead.
+# The LEF's met3 capacitance leaves out coupling. Clock nets are estimated at 0.17 fF/um,
+# above the 0.15 fF/um that route-5's default-width clock nets extracted at ss; their
+# resistance moves the insertion by a few ps only.
 set clock_wire_rc {-resistance 1.2e-4 -capacitance 1.7e-4}
 set_wire_rc -clock {*}$clock_wire_rc
 
@@ -28,7 +29,7 @@ foreach inst [$block getInsts] {
 # CLOCK BUFFERS
 # Each buffer goes on the nearest row site outside the macros and their halos, and drives a
 # net of its own. No clock net gets a wide rule: with one, the router left 9 to 12 trunk
-# nets open at their cells' pins (route-3 to route-5).
+# nets open at their cells' pins (route-4 and route-5).
 set site_width 0.46
 set row_height 2.72
 
