@@ -10,8 +10,8 @@ pad_cells
 # ECO ON THE ROUTED DATABASE
 # Timing is read on extracted parasitics, ss with the maximum and ff with the minimum
 # rules, as the finishing stage reads it. Misses left by routing are repaired here by
-# script: resized and new cells are legalised with every other cell locked, the nets
-# whose pins changed lose their wires, and the router routes them again.
+# script: resized and new cells are legalised with every other cell locked, and the
+# block is routed again on the guides of an incremental global route.
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 proc extract_corners {} {
   foreach {scene rc} {slow max fast min} {
@@ -53,10 +53,6 @@ proc timing_summary {label} {
   return [list $setup [expr {min($hold_slow, $hold_fast)}]]
 }
 
-fix_antennas route
-elapsed "antenna repair"
-# Written before extraction, which drops the router's patches.
-write_db $build/eco.odb
 extract_corners
 lassign [timing_summary before] setup hold
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.txt
@@ -65,10 +61,6 @@ puts "eco before: $electrical slew or capacitance violations"
 elapsed extraction
 
 set hold_margin 0.03
-if {$setup >= 0 && $hold >= $hold_margin && $electrical == 0} {
-  puts "eco: nothing to repair"
-  exit
-}
 # The global router starts from the routed nets, so that only the nets changed below are
 # routed again. route-4's full second global route left congested guides (DRT-0352).
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
@@ -131,6 +123,13 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 elapsed "eco repair"
+
+# The router found no access point at pins beside new cells on nets that were not
+# touched (DRT-1231), so every signal wire goes, and the router works from the guides of
+# the incremental global route. Extraction has dropped the router's patches anyway.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
 
 # DETAILED ROUTE AND ANTENNAS
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30

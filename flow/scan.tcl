@@ -137,6 +137,11 @@ foreach members $chains {
     }
     [$inst findITerm SCD] connect $previous
     set previous [[$inst findITerm Q] getNet]
+    # A spare flop's output has no net until the chain gives it one.
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block [$inst getName]_q]
+      [$inst findITerm Q] connect $previous
+    }
     set previous_flop $flop
     puts $chain_file "$chain $position [string map {\\ {}} [$inst getName]] flop $clock"
     incr position
