@@ -471,3 +471,43 @@ pause-synth: pause-rtl
 pause-cones: pause-synth synth
 	python3 $(SCRIPTS_DIR)/eco_cones.py --pause $(PAUSE_DIR)/synth.v --base $(BUILD_DIR)/synth.v \
 	  --source pause_pin_reg --liberty $(SLOW_LIB) --macro-liberty $(SRAM_LIB) --out $(PAUSE_DIR)/eco_cones.txt
+
+# Pause unit benches: the registered pause driven into the cell interleaver and the LDPC encoder of
+# the patched RTL, every cycle checked against the model's schedule. They reuse the hold benches'
+# model dumps.
+.PHONY: pause-units
+PAUSE_UNITS_DIR := $(PAUSE_DIR)/units
+PAUSE_CIL_FILES = $(addprefix $(PAUSE_DIR)/rtl/,bicm_pkg.sv bicm_cil_permutation.sv bicm_cil_shift.sv \
+  bicm_cil_writer.sv bicm_cil_drain.sv bicm_cil.sv bicm_sram.sv) $(UNITS_CIL_SRAM) eco/unit/cil_pause_tb.sv
+PAUSE_LDPC_FILES = $(addprefix $(PAUSE_DIR)/rtl/,bicm_pkg.sv bicm_ldpc_rom.sv bicm_ldpc.sv bicm_sram.sv) \
+  $(UNITS_DIR)/$(SRAM).v eco/unit/ldpc_pause_tb.sv
+CIL_PAUSE_PLAN = +plan=$(PAUSE_UNITS_DIR)/cil_pause_plan.txt
+LDPC_PAUSE_PLAN = +plan=$(UNITS_DIR)/ldpc_plan.txt
+
+# Runs one pause unit bench on one schedule and prints its summary and pass lines.
+define pause_unit_run
+@$(PAUSE_UNITS_DIR)/$(1)/$(1)_pause_tb +schedule=$(PAUSE_UNITS_DIR)/$(1)_pause_$(2).txt $(3) \
+  > $(PAUSE_UNITS_DIR)/$(1)/$(2).log 2>&1 || { echo "$(1) $(2): FAIL, $(PAUSE_UNITS_DIR)/$(1)/$(2).log"; \
+  grep -v '$(UNITS_KIT_NOISE)' $(PAUSE_UNITS_DIR)/$(1)/$(2).log | tail -30; exit 1; }
+@grep -q '^PASS $(1)_pause_tb' $(PAUSE_UNITS_DIR)/$(1)/$(2).log || { echo "$(1) $(2): FAIL, no pass line"; exit 1; }
+@grep -E '^($(1)_pause_tb:|PASS)' $(PAUSE_UNITS_DIR)/$(1)/$(2).log | sed 's/^/$(1) $(2): /'
+endef
+
+pause-units: $(PAUSE_UNITS_DIR)/schedules.stamp $(PAUSE_UNITS_DIR)/cil/cil_pause_tb $(PAUSE_UNITS_DIR)/ldpc/ldpc_pause_tb
+	$(call pause_unit_run,cil,none,$(CIL_PAUSE_PLAN))
+	$(call pause_unit_run,cil,random,$(CIL_PAUSE_PLAN) +expect_pause=1)
+	$(call pause_unit_run,cil,single,$(CIL_PAUSE_PLAN) +expect_pause=1)
+	$(call pause_unit_run,ldpc,none,$(LDPC_PAUSE_PLAN))
+	$(call pause_unit_run,ldpc,random,$(LDPC_PAUSE_PLAN) +expect_pause=1)
+	$(call pause_unit_run,ldpc,single,$(LDPC_PAUSE_PLAN) +expect_pause=1)
+
+$(PAUSE_UNITS_DIR)/schedules.stamp: $(UNITS_DIR)/plans.stamp eco/unit/prepare_pause.py model/bicm_model.py
+	@mkdir -p $(@D)
+	env PYTHONDONTWRITEBYTECODE=1 python3 eco/unit/prepare_pause.py $(UNITS_DIR) $(PAUSE_UNITS_DIR)
+	@touch $@
+
+$(PAUSE_UNITS_DIR)/cil/cil_pause_tb: $(PAUSE_DIR)/rtl.stamp eco/unit/cil_pause_tb.sv $(UNITS_CIL_SRAM)
+	$(call unit_build,$(PAUSE_CIL_FILES))
+
+$(PAUSE_UNITS_DIR)/ldpc/ldpc_pause_tb: $(PAUSE_DIR)/rtl.stamp eco/unit/ldpc_pause_tb.sv $(UNITS_DIR)/$(SRAM).v
+	$(call unit_build,$(PAUSE_LDPC_FILES))

@@ -86,7 +86,8 @@ Verilator 5.046.
        passage, ``rst_cfg_n`` in each cycle before a request
      - 54,641
    * - pause
-     - ``e_pause`` toggling at random: the port trace equals a run without it
+     - ``e_pause`` toggling at random: the port trace equals a run without it (base
+       revision only, see Pause revision)
      - 26,103
    * - backtoback
      - rate 3/4 at 64-QAM back to back, late answers, a frame starting 450 cycles
@@ -119,6 +120,171 @@ east beat with the model. ``tests/unit/ldpc_hold_tb.sv`` does the same with
 ``entry_advance`` over twelve codewords of every rate, from parity memories filled
 with random data. Each failed on an RTL copy whose hold was broken, and on a copy
 without its last bypass stage.
+
+Pause revision
+--------------
+
+The pause revision's bench is the base bench with ``eco/pause_tb.patch`` applied to a
+copy (``make pause-tb`` writes ``build/bicm_pause/tb``), and ``eco/design_pause.json``
+names it with the patched RTL. The patch rewrites the ``pause`` run, adds pause cases at
+the end of ``resets`` and leaves the other ten runs as they are, so with ``e_pause`` low
+they run the base's stimulus on the pause RTL. Three changes apply to every run:
+
+* The watchdog counts only cycles with ``e_pause`` low, because a legal pause may last
+  longer than its 40,000 cycles.
+* The east monitor keeps a list of bursts as the port shows them (``e_cell_tuser`` and a
+  CRC-32 of the 507 beats). A pass with pauses is compared with a quiet pass of the same
+  requests as two such lists, since its port trace differs by design.
+* A pause fails when two requests rise during it. A request seen in the cycle after
+  ``e_pause`` counts against the pause, because the design registers ``e_pause`` first.
+
+Every pass of the ``pause`` run starts from both resets, so two passes of one traffic
+agree cycle for cycle up to their first pause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Pauses
+     - Checks
+   * - random bursts
+     - mixed traffic at all four constellations with random readies and gaps; bursts of
+       one cycle (40%), 2 to 16 cycles and 100 to 3,000 cycles, 1 to 2,000 cycles apart
+     - burst list equal to the quiet pass
+   * - single cycles
+     - the same traffic, one-cycle pauses 1 to 4 cycles apart (8,215 of them, many on the
+       second write of a 64-QAM straddle)
+     - burst list equal to the quiet pass
+   * - steady windows
+     - nine 256-QAM blocks at rate 1/3, in which the cell writer takes a cell in every
+       cycle of a block: the first cycle after the reset, 200 cycles of the parity clear,
+       490 cycles of frame 0's staircase passes, then 1 and 37 cycles inside a block, one
+       cycle on a block's last cell and one on the next block's first cell, 30 cycles
+       across a bank boundary, and 4,500 cycles from the cycle after a block's last cell
+     - port trace equal up to the second request; the four pauses inside or at the edge of
+       a block delay its burst by exactly their length, and no burst is later than the
+       paused cycles before it; burst list equal
+   * - long
+     - one pause longer than a block at each constellation while that constellation's
+       block is in the cell writer (41,000 cycles at QPSK, 5,000, 3,500 and 2,500), with a
+       strobe inside the QPSK pause that finds a block unrequested
+     - scheduler reference and ``CNT_UNFINISHED``; the watchdog lets the 41,000 cycles pass
+   * - periodic
+     - 930 cycles in every 4,000 over a 64-QAM block of every rate
+     - ``FIGURE pause_fec_frame_cycles``, and a failure above 4,000
+
+The ``resets`` run adds ``e_pause`` high in the first cycle after ``rst_core_n`` rises,
+high from four cycles before that release for 7,000 cycles, and high in the first cycle
+after ``rst_cfg_n`` alone rises in mid-traffic. In the first two the first request must
+rise 244 cycles after the release as without a pause, since the parity clear is never
+held. In the long one no block may leave during the pause, and the pipe's second request
+must not rise in it.
+
+All twelve runs pass on ``eco/pause_rtl.patch`` (Verilator 5.046). ``signoff run`` with
+``--only design,bench`` on a copy of ``signoff/bicm.toml`` naming
+``eco/design_pause.json`` passed, with the runs taking 27.9 s together against 18.0 s
+for the base bench on the same loaded machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Figures
+   * - workload and the other nine unchanged runs
+     - as in the base table
+     - ``fec_frame_cycles`` 3,064
+   * - pause
+     - 260,001
+     - ``pause_fec_frame_cycles`` 3,992, 51 blocks
+   * - resets
+     - 99,031
+     - first request 244 cycles after the release in all three passes
+
+``signoff run --only mutants`` on the same configuration caught 28 of 30 and 19 of 20
+control mutants. The pause run now kills the cell queue's entry-3 hold, which survived
+in the base (Known weaknesses). A new survivor leaves ``pause_pin`` without its reset.
+It cannot be seen at the ports, because the register follows ``e_pause`` one cycle
+later and the 240-cycle parity clear outlasts any difference after a reset.
+
+Two pause unit benches (``make pause-units``) drive the units' registered pause input
+directly, cycle by cycle, from traces that ``eco/unit/prepare_pause.py`` writes together
+with the model's ``cell_writer_schedule`` and ``accumulator_schedule``. Each cycle's
+intake and word write (``cil_pause_tb``), or window, entry and window index
+(``ldpc_pause_tb``), must equal the model's, and the output must equal the model's
+dumps. The cell interleaver gets a cell in every cycle over 16 of the hold bench's
+blocks, four at each constellation. The LDPC encoder gets each frame's BCH words back to
+back, so no group is late, and its schedule starts in the first cycle with
+``entry_advance`` high. A run with pauses fails unless it saw every case of the rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench and pauses
+     - Cycles
+     - Cases seen
+   * - cil, none
+     - 68,856
+     - a cell taken in every cycle, as the model
+   * - cil, random bursts
+     - 91,150
+     - 22,308 paused cycles with a cell waiting, 14 second writes under the pause, 456
+       resumes
+   * - cil, single cycles
+     - 102,269
+     - 34,081 paused cycles with a cell waiting, 671 second writes under the pause
+   * - ldpc, none
+     - 19,110
+     - windows back to back, as the model
+   * - ldpc, random bursts
+     - 26,052
+     - 6,942 cycles held before window 0, 464 later windows issued under the pause, 61
+       entries begun in the first cycle after a pause
+   * - ldpc, single cycles
+     - 19,543
+     - 433 cycles held before window 0, 6,085 later windows under the pause
+
+Each new check was seen to fail on a copy of the patched RTL or of the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - What failed
+   * - only ``cell_ready`` gated (P1)
+     - the single-cycle pass stalls and the watchdog fires; ``cil_pause_tb`` reports a
+       first write issued under the pause
+   * - the base RTL, or the cell writer not held
+     - steady windows: bursts delayed by 0 instead of 1, 37, 1 and 1 cycles; the base also
+       lets a block leave during the 7,000-cycle pause in ``resets``
+   * - the accumulator not held
+     - ``resets``: two requests rose in one 7,000-cycle pause
+   * - both loops resuming a cycle late
+     - steady windows: delays of 2, 38, 2 and 2; both unit benches at the first resume
+   * - staircase passes or parity clear held
+     - the port trace before the first entry; a held clear also moves the first request
+       from 244 to 7,238 cycles after the release
+   * - ``pause_pin`` never clearing
+     - the watchdog after 40,000 unpaused cycles
+   * - ``cell_ready`` high in a paused cycle, which drops the cell
+     - TUSER and beat mismatches; ``cil_pause_tb`` reports a cell taken under the pause
+   * - the accumulator held at any window, not only window 0
+     - ``ldpc_pause_tb`` only (the top-level bench passes)
+   * - two bursts swapped in the paused list
+     - random bursts: 2 of 5 bursts differ
+   * - 1,200 paused cycles in every 4,000
+     - ``pause_fec_frame_cycles`` 5,462, above 4,000
+   * - the watchdog counting paused cycles
+     - the long segment, at the QPSK pause
+
+Not covered yet:
+
+* The ports show the accumulator only through request timing, so a hold at a later
+  window is caught by ``ldpc_pause_tb`` alone.
+* The unit benches drive the RTL's pause input. That the ECO netlist gates the same
+  points is left to its equivalence check and gate-level runs, which were not run here.
+* Gate-level runs, coverage and the pause configuration's own sign-off file wait for the
+  ECO netlist.
 
 Own checks
 ----------
