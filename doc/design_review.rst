@@ -103,8 +103,9 @@ document. The plan and the specification carry every fix below.
        3.5 ns.
      - serious
      - Placed clkbuf_16 trunk on met3 and met4 with a wide rule; target 3.3 ns at ss
-       before derate.
-     - own insertion and skew measurement on the routed design (not built yet)
+       before derate. The trunk missed both limits once routed (route-5, cts-2), and
+       the tree of equal depth in the specification (Clock tree) replaced it.
+     - ``make check-clocks`` on the routed design, run on route-5, cts-2 and route-6
    * - R13
      - A channel between two unflipped banks carries 158 nets against 88 met3
        tracks at its mouth; read data launches at the falling edge.
@@ -114,14 +115,14 @@ document. The plan and the specification carry every fix below.
        channel; buffers at every read-data pin. After signoff-3 the cell drain
        registers each bank's read data at its pins, ahead of its six-way select.
      - global-route congestion and the slow-corner timing of sign-off; signoff-3
-       showed the drain's leg through the select 0.735 ns short at ss (the change
-       has not been through layout yet)
+       showed the drain's leg through the select 0.735 ns short at ss, and route-6
+       is the first layout with the drain registers
    * - R14
      - AXI4-Lite budgets add up to 24.76 ns against a 24.304 ns period, and the
        east leaves 0.79 ns, so no port can feed through.
      - minor
      - Every output port from a flop; no input reaches an output without a flop.
-     - own structural check (not built yet)
+     - ``make check-ports`` on the final netlists of route-5 and route-6
    * - R15
      - Taps were left out of the utilization, so the outline sat at 44.6%.
      - minor
