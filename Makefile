@@ -202,12 +202,12 @@ define unit_run
   || { echo "$(1) $(2): FAIL, $(UNITS_DIR)/$(1)/$(2).log"; grep -v '$(UNITS_KIT_NOISE)' $(UNITS_DIR)/$(1)/$(2).log \
   | tail -30; exit 1; }
 @grep -q '^PASS $(1)_hold_tb' $(UNITS_DIR)/$(1)/$(2).log || { echo "$(1) $(2): FAIL, no pass line"; exit 1; }
-@grep -E '^($(1)_hold_tb:|PASS)' $(UNITS_DIR)/$(1)/$(2).log | sed 's/^/$(1) $(2): /'
+@grep -E '^($(1)_hold_tb:|FIGURE|PASS)' $(UNITS_DIR)/$(1)/$(2).log | sed 's/^/$(1) $(2): /'
 endef
 
 .PHONY: test-units
 test-units: $(UNITS_DIR)/plans.stamp $(UNITS_DIR)/cil/cil_hold_tb $(UNITS_DIR)/ldpc/ldpc_hold_tb
-	$(call unit_run,cil,none,)
+	$(call unit_run,cil,none,+gap_percent=0 +expect_rate=1)
 	$(call unit_run,cil,random,+hold_percent=10 +stall_percent=25 +seed=3 +expect_bypass=1)
 	$(call unit_run,cil,heavy,+hold_percent=30 +gap_percent=0 +stall_percent=5 +seed=11 +expect_bypass=1)
 	$(call unit_run,cil,pattern,+hold_period=7 +hold_length=3 +stall_percent=10)

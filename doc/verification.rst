@@ -121,6 +121,15 @@ east beat with the model. ``tests/unit/ldpc_hold_tb.sv`` does the same with
 with random data. Each failed on an RTL copy whose hold was broken, and on a copy
 without its last bypass stage.
 
+The cell bench's run without holds offers a cell in every cycle and measures the
+writer's bank rate, the cells taken over the cycles from the first to the last cell
+of each block (``FIGURE cil_bank_rate_64qam`` and one line for each other
+constellation), and it fails when a constellation has no block free of holds and
+gaps. It gives 1.0000 at QPSK, 0.9998 at 16-QAM, 0.8896 at 64-QAM and 0.9994 at
+256-QAM. A 16-QAM or 256-QAM block loses 2 or 3 cycles only when it follows a 64-QAM
+block, because the second writes of that block's last straddling cells are still to
+come when its first cells arrive.
+
 Pause revision
 --------------
 

@@ -14,6 +14,7 @@ module cil_hold_tb;
   int     stall_percent = 0;  // cycles with e_cell_tready low
   int     seed = 1;
   int     expect_bypass = 0;  // every bypass distance must be used
+  int     expect_rate = 0;    // bank rate measured at every constellation
   longint limit = 2_000_000;  // watchdog, in cycles
 
   // CLOCK AND RESET
@@ -310,6 +311,56 @@ module cil_hold_tb;
     end
   end
 
+  // BANK RATE
+  // A block counts only if a cell was offered and cell_advance was free in every cycle from its first
+  // take to its last, so the figure is the writer's own rate and not the driver's.
+  string  rate_names[4] = '{"qpsk", "16qam", "64qam", "256qam"};
+  longint rate_cells[4] = '{0, 0, 0, 0};
+  longint rate_cycles[4] = '{0, 0, 0, 0};
+  int     rate_blocks[4] = '{0, 0, 0, 0};
+  int     rate_left_out = 0;    // blocks with a hold or an input gap
+  logic   window_open = 1'b0;
+  logic   window_clean = 1'b0;
+  longint window_start = 0;
+  int     window_cells = 0;
+  int     window_constellation = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (cell_valid && cell_ready && cell_first) begin
+        if (window_open) begin
+          error("first cell of a block taken before the last cell of the previous one");
+        end
+        window_open = 1'b1;
+        window_clean = 1'b1;
+        window_start = cycle;
+        window_cells = 0;
+        window_constellation = int'(cell_desc.constellation);
+      end
+
+      if (window_open) begin
+        if (!cell_valid || hold_now) begin
+          window_clean = 1'b0;
+        end
+        if (cell_valid && cell_ready) begin
+          window_cells++;
+        end
+        if (cell_valid && cell_ready && cell_last) begin
+          window_open = 1'b0;
+          if (window_cells != int'(ncells_of(2'(window_constellation)))) begin
+            error($sformatf("%0d cells taken in a %s block", window_cells, rate_names[window_constellation]));
+          end else if (window_clean) begin
+            rate_cells[window_constellation] += longint'(window_cells);
+            rate_cycles[window_constellation] += cycle - window_start + 1;
+            rate_blocks[window_constellation]++;
+          end else begin
+            rate_left_out++;
+          end
+        end
+      end
+    end
+  end
+
   // WATCHDOG
   always @(posedge clk) begin
     if (cycle > limit) begin
@@ -328,6 +379,7 @@ module cil_hold_tb;
     void'($value$plusargs("stall_percent=%d", stall_percent));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("expect_bypass=%d", expect_bypass));
+    void'($value$plusargs("expect_rate=%d", expect_rate));
     void'($value$plusargs("limit=%d", limit));
     void'($urandom(seed));
     load_plan();
@@ -363,6 +415,19 @@ module cil_hold_tb;
              block_count, words_checked, cycle, hold_cycles, $sformatf("(%0d with a cell waiting)", hold_effective));
     $display("cil_hold_tb: bypass hits at distance 1 %0d, 2 %0d, 3 %0d", bypass_hits[0], bypass_hits[1],
              bypass_hits[2]);
+    if (expect_rate != 0) begin
+      for (int code = 0; code < 4; code++) begin
+        if (rate_blocks[code] == 0) begin
+          error($sformatf("no %s block without holds and gaps, so its bank rate is unmeasured", rate_names[code]));
+        end else begin
+          $display("cil_hold_tb: bank rate at %s, %0d cells in %0d cycles over %0d blocks", rate_names[code],
+                   rate_cells[code], rate_cycles[code], rate_blocks[code]);
+          $display("FIGURE cil_bank_rate_%s %.4f", rate_names[code],
+                   real'(rate_cells[code]) / real'(rate_cycles[code]));
+        end
+      end
+      $display("cil_hold_tb: %0d blocks with a hold or an input gap left out of the bank rate", rate_left_out);
+    end
     if (errors != 0) begin
       $fatal(1, "FAIL cil_hold_tb: %0d errors", errors);
     end
