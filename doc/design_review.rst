@@ -174,8 +174,11 @@ document. The plan and the specification carry every fix below.
      - The clear is a one-cycle cfg pulse, acted on at its rising edge only.
      - bench reset run, ``rst_cfg_n`` after one clear with nonzero counters
 
-Open against the requirements: at 64-QAM a bank takes 16 cells in 18 cycles, since
-one write port cannot place 2,700 six-bit cells in 512 words without straddles.
+Open against the requirements: at 64-QAM a bank takes 0.8896 cells per cycle in the
+cell unit bench, near the 16 cells in 18 cycles of the analysis, since one write port
+cannot place 2,700 six-bit cells in 512 words without straddles. The last straddles of
+a 64-QAM block also cost the next block 2 or 3 cycles at its start, so the bench
+measures 0.9998 at 16-QAM and 0.9994 at 256-QAM, against 1.0000 at QPSK.
 
 Pause revision
 --------------

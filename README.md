@@ -40,7 +40,7 @@ does not complete yet (runs/route-4.rst).
 | Insertion delay 3.5 ns, skew 0.7 ns (own clock check, every sink) | core 3.85 ns and 1.38 ns at ss, cfg 3.44 and 0.61 ns (open) | route-5, e6f47e9 |
 | Static IR drop 2.5% per rail | 0.088% (1.58 mV), fed over every met5 strap, so a lower bound | signoff-3, e6f47e9 |
 | Routing on met1 to met4 | detailed route with 0 markers; 9 trunk nets open; drc 18 markers (13 m3.6, 4 m4.4a, 1 npc.2) (open) | signoff-3, e6f47e9 |
-| One cell per cycle into the banks | met at QPSK, 16-QAM, 256-QAM; 16 cells in 18 cycles at 64-QAM (open, see doc/design_review.rst), by analysis of the bank's write port, not measured | specification's cycle budget, 5ed92f1 |
+| One cell per cycle into the banks | 0.8896 cells per cycle at 64-QAM (open, see the design review); 1.0000 at QPSK, 0.9998 at 16-QAM and 0.9994 at 256-QAM, where a block after a 64-QAM block loses 2 or 3 cycles (open) | cell unit bench without holds (make test-units), ec2c1b2 |
 
 ## Documents
 
