@@ -218,8 +218,10 @@ three words are in flight and the bypass is three deep, newest first. 256-QAM
 writes whole bytes without the read. At 64-QAM two cells in every 16 straddle a
 word boundary and need a second write, so that bank takes 16 cells in 18 cycles.
 No layout of 2,700 six-bit cells in 512 words avoids straddles (at most five cells
-a word gives 2,560), so one cell per cycle into the banks is met at QPSK, 16-QAM
-and 256-QAM and not at 64-QAM.
+a word gives 2,560), so one cell per cycle into the banks is met at QPSK and not at
+64-QAM. The cell unit bench measures 0.8896 cells per cycle at 64-QAM, and 0.9998
+and 0.9994 at 16-QAM and 256-QAM, whose blocks lose 2 or 3 cycles when they follow a
+64-QAM block, since the last straddles' second writes hold off their first cells.
 
 Full banks drain in the order they filled, 507 words each, through a four-entry
 skid buffer into the east port's output register, with every bit past 16,200
