@@ -290,6 +290,60 @@ check-xsim: $(CHECK_NETLIST) $(XSIM_SRAM)
 	@grep '^XSIM' $(CHECKS_DIR)/reset_xsim.log
 	@cat $(CHECKS_DIR)/reset_xsim.time
 
+# SIDE-BY-SIDE RUN
+# The bench drives the RTL and a gate netlist from the same pins and zero start state, and
+# the two are compared on every core cycle: outputs, the registers and macro pins in
+# tests/lockstep/watch.txt, and the recoded LDPC state machines through their encodings.
+# The netlist is not a prerequisite, so that naming final.v never starts the flow.
+LOCKSTEP_NETLIST ?= $(BUILD_DIR)/synth.v
+LOCKSTEP_DIR ?= $(CHECKS_DIR)/lockstep
+LOCKSTEP_ARGS ?= +test=workload
+LOCKSTEP_RTL = $(filter-out rtl/bicm.sv,$(RTL_FILES)) $(LOCKSTEP_DIR)/bicm_rtl.sv
+BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
+
+.PHONY: check-lockstep
+check-lockstep: $(UNITS_DIR)/$(SRAM).v
+	@test -f $(LOCKSTEP_NETLIST) || { echo "check-lockstep: FAIL, no netlist $(LOCKSTEP_NETLIST)"; exit 1; }
+	@mkdir -p $(LOCKSTEP_DIR)
+	@sed 's/^module bicm$$/module bicm_rtl/' rtl/bicm.sv > $(LOCKSTEP_DIR)/bicm_rtl.sv
+	@grep -q '^module bicm_rtl$$' $(LOCKSTEP_DIR)/bicm_rtl.sv || { echo "check-lockstep: rtl/bicm.sv has no module line to rename"; exit 1; }
+	@python3 tests/lockstep/probes.py tests/lockstep/watch.txt > $(LOCKSTEP_DIR)/lockstep_probes.svh
+	@echo "check-lockstep: $(LOCKSTEP_DIR)/netlist.log"
+	@env LOCKSTEP_NETLIST=$(LOCKSTEP_NETLIST) LOCKSTEP_DIR=$(LOCKSTEP_DIR) yosys -q -c tests/lockstep/gate_netlist.tcl \
+	  > $(LOCKSTEP_DIR)/netlist.log 2>&1 || { tail -20 $(LOCKSTEP_DIR)/netlist.log; echo "check-lockstep: FAIL, netlist"; exit 1; }
+	@echo "check-lockstep: $(LOCKSTEP_DIR)/build.log"
+	@verilator --binary --timing --timescale 1ns/1ps -j $(UNITS_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --x-initial unique --x-assign unique --top-module bicm_tb -Mdir $(LOCKSTEP_DIR)/obj -o lockstep \
+	  -Itb -I$(LOCKSTEP_DIR) $(LOCKSTEP_RTL) tests/lockstep/bicm_lockstep.sv tests/lockstep/clock_gate.v \
+	  $(LOCKSTEP_DIR)/bicm_gate.v $(UNITS_DIR)/$(SRAM).v $(BENCH_FILES) > $(LOCKSTEP_DIR)/build.log 2>&1 \
+	  || { grep -v '^ ' $(LOCKSTEP_DIR)/build.log | tail -30; echo "check-lockstep: FAIL, build"; exit 1; }
+	@timeout 3600 $(LOCKSTEP_DIR)/obj/lockstep $(LOCKSTEP_ARGS) +period_ns=12.152 +verilator+rand+reset+0 \
+	  > $(LOCKSTEP_DIR)/run.log 2>&1 || { tail -30 $(LOCKSTEP_DIR)/run.log; echo "check-lockstep: FAIL, run"; exit 1; }
+	@grep -E '^(LOCKSTEP|BENCH (PASS|FAIL))' $(LOCKSTEP_DIR)/run.log | head -40
+	@grep -q '^LOCKSTEP PASS' $(LOCKSTEP_DIR)/run.log && grep -q '^BENCH PASS' $(LOCKSTEP_DIR)/run.log \
+	  || { echo "check-lockstep: FAIL"; exit 1; }
+
+# RTL CONE PROOF
+# Next states of the registers and values of the macro pins in tests/rtlcheck/points.txt,
+# proved equal between the RTL as written and a netlist by SAT, with every flop behind a
+# point paired by name, by a pair line for a register that synthesis merged or renamed,
+# or by a constant line. This stands in for the sign-off rtl check on these points.
+RTLCHECK_NETLIST ?= $(BUILD_DIR)/final.v
+RTLCHECK_DIR ?= $(CHECKS_DIR)/rtlcheck
+RTLCHECK_FSM ?= u_ldpc.phase u_ldpc.frame_q
+
+.PHONY: check-rtl-cones
+check-rtl-cones:
+	@test -f $(RTLCHECK_NETLIST) || { echo "check-rtl-cones: FAIL, no netlist $(RTLCHECK_NETLIST)"; exit 1; }
+	@mkdir -p $(RTLCHECK_DIR)
+	@echo "check-rtl-cones: $(RTLCHECK_DIR)/miter.log"
+	@env RTL_FILES="$(RTL_FILES)" RTLCHECK_NETLIST=$(RTLCHECK_NETLIST) RTLCHECK_DIR=$(RTLCHECK_DIR) \
+	  RTLCHECK_FSM="$(RTLCHECK_FSM)" yosys -q -c tests/rtlcheck/miter.tcl > $(RTLCHECK_DIR)/miter.log 2>&1 \
+	  || { tail -20 $(RTLCHECK_DIR)/miter.log; echo "check-rtl-cones: FAIL, miter"; exit 1; }
+	@python3 tests/rtlcheck/cone_check.py $(RTLCHECK_DIR)/miter.il tests/rtlcheck/points.txt $(RTLCHECK_DIR) \
+	  | tee $(RTLCHECK_DIR)/result.txt
+	@grep -q '^RTLCHECK PASS' $(RTLCHECK_DIR)/result.txt || { echo "check-rtl-cones: FAIL"; exit 1; }
+
 # SCAN
 # Chains stitched by location after placement, and the shift simulation through all of them.
 .PHONY: scan check-scan
@@ -390,5 +444,7 @@ signoff: $(BUILD_DIR)/final.gds
 	$(MAKE) check-scan $(FINAL_CHECKS) || status=1; \
 	$(MAKE) check-clocks || status=1; \
 	$(MAKE) check-floorplan CHECK_ODB=$(BUILD_DIR)/final.odb || status=1; \
+	$(MAKE) check-rtl-cones || status=1; \
+	$(MAKE) check-lockstep LOCKSTEP_NETLIST=$(BUILD_DIR)/final.v LOCKSTEP_DIR=$(CHECKS_DIR)/lockstep_final || status=1; \
 	signoff run signoff/bicm.toml -j $(THREADS) || status=1; \
 	if [ $$status != 0 ]; then echo "make signoff: a check failed (see above)"; fi; exit $$status

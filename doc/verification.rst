@@ -144,6 +144,20 @@ seen to fail once on a bad input, as stated.
   limits of 2.6 ns and 0.5 ns (insertion 2.652 ns, skew 0.643 ns), and with the slew
   limit tightened to 0.2 ns (147 clock pins over it).
 
+* ``make check-rtl-cones`` (tests/rtlcheck, Yosys SAT): for each register, pair and
+  constant in tests/rtlcheck/points.txt, the next state in the RTL as written equals
+  the netlist's when the flops behind it agree, and each listed macro pin's value too.
+  Flops pair by name or by a pair line for a register that synthesis merged or renamed,
+  and the two LDPC state machines take Yosys's one-hot recoding on the RTL side. It
+  stands in for the sign-off rtl check on the points that check leaves open
+  (rtlcheck-1). It failed on a synth.v copy with ``u_bil.read1_done[1]``'s D
+  pin moved.
+* ``make check-lockstep`` (tests/lockstep, Verilator): the workload drives the RTL and
+  a gate netlist side by side from one zero start state, and all outputs but scan_out,
+  the registers and macro pins in tests/lockstep/watch.txt and the LDPC state machines
+  (through their encodings) are compared on every core cycle. It failed on the same
+  broken copy from cycle 266.
+
 On the final netlist and database of route-4 (``make signoff``'s own part, run by
 target): check-ports passes with the scan lockup latch passed as transparent
 (``CHECK_PORTS_LATCHES``; without that setting it fails on the latch), check-xsim
