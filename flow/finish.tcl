@@ -12,6 +12,17 @@ check_placement -verbose
 global_connect
 elapsed fill
 
+# PORT NETS
+# Output ports sit on their port buffers' nets, so each port's net takes the port's name
+# and the net it had takes the buffer's, or the netlist would join them by assign.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getName] eq [$bterm getName] || [llength [$net getBTerms]] != 1} continue
+  set held [$block findNet [$bterm getName]]
+  if {$held ne "NULL"} { $held rename [$net getName]_in }
+  $net rename [$bterm getName]
+}
+
 # OUTPUTS
 # The database and DEF are written before extraction, which drops the router's patches.
 write_db $build/final.odb
