@@ -158,19 +158,38 @@ class Netlist:
 
 
 # FUNCTIONAL SIGNATURES
-# Every gate output is simulated on 256 random patterns from the cell functions in the Liberty.
-# Leaves and the nets named in both netlists take the same patterns on both sides, keyed by
-# name, so equal patterns mean the same function of the same named signals (with a chance of
-# a false match near 2^-256). Named nets cut the comparison: a gate that reads a net whose
-# driver changed still matches its base twin, and only the driver differs.
+# Every gate output is simulated on 8,192 random patterns from the cell functions in the
+# Liberty. Leaves and the nets named in both netlists take the same patterns on both sides,
+# keyed by name, so equal patterns mean the same function of the same named signals. Named
+# nets cut the comparison: a gate that reads a net whose driver changed still matches its
+# base twin, and only the driver differs.
+# Each leaf is biased to one in eight, one in two or seven in eight, chosen again for every
+# block of 256 patterns. 256 unbiased patterns missed a difference behind a wide AND (a
+# straddling cell with both valids and the pause, about one pattern in 256).
 
 INTERNAL = re.compile(r'(^|\.)_\d+_(\[\d+\])?$')
-PATTERN_BITS = 256
+PATTERN_BITS = 8192
+BLOCK_BITS = 256
 ALL_ONES = (1 << PATTERN_BITS) - 1
 
 
 def pattern(key):
-    return int.from_bytes(hashlib.sha256(key.encode()).digest(), 'big')
+    blocks = PATTERN_BITS // BLOCK_BITS
+    size = BLOCK_BITS // 8
+    stream = hashlib.shake_256(key.encode()).digest(blocks * (3 * size + 1))
+    value = 0
+    for block in range(blocks):
+        chunk = stream[block * (3 * size + 1):(block + 1) * (3 * size + 1)]
+        first, second, third = (int.from_bytes(chunk[k * size:(k + 1) * size], 'big') for k in range(3))
+        bias = chunk[-1] % 3
+        if bias == 0:
+            bits = first & second & third
+        elif bias == 1:
+            bits = first | second | third
+        else:
+            bits = first
+        value = (value << BLOCK_BITS) | bits
+    return value
 
 
 def compile_function(text):
@@ -280,6 +299,210 @@ def connections(netlist, name):
     return ' '.join(f'{pin}={net}' for pin, net in sorted(netlist.instances[name][1].items()))
 
 
+# EDIT LIST
+# The netlist edits of the ECO, applied to the base netlist's text. A spare cell of the
+# routed database is a new instance here, since synthesis has none.
+
+def read_edits(path):
+    edits = []
+    for number, line in enumerate(open(path), 1):
+        fields = line.split('#', 1)[0].split()
+        if not fields:
+            continue
+        kind = fields[0]
+        arity = {'rename': 3, 'move': 4, 'readers': 3}
+        if kind == 'spare' and len(fields) >= 4:
+            pins = dict(field.split('=', 1) for field in fields[3:])
+            edits.append(('spare', fields[1], fields[2], pins))
+        elif kind == 'keep' and len(fields) >= 3:
+            edits.append(('keep', fields[1], fields[2:]))
+        elif kind in arity and len(fields) == arity[kind]:
+            edits.append(tuple(fields))
+        else:
+            sys.exit(f'eco_cones: {path}:{number}: cannot read "{line.strip()}"')
+    return edits
+
+
+def verilog_name(net):
+    return net if re.fullmatch(r'[A-Za-z_][\w$]*(\[\d+\])?', net) else f'\\{net} '
+
+
+def instance_spans(text):
+    spans = {}
+    for match in INSTANCE.finditer(text):
+        if match.group(1) not in ('module', 'input', 'output', 'inout', 'wire', 'assign'):
+            spans[match.group(2).lstrip('\\')] = match
+    return spans
+
+
+def pin_expression(match, pin):
+    for name, expression in CONNECTION.findall(match.group(3)):
+        if name == pin:
+            return expression
+    sys.exit(f'eco_cones: {match.group(2).strip()} has no connection on pin {pin}')
+
+
+BUFFER = re.compile(r'__(clk)?buf_\d+$')
+
+
+def readers_of(netlist, driver):
+    # Input pins that read an output pin, through any buffers
+    instance, _, pin = driver.rpartition('/')
+    net = netlist.instances.get(instance, (None, {}))[1].get(pin)
+    if net is None or netlist.driver.get(net) != (instance, pin):
+        sys.exit(f'eco_cones: {driver} drives no net')
+    found = set()
+    stack = [net]
+    while stack:
+        for reader, reader_pin in netlist.loads[stack.pop()]:
+            cell_type, pins = netlist.instances[reader]
+            if BUFFER.search(cell_type):
+                stack.append(pins['X'])
+            else:
+                found.add(f'{reader}/{reader_pin}')
+    return found
+
+
+def check_readers(base, edits):
+    # Every reader of a driver named in a move is moved or kept
+    listed = defaultdict(set)
+    for edit in edits:
+        if edit[0] == 'move':
+            listed[edit[3]].add(edit[1])
+        elif edit[0] == 'keep':
+            listed[edit[1]].update(edit[2])
+    for driver, pins in listed.items():
+        found = readers_of(base, driver)
+        if found != pins:
+            sys.exit(f'eco_cones: readers of {driver} not in the edit list: {" ".join(sorted(found - pins)) or "none"}; '
+                     f'listed but not readers: {" ".join(sorted(pins - found)) or "none"}')
+    return sum(len(pins) for pins in listed.values())
+
+
+def apply_edits(text, base, edits, cells):
+    spans = instance_spans(text)
+    new_nets = {}
+    new_cells = {}
+    moves = {}
+    renames = {}
+
+    def source(reference):
+        kind, _, name = reference.partition(':')
+        if kind == 'net' and name in new_nets:
+            return verilog_name(name)
+        if kind == 'port' and base.ports.get(name) == 'input':
+            return verilog_name(name)
+        if kind == 'pin':
+            instance, _, pin = name.rpartition('/')
+            if instance in spans:
+                return pin_expression(spans[instance], pin)
+        sys.exit(f'eco_cones: source {reference} is in neither the base netlist nor the edit list')
+
+    for edit in edits:
+        if edit[0] == 'spare':
+            _, name, master, pins = edit
+            if master not in cells or name in spans or name in new_cells:
+                sys.exit(f'eco_cones: spare {name} ({master}) is no new cell of a known master')
+            for pin, net in pins.items():
+                if pin not in cells[master]['pins']:
+                    sys.exit(f'eco_cones: {master} has no pin {pin}')
+                if cells[master]['pins'][pin] == 'output':
+                    new_nets[net] = name
+    for edit in edits:
+        kind = edit[0]
+        if kind == 'spare':
+            _, name, master, pins = edit
+            connections = {pin: (verilog_name(net) if cells[master]['pins'][pin] == 'output' else source(net))
+                           for pin, net in pins.items()}
+            new_cells[name] = (master, connections)
+        elif kind == 'rename':
+            renames[edit[1]] = edit[2]
+        elif kind == 'move':
+            instance, _, pin = edit[1].rpartition('/')
+            if instance not in spans:
+                sys.exit(f'eco_cones: move of {edit[1]}: no such instance in the base netlist')
+            pin_expression(spans[instance], pin)
+            moves[(instance, pin)] = source(edit[2])
+        elif kind == 'readers':
+            instance, _, pin = edit[1].rpartition('/')
+            net = base.instances.get(instance, (None, {}))[1].get(pin)
+            if net is None or base.driver.get(net) != (instance, pin):
+                sys.exit(f'eco_cones: readers of {edit[1]}: no output net there')
+            for reader, reader_pin in base.loads[net]:
+                moves[(reader, reader_pin)] = source(edit[2])
+
+    # Pin moves, from the end of the text so that earlier offsets hold
+    by_instance = defaultdict(dict)
+    for (instance, pin), expression in moves.items():
+        by_instance[instance][pin] = expression
+    for instance in sorted(by_instance, key=lambda name: spans[name].start(3), reverse=True):
+        match = spans[instance]
+        body = match.group(3)
+        for pin, expression in by_instance[instance].items():
+            body = re.sub(r'\.' + pin + r'\(([^()]*)\)', lambda _: f'.{pin}({expression})', body, count=1)
+        text = text[:match.start(3)] + body + text[match.end(3):]
+
+    lines = [f'  wire {verilog_name(net)};\n' for net in new_nets]
+    for name, (master, connections) in new_cells.items():
+        pins = ',\n'.join(f'    .{pin}({expression})' for pin, expression in connections.items())
+        lines.append(f'  {master} {verilog_name(renames.get(name, name))}(\n{pins}\n  );\n')
+    end = text.rindex('endmodule')
+    return text[:end] + ''.join(lines) + text[end:], len(moves), len(new_cells)
+
+
+def compare_patched(patched, pause):
+    # Every register, macro and output port input of the pause netlist against the patched
+    # base, with every leaf (the pause register's output included) on its own random pattern
+    _, patched_read = simulate(patched, set())
+    _, pause_read = simulate(pause, set())
+    compared = 0
+    mismatches = []
+    for name in pause.instances:
+        if pause.kind(name) == 'gate':
+            continue
+        if name not in patched.instances:
+            mismatches.append(f'{name} (missing)')
+            continue
+        patched_inputs = patched.inputs(name)
+        for pin, net in pause.inputs(name).items():
+            compared += 1
+            if pin not in patched_inputs or patched_read(patched_inputs[pin]) != pause_read(net):
+                mismatches.append(f'{name}/{pin}')
+    extra = [name for name in patched.instances if patched.kind(name) != 'gate' and name not in pause.instances]
+    mismatches += [f'{name} (not in the pause netlist)' for name in extra]
+    for port, direction in pause.ports.items():
+        if direction == 'output':
+            compared += 1
+            if patched_read(port) != pause_read(port):
+                mismatches.append('port ' + port)
+    return compared, mismatches
+
+
+def check_edits(args, cells, pause):
+    text = open(args.base).read()
+    base = Netlist(args.base, cells)
+    edits = read_edits(args.edits)
+    checked = check_readers(base, edits)
+    patched_text, moved, added = apply_edits(text, base, edits, cells)
+    with open(args.out, 'w') as out:
+        out.write(patched_text)
+    patched = Netlist(args.out, cells)
+    pause_unnamed = pause.unnamed_registers()
+    patched_unnamed = patched.unnamed_registers()
+    if [pause.instances[name][0] for name in pause_unnamed] != [patched.instances[name][0] for name in patched_unnamed]:
+        sys.exit('eco_cones: the unnamed registers of the two netlists do not pair up')
+    for name, base_name in zip(pause_unnamed, patched_unnamed):
+        pause.rename(name, base_name + '@base')
+        patched.rename(base_name, base_name + '@base')
+    compared, mismatches = compare_patched(patched, pause)
+    print(f'eco_cones: {args.edits} on {args.base}: {added} cells, {moved} pins moved, '
+          f'{checked} readers of moved drivers listed; {args.out}')
+    print(f'eco_cones: {compared} register, macro and port inputs compared with {args.pause}, '
+          f'{len(mismatches)} differ')
+    if mismatches:
+        sys.exit(f'eco_cones: FAIL, {" ".join(mismatches[:20])} differ from the pause netlist')
+
+
 def main():
     parser = argparse.ArgumentParser(description='Cones of the registers that a new register reaches, '
                                      'as the gates that differ from a base netlist.')
@@ -288,6 +511,8 @@ def main():
     parser.add_argument('--source', required=True, help='instance name of the new register')
     parser.add_argument('--liberty', nargs='+', required=True, help='standard-cell Liberty files')
     parser.add_argument('--macro-liberty', nargs='*', default=[], help='Liberty files of macros')
+    parser.add_argument('--edits', help='edit list: apply it to the base netlist, write the result to --out '
+                        'and compare it with the pause netlist instead')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
@@ -298,6 +523,9 @@ def main():
         read_liberty(path, True, cells)
 
     pause = Netlist(args.pause, cells)
+    if args.edits:
+        check_edits(args, cells, pause)
+        return
     base = Netlist(args.base, cells)
     if args.source not in pause.instances:
         sys.exit(f'eco_cones: no instance {args.source} in {args.pause}')

@@ -1,0 +1,65 @@
+# Netlist edits of the pause revision on the base, read by scripts/eco_cones.py (on the
+# synthesized netlist) and flow/eco_pause.tcl (on the routed database).
+#
+#   spare INSTANCE MASTER PIN=SOURCE ... PIN=NET   reconnects a spare cell, a new net on each output
+#   rename INSTANCE NAME
+#   move INSTANCE/PIN SOURCE DRIVER                moves an input that reads DRIVER
+#   keep DRIVER INSTANCE/PIN ...                   readers of DRIVER that stay on it
+#   readers DRIVER SOURCE                          moves every reader of DRIVER but the cells
+#                                                  of this list and scan data pins
+#
+# A driver is an output pin, read through any buffers. Once a driver is named in a move, every
+# reader of it must be moved or kept. A source is net:NAME (a net of this list), pin:INSTANCE/PIN
+# (the net on that pin) or port:NAME (an input port, after its port buffer where it has one).
+
+# PAUSE REGISTER
+# The spare flop beside the pin. Its reset is the core reset's nearest leaf, that of the
+# cell interleaver's bank flags about 800 um west, since no reset net runs near the pin.
+# The pin's data path takes three spares as a delay, for hold at ff against the flop's
+# clock, which arrives 0.13 ns after that of the reference register at the pins.
+spare spare_pause_14 sky130_fd_sc_hd__buf_4 A=port:e_pause X=pause_delay_1
+spare spare_pause_4 sky130_fd_sc_hd__inv_2 A=net:pause_delay_1 Y=pause_delay_2
+spare spare_pause_5 sky130_fd_sc_hd__inv_2 A=net:pause_delay_2 Y=pause_delay_3
+spare spare_pause_flop_0 sky130_fd_sc_hd__sdfrtp_1 CLK=port:clk_core D=net:pause_delay_3 RESET_B=pin:u_cil.bank_freed_reg/RESET_B Q=pause_pin
+rename spare_pause_flop_0 pause_pin_reg
+
+# REPEATERS TO BOTH UNITS
+# The first sits beside the flop, which alone would take 1.35 ns into the 300 um to the next.
+spare spare_pause_15 sky130_fd_sc_hd__buf_8 A=net:pause_pin X=pause_repeat_0
+spare spare_path_1 sky130_fd_sc_hd__buf_8 A=net:pause_repeat_0 X=pause_repeat_1
+spare spare_path_2 sky130_fd_sc_hd__buf_8 A=net:pause_repeat_1 X=pause_repeat_2
+spare spare_path_3 sky130_fd_sc_hd__buf_8 A=net:pause_repeat_2 X=pause_repeat_3
+spare spare_path_4 sky130_fd_sc_hd__buf_8 A=net:pause_repeat_3 X=pause_repeat_4
+
+# CELL WRITER
+# cell_hold, the inverse of the pause revision's cell_advance, replaces second_pending
+# wherever the base reads second_pending as the inverse of cell_advance.
+spare spare_writer_3 sky130_fd_sc_hd__or2_2 A=pin:u_cil.u_writer.second_pending_reg/Q B=net:pause_repeat_2 X=u_cil.u_writer.cell_hold
+move _29264_/A net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
+move _28597_/A net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
+move _29498_/A net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
+move _29495_/S net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
+move _29494_/S net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
+move _29493_/S net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
+
+# second_pending in its own role: the operation select, issue_valid and its own set
+keep u_cil.u_writer.second_pending_reg/Q _27755_/S _27757_/S _27759_/S _28360_/B1 _28361_/A2 _28373_/A _28374_/A2
+keep u_cil.u_writer.second_pending_reg/Q _28364_/S _28365_/S _28366_/S _28367_/S _28369_/S _28370_/S _28371_/S
+keep u_cil.u_writer.second_pending_reg/Q _28372_/S _28375_/S _28376_/S _28377_/S _28378_/S _28379_/S _28380_/S
+keep u_cil.u_writer.second_pending_reg/Q _28382_/S _28383_/S _28384_/S _28385_/S _28386_/S _28387_/S _28388_/S
+keep u_cil.u_writer.second_pending_reg/Q _28389_/S _29428_/A _29503_/B1 _29504_/A1 _29591_/B
+keep u_cil.u_writer.second_pending_reg/Q u_cil.u_writer.issued_op[27]_reg/D
+
+# stage4_valid where it enters issue_valid and the set of second_pending
+spare spare_writer_4 sky130_fd_sc_hd__inv_2 A=net:pause_repeat_2 Y=u_cil.u_writer.pause_n
+spare spare_writer_2 sky130_fd_sc_hd__and2_2 A=pin:u_cil.u_writer.stage4_valid_reg/Q B=net:u_cil.u_writer.pause_n X=u_cil.u_writer.stage4_issue
+move _29428_/B net:u_cil.u_writer.stage4_issue u_cil.u_writer.stage4_valid_reg/Q
+move _29591_/C_N net:u_cil.u_writer.stage4_issue u_cil.u_writer.stage4_valid_reg/Q
+keep u_cil.u_writer.stage4_valid_reg/Q _29493_/A1
+
+# PARITY ACCUMULATOR
+spare spare_entry_3 sky130_fd_sc_hd__or2_2 A=pin:u_ldpc.window_count[0]_reg/Q B=pin:u_ldpc.window_count[1]_reg/Q X=u_ldpc.window_low
+spare spare_entry_10 sky130_fd_sc_hd__nor3_2 A=net:u_ldpc.window_low B=pin:u_ldpc.window_count[2]_reg/Q C=pin:u_ldpc.window_count[3]_reg/Q Y=u_ldpc.window_first
+spare spare_entry_0 sky130_fd_sc_hd__nand2_2 A=net:pause_repeat_4 B=net:u_ldpc.window_first Y=u_ldpc.window_open
+spare spare_entry_2 sky130_fd_sc_hd__and2_2 A=pin:u_ldpc.entry_advance_reg/Q B=net:u_ldpc.window_open X=u_ldpc.window_issue
+readers u_ldpc.entry_advance_reg/Q net:u_ldpc.window_issue
