@@ -443,7 +443,9 @@ PAUSE_DIR := build/bicm_pause
 PAUSE_JSON := eco/design_pause.json
 PAUSE_PATCH := patch --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet -p1 -d $(PAUSE_DIR)
 
-.PHONY: pause-rtl pause-tb pause-synth pause-cones
+PAUSE_EDITS := eco/pause_edits.txt
+
+.PHONY: pause-rtl pause-tb pause-synth pause-cones pause-edits pause-eco pause-gds
 pause-rtl: $(PAUSE_DIR)/rtl.stamp
 pause-tb: $(PAUSE_DIR)/tb.stamp
 
@@ -468,3 +470,27 @@ pause-synth: pause-rtl
 pause-cones: pause-synth synth
 	python3 $(SCRIPTS_DIR)/eco_cones.py --pause $(PAUSE_DIR)/synth.v --base $(BUILD_DIR)/synth.v \
 	  --source pause_pin_reg --liberty $(SLOW_LIB) --macro-liberty $(SRAM_LIB) --out $(PAUSE_DIR)/eco_cones.txt
+
+# The ECO's edit list applied to the base's synthesized netlist, which must then compute
+# the pause netlist's function at every register, macro and port.
+pause-edits: pause-synth synth
+	python3 $(SCRIPTS_DIR)/eco_cones.py --edits $(PAUSE_EDITS) --pause $(PAUSE_DIR)/synth.v --base $(BUILD_DIR)/synth.v \
+	  --source pause_pin_reg --liberty $(SLOW_LIB) --macro-liberty $(SRAM_LIB) --out $(PAUSE_DIR)/eco_patched.v
+
+# The ECO on the base's final database, which it reads and leaves as it is. The revision's
+# database, DEF, netlist and SPEF go to PAUSE_DIR, and its GDS is streamed as the base's.
+# The SRAM LEF is named by its absolute path, since KLayout reads a relative one from the
+# DEF's folder and makes a dummy macro when it finds none there.
+pause-eco: $(PAUSE_DIR)/final.odb
+pause-gds: $(PAUSE_DIR)/final.gds
+
+$(PAUSE_DIR)/final.sha1: $(BUILD_DIR)/final.odb FORCE
+	$(call stamp,$(BUILD_DIR)/final.odb $(PAUSE_EDITS) $(COMMON_TCL) $(FLOW_DIR)/eco_pause.tcl $(SDC_FUNC),$(THREADS))
+
+$(PAUSE_DIR)/final.odb $(PAUSE_DIR)/final.def $(PAUSE_DIR)/final.v $(PAUSE_DIR)/final.gds: private LOGS_DIR = $(PAUSE_DIR)/logs
+$(PAUSE_DIR)/final.odb $(PAUSE_DIR)/final.def $(PAUSE_DIR)/final.v: $(PAUSE_DIR)/final.sha1
+	$(call run,eco_pause,env BUILD_DIR=$(PAUSE_DIR) REPORTS_DIR=$(PAUSE_DIR)/reports BASE_ODB=$(BUILD_DIR)/final.odb \
+	  PAUSE_EDITS=$(PAUSE_EDITS) $(OPENROAD) $(FLOW_DIR)/eco_pause.tcl)
+
+$(PAUSE_DIR)/final.gds: $(PAUSE_DIR)/final.def $(FLOW_DIR)/gds.py
+	$(call run,gds,env BUILD_DIR=$(PAUSE_DIR) SRAM_LEF_RUN=$(abspath $(SRAM_LEF_RUN)) klayout -zz -r $(FLOW_DIR)/gds.py)

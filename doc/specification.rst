@@ -541,18 +541,24 @@ Each enable is one net in the RTL, but in the routed base (route-5) only
 while the stage valid registers hold on ``second_pending`` directly and
 ``issue_valid`` is the OR of ``second_pending`` and ``stage4_valid``, which also
 feeds the set of ``second_pending``. Gating ``cell_ready`` alone leaves the valids
-moving and issues the held stage-4 cell again in every paused cycle. No spare cells
-were placed in the base, and ``e_pause`` has no input buffer, so the change adds
-every cell it needs.
+moving and issues the held stage-4 cell again in every paused cycle.
+
+The base carries spare cells for the change, placed after global placement with
+their inputs tied low. Beside ``second_pending``'s flip-flop, beside
+``entry_advance``'s and beside the ``e_pause`` pin stand 16 gates (nand2, nor2, and2,
+or2, a21oi, o21ai, mux2, nand3, nor3, a22oi, o22ai and xor2 of drive 2, two inv_2, a
+buf_4 and a buf_8) and two scan flip-flops with reset, three at the pin. Four buf_8 lie on the line from the pin to
+``entry_advance``, and ``e_pause`` has a buffer of its own at the pin. The gates are
+dont_touch; the flip-flops take the clock tree and the scan chains like any other.
 
 Pause revision
 --------------
 
 The pause revision, ``bicm_pause``, is the base with the refresh pause connected.
 Its cycle rule and what it shows at the ports are in the interface document
-(Interface of bicm, Refresh pause). The change adds one flip-flop and a few gates to
-the routed base, plus the repeaters that carry the registered pause from the east
-pin to the accumulator.
+(Interface of bicm, Refresh pause). The change is made on the routed base with its
+spare cells: one flip-flop, a few gates beside each enable, and the repeaters that
+carry the registered pause from the east pin to the accumulator.
 
 * The pause register (``pause_pin`` in ``bicm``) samples ``e_pause`` at the pin on
   ``clk_core`` and is cleared by the core reset, like the strobe register. Both units
@@ -585,7 +591,7 @@ copy under ``build/bicm_pause``. ``make pause-cones`` compares the synthesized p
 revision with the base. With the pause register held low, every register, macro and
 port input computes the base's function on random patterns. The re-synthesized cones
 are no source of cells for the ECO, because synthesis re-derives whole cones around
-the new terms (194 differing gates against the 150 cells allowed), so the ECO gates
+the new terms (195 differing gates against the 150 cells allowed), so the ECO gates
 the base at the points listed above instead.
 
 The registered pause reaches these two enables and nothing else. Holding

@@ -148,6 +148,14 @@ seen to fail once on a bad input, as stated.
   network pin against the SDC's limit (R12). On the tree of place-4 it failed with
   limits of 2.6 ns and 0.5 ns (insertion 2.652 ns, skew 0.643 ns), and with the slew
   limit tightened to 0.2 ns (147 clock pins over it).
+* ``make pause-edits`` (scripts/eco_cones.py with ``--edits``): the pause ECO's edit
+  list (``eco/pause_edits.txt``) applied to the base's synthesized netlist computes
+  the pause netlist's function at every register, macro and output port, with the
+  pause register's output free, on 8,192 random patterns biased per block. Every
+  reader of a driver that the list moves must be listed as moved or kept, which
+  flow/eco_pause.tcl checks again on the routed database. It failed on a list
+  without the move of ``_29591_/C_N`` (29 enables of ``second_op`` differ), which
+  256 unbiased patterns had passed, and on a list that kept ``_29591_/B`` unnamed.
 * ``make check-views`` (scripts/check_views.py), run at the end of ``make views``: the
   hand-off views against the database and each other. Ports of both netlists, the
   abstract and the three timing models agree, the abstract's size is the die, each
