@@ -202,12 +202,12 @@ define unit_run
   || { echo "$(1) $(2): FAIL, $(UNITS_DIR)/$(1)/$(2).log"; grep -v '$(UNITS_KIT_NOISE)' $(UNITS_DIR)/$(1)/$(2).log \
   | tail -30; exit 1; }
 @grep -q '^PASS $(1)_hold_tb' $(UNITS_DIR)/$(1)/$(2).log || { echo "$(1) $(2): FAIL, no pass line"; exit 1; }
-@grep -E '^($(1)_hold_tb:|PASS)' $(UNITS_DIR)/$(1)/$(2).log | sed 's/^/$(1) $(2): /'
+@grep -E '^($(1)_hold_tb:|FIGURE|PASS)' $(UNITS_DIR)/$(1)/$(2).log | sed 's/^/$(1) $(2): /'
 endef
 
 .PHONY: test-units
 test-units: $(UNITS_DIR)/plans.stamp $(UNITS_DIR)/cil/cil_hold_tb $(UNITS_DIR)/ldpc/ldpc_hold_tb
-	$(call unit_run,cil,none,)
+	$(call unit_run,cil,none,+gap_percent=0 +expect_rate=1)
 	$(call unit_run,cil,random,+hold_percent=10 +stall_percent=25 +seed=3 +expect_bypass=1)
 	$(call unit_run,cil,heavy,+hold_percent=30 +gap_percent=0 +stall_percent=5 +seed=11 +expect_bypass=1)
 	$(call unit_run,cil,pattern,+hold_period=7 +hold_length=3 +stall_percent=10)
@@ -494,3 +494,43 @@ $(PAUSE_DIR)/final.odb $(PAUSE_DIR)/final.def $(PAUSE_DIR)/final.v: $(PAUSE_DIR)
 
 $(PAUSE_DIR)/final.gds: $(PAUSE_DIR)/final.def $(FLOW_DIR)/gds.py
 	$(call run,gds,env BUILD_DIR=$(PAUSE_DIR) SRAM_LEF_RUN=$(abspath $(SRAM_LEF_RUN)) klayout -zz -r $(FLOW_DIR)/gds.py)
+
+# Pause unit benches: the registered pause driven into the cell interleaver and the LDPC encoder of
+# the patched RTL, every cycle checked against the model's schedule. They reuse the hold benches'
+# model dumps.
+.PHONY: pause-units
+PAUSE_UNITS_DIR := $(PAUSE_DIR)/units
+PAUSE_CIL_FILES = $(addprefix $(PAUSE_DIR)/rtl/,bicm_pkg.sv bicm_cil_permutation.sv bicm_cil_shift.sv \
+  bicm_cil_writer.sv bicm_cil_drain.sv bicm_cil.sv bicm_sram.sv) $(UNITS_CIL_SRAM) eco/unit/cil_pause_tb.sv
+PAUSE_LDPC_FILES = $(addprefix $(PAUSE_DIR)/rtl/,bicm_pkg.sv bicm_ldpc_rom.sv bicm_ldpc.sv bicm_sram.sv) \
+  $(UNITS_DIR)/$(SRAM).v eco/unit/ldpc_pause_tb.sv
+CIL_PAUSE_PLAN = +plan=$(PAUSE_UNITS_DIR)/cil_pause_plan.txt
+LDPC_PAUSE_PLAN = +plan=$(UNITS_DIR)/ldpc_plan.txt
+
+# Runs one pause unit bench on one schedule and prints its summary and pass lines.
+define pause_unit_run
+@$(PAUSE_UNITS_DIR)/$(1)/$(1)_pause_tb +schedule=$(PAUSE_UNITS_DIR)/$(1)_pause_$(2).txt $(3) \
+  > $(PAUSE_UNITS_DIR)/$(1)/$(2).log 2>&1 || { echo "$(1) $(2): FAIL, $(PAUSE_UNITS_DIR)/$(1)/$(2).log"; \
+  grep -v '$(UNITS_KIT_NOISE)' $(PAUSE_UNITS_DIR)/$(1)/$(2).log | tail -30; exit 1; }
+@grep -q '^PASS $(1)_pause_tb' $(PAUSE_UNITS_DIR)/$(1)/$(2).log || { echo "$(1) $(2): FAIL, no pass line"; exit 1; }
+@grep -E '^($(1)_pause_tb:|PASS)' $(PAUSE_UNITS_DIR)/$(1)/$(2).log | sed 's/^/$(1) $(2): /'
+endef
+
+pause-units: $(PAUSE_UNITS_DIR)/schedules.stamp $(PAUSE_UNITS_DIR)/cil/cil_pause_tb $(PAUSE_UNITS_DIR)/ldpc/ldpc_pause_tb
+	$(call pause_unit_run,cil,none,$(CIL_PAUSE_PLAN))
+	$(call pause_unit_run,cil,random,$(CIL_PAUSE_PLAN) +expect_pause=1)
+	$(call pause_unit_run,cil,single,$(CIL_PAUSE_PLAN) +expect_pause=1)
+	$(call pause_unit_run,ldpc,none,$(LDPC_PAUSE_PLAN))
+	$(call pause_unit_run,ldpc,random,$(LDPC_PAUSE_PLAN) +expect_pause=1)
+	$(call pause_unit_run,ldpc,single,$(LDPC_PAUSE_PLAN) +expect_pause=1)
+
+$(PAUSE_UNITS_DIR)/schedules.stamp: $(UNITS_DIR)/plans.stamp eco/unit/prepare_pause.py model/bicm_model.py
+	@mkdir -p $(@D)
+	env PYTHONDONTWRITEBYTECODE=1 python3 eco/unit/prepare_pause.py $(UNITS_DIR) $(PAUSE_UNITS_DIR)
+	@touch $@
+
+$(PAUSE_UNITS_DIR)/cil/cil_pause_tb: $(PAUSE_DIR)/rtl.stamp eco/unit/cil_pause_tb.sv $(UNITS_CIL_SRAM)
+	$(call unit_build,$(PAUSE_CIL_FILES))
+
+$(PAUSE_UNITS_DIR)/ldpc/ldpc_pause_tb: $(PAUSE_DIR)/rtl.stamp eco/unit/ldpc_pause_tb.sv $(UNITS_DIR)/$(SRAM).v
+	$(call unit_build,$(PAUSE_LDPC_FILES))
