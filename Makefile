@@ -484,6 +484,9 @@ pause-edits: pause-synth synth
 pause-eco: $(PAUSE_DIR)/final.odb
 pause-gds: $(PAUSE_DIR)/final.gds
 
+# The pause synthesis runs make again with BUILD_DIR set to PAUSE_DIR, where these rules
+# would name the base stages' own targets.
+ifneq ($(BUILD_DIR),$(PAUSE_DIR))
 $(PAUSE_DIR)/final.sha1: $(BUILD_DIR)/final.odb FORCE
 	$(call stamp,$(BUILD_DIR)/final.odb $(PAUSE_EDITS) $(COMMON_TCL) $(FLOW_DIR)/eco_pause.tcl $(SDC_FUNC),$(THREADS))
 
@@ -494,6 +497,7 @@ $(PAUSE_DIR)/final.odb $(PAUSE_DIR)/final.def $(PAUSE_DIR)/final.v: $(PAUSE_DIR)
 
 $(PAUSE_DIR)/final.gds: $(PAUSE_DIR)/final.def $(FLOW_DIR)/gds.py
 	$(call run,gds,env BUILD_DIR=$(PAUSE_DIR) SRAM_LEF_RUN=$(abspath $(SRAM_LEF_RUN)) klayout -zz -r $(FLOW_DIR)/gds.py)
+endif
 
 # Pause unit benches: the registered pause driven into the cell interleaver and the LDPC encoder of
 # the patched RTL, every cycle checked against the model's schedule. They reuse the hold benches'
