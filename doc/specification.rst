@@ -609,6 +609,33 @@ are no source of cells for the ECO, because synthesis re-derives whole cones aro
 the new terms (195 differing gates against the 150 cells allowed), so the ECO gates
 the base at the points listed above instead.
 
+The ECO is a list of netlist edits, ``eco/pause_edits.txt``, made of spare cells only:
+
+* the spare flip-flop beside the pin becomes ``pause_pin_reg``. Its data comes from
+  the pin's buffer through a buf_4 and two inverters, which keep hold at ff against
+  its clock leaf, and its reset from the nearest leaf of the core reset, about
+  800 um west;
+* a buf_8 beside the flop and the four on the line carry the registered pause, with
+  the cell writer's gates tapping after the second;
+* in the cell writer, ``cell_hold`` (``second_pending`` or pause, one or2) takes the
+  place of ``second_pending`` at the six readers that use it as the inverse of
+  ``cell_advance``, and ``stage4_valid`` and not pause (an inverter and an and2)
+  enters ``issue_valid`` and the set of ``second_pending``. The other 34 readers of
+  ``second_pending`` keep it;
+* in the accumulator, four gates form ``window_issue`` from ``entry_advance`` and the
+  window count, and every reader of ``entry_advance`` but the scan data pin moves to
+  it.
+
+``make pause-edits`` applies the list to the base's synthesized netlist and compares
+every register, macro and output port input with the synthesized pause revision.
+flow/eco_pause.tcl (``make pause-eco``, ``make pause-gds``) applies the same list to
+the base's final database, which it only reads, and writes the revision's database,
+DEF, netlist, SPEF and GDS under ``build/bicm_pause``. Both refuse a list in which a
+reader of a moved driver is neither moved nor kept, so a gate that the base's repair
+has cloned or whose pins it swapped stops the ECO rather than leaving a reader on the
+old signal. The nets whose pins changed lose their wires under an incremental global
+route, and only they are routed again. Antennas are repaired on the routed wires.
+
 The registered pause reaches these two enables and nothing else. Holding
 ``entry_advance`` low in any window only delays the accumulator, as its hold test
 shows (Verification, Unit benches). The pause stops it at the end of an entry because

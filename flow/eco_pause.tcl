@@ -353,6 +353,18 @@ set removed [llength [lmap id [dict keys $before] { if {[dict exists $final $id]
 puts "eco_pause: against the base, $added cells added, $removed removed, $resized resized, $moved moved (fill aside)"
 elapsed fill
 
+# PORT NETS
+# As in the finishing stage: each output port's net takes the port's name, and the net it
+# had takes the buffer's, or the netlist would join them by assign. A base finished that
+# way is left as it is.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getName] eq [$bterm getName] || [llength [$net getBTerms]] != 1} continue
+  set held [$block findNet [$bterm getName]]
+  if {$held ne "NULL"} { $held rename [$net getName]_in }
+  $net rename [$bterm getName]
+}
+
 # OUTPUTS
 # The database and DEF are written before extraction, which drops the router's patches.
 write_db $build/final.odb

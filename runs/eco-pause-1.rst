@@ -52,7 +52,7 @@ Run
 
 ``make -o build/bicm/final.odb pause-gds`` on a copy of the base's final database (base
 flow of commit 7a5f468; the base's stamps name its own folder, so ``-o`` keeps make from
-rebuilding it here), eight threads: 487 s, 6.5 GB peak, GDS 15 s::
+rebuilding it here), eight threads: 597 s, 6.5 GB peak, GDS 13 s::
 
     eco_pause: spare_pause_flop_0 renamed pause_pin_reg
     eco_pause: 16 spare cells used, 10 pins moved
@@ -92,17 +92,24 @@ The script now repairs antennas on the routed wires only.
 Sign-off
 --------
 
-``signoff run signoff/bicm_pause.toml --only frozen,equiv -j 4``:
+``signoff run signoff/bicm_pause.toml --only frozen,equiv -j 4``, twice.
 
+The first run, on a revision written as the base's finishing stage then wrote it, passed
+frozen and failed equiv on 91 of 99 outputs, 529 of 8,497 registers and 120 loops
+through output ports. The base's final netlist failed ``signoff/bicm.toml``'s equiv with
+the same 620 points, line for line, and none of them was among the 817 registers that
+the pause register reaches. The output port buffers had left the port's name on the net
+that the register drives, so the written netlist read ``assign e_cell_tlast =
+port_buffer_e_cell_tlast_net`` while the buffer's input was ``e_cell_tlast`` itself.
+The finishing stage now gives each port's net the port's name (commit 7bb2769), and
+flow/eco_pause.tcl does the same before it writes, which leaves a base finished that way
+as it is. With that step the ECO ran again with the figures above, and:
+
+* equiv passes, 6 of 6 items (functional mode, scan outputs not compared).
 * frozen passes (pins, pin order, outline, clock tree with the renamed flop excepted).
-  Figures: cells_added 1, cells_removed 1 (the rename), cells_resized 0, cells_moved 0,
-  nets_rerouted 37, against the goals of 150 added and 400 moved.
-* equiv fails: 91 of 99 outputs, 529 of 8,497 registers and 120 loops through output
-  ports. The base's final netlist fails ``signoff/bicm.toml``'s equiv with the same 620
-  points, line for line, and none of them is among the 817 registers that the pause register
-  reaches. The cause is in the base. The output port buffers leave the port's name on
-  the net that the register drives, so the written netlist reads ``assign e_cell_tlast
-  = port_buffer_e_cell_tlast_net`` while the buffer's input is ``e_cell_tlast`` itself.
+  Figures: cells_added 1, cells_removed 1 (both the rename), cells_resized 0,
+  cells_moved 0, nets_rerouted 307 (37 in the first run, before the port nets were
+  renamed), against the goals of at most 150 added and 400 moved.
 
 Not run: the other sign-off checks, the goals check (it needs the bench's figures), and
 the scan shift simulation on the pause netlist, whose chain list still names

@@ -13,3 +13,4 @@ signoff-2,2026-12-25,sign-off (route-4 layout),-0.755,,-0.240,0,17,,complete run
 route-5,2026-12-25,final (antenna ECO),-0.735,-19.21,-0.382,0,0,3513133,trunk wide rule on met3 and met4 only; 9 trunk nets still open
 signoff-3,2026-12-25,sign-off (route-5 layout),-0.735,,-0.382,0,18,,complete run; OPEN (every failure pending) in rtl routing drc lvs parasitics slack clocks electrical
 views-1,2026-12-25,hand-off views (route-5 layout),,,,,,,Liberty models at ss tt ff and mode SDCs; check-views passes
+eco-pause-1,2026-12-26,pause ECO on the base final,0.047,0.00,0.034,,0,3495178,16 spare cells and 10 pins moved; 1 diode added; pause paths +1.495 setup +0.043 hold ff; frozen and equiv pass

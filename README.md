@@ -63,7 +63,9 @@ under `signoff`, the flow through global placement with its checks, the own chec
 database. Other targets: `make test` (model, unit benches and bench only), `make
 synth`, `make place`, `make scan`, `make check-scan`, `make cts`, `make route`,
 `make eco`, `make gds`, `make views` (the hand-off views of a finished block, with
-their check), `make vectors`, and `make signoff`, which rebuilds the block
+their check), `make vectors`, `make pause-edits` and `make pause-gds` (the
+refresh-pause revision as an ECO on the base's final database, under
+build/bicm_pause), and `make signoff`, which rebuilds the block
 from a clean checkout to GDS, runs the own checks on the final netlist and database
 (port structure, four-state reset simulation, scan shift, clock insertion, skew and
 slew, floorplan and utilization) and then the sign-off command (about 90 minutes on
