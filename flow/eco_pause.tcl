@@ -309,13 +309,12 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco_pa
 estimate_parasitics -global_routing
 report_checks -path_delay max -from [get_cells pause_pin_reg] -format full_clock_expanded \
   -fields {fanout cap slew} -group_path_count 4 > $reports/eco_pause_groute_paths.txt
-report_worst_slack -max
-report_worst_slack -min
 elapsed "global route"
 
 # DETAILED ROUTE AND ANTENNAS
-# Antennas are repaired on the routed wires only, since the base's nets are clean and a
-# repair on global routes would put diodes on them too.
+# Antennas are repaired on the routed wires only. A repair on the global routes also
+# puts diodes on the base's nets, and in a trial on route.odb they left a moved pin
+# without an access point (DRT-1231).
 set_thread_count $route_threads
 detailed_route -output_drc $reports/eco_pause_drc.rpt -verbose 1
 elapsed "detailed route"
