@@ -556,18 +556,24 @@ Each enable is one net in the RTL, but in the routed base (route-5) only
 while the stage valid registers hold on ``second_pending`` directly and
 ``issue_valid`` is the OR of ``second_pending`` and ``stage4_valid``, which also
 feeds the set of ``second_pending``. Gating ``cell_ready`` alone leaves the valids
-moving and issues the held stage-4 cell again in every paused cycle. No spare cells
-were placed in the base, and ``e_pause`` has no input buffer, so the change adds
-every cell it needs.
+moving and issues the held stage-4 cell again in every paused cycle.
+
+The base carries spare cells for the change, placed after global placement with
+their inputs tied low. Beside ``second_pending``'s flip-flop, beside
+``entry_advance``'s and beside the ``e_pause`` pin stand 16 gates (nand2, nor2, and2,
+or2, a21oi, o21ai, mux2, nand3, nor3, a22oi, o22ai and xor2 of drive 2, two inv_2, a
+buf_4 and a buf_8) and two scan flip-flops with reset, three at the pin. Four buf_8 lie on the line from the pin to
+``entry_advance``, and ``e_pause`` has a buffer of its own at the pin. The gates are
+dont_touch; the flip-flops take the clock tree and the scan chains like any other.
 
 Pause revision
 --------------
 
 The pause revision, ``bicm_pause``, is the base with the refresh pause connected.
 Its cycle rule and what it shows at the ports are in the interface document
-(Interface of bicm, Refresh pause). The change adds one flip-flop and a few gates to
-the routed base, plus the repeaters that carry the registered pause from the east
-pin to the accumulator.
+(Interface of bicm, Refresh pause). The change is made on the routed base with its
+spare cells: one flip-flop, a few gates beside each enable, and the repeaters that
+carry the registered pause from the east pin to the accumulator.
 
 * The pause register (``pause_pin`` in ``bicm``) samples ``e_pause`` at the pin on
   ``clk_core`` and is cleared by the core reset, like the strobe register. Both units
@@ -600,8 +606,35 @@ copy under ``build/bicm_pause``. ``make pause-cones`` compares the synthesized p
 revision with the base. With the pause register held low, every register, macro and
 port input computes the base's function on random patterns. The re-synthesized cones
 are no source of cells for the ECO, because synthesis re-derives whole cones around
-the new terms (194 differing gates against the 150 cells allowed), so the ECO gates
+the new terms (195 differing gates against the 150 cells allowed), so the ECO gates
 the base at the points listed above instead.
+
+The ECO is a list of netlist edits, ``eco/pause_edits.txt``, made of spare cells only:
+
+* the spare flip-flop beside the pin becomes ``pause_pin_reg``. Its data comes from
+  the pin's buffer through a buf_4 and two inverters, which keep hold at ff against
+  its clock leaf, and its reset from the nearest leaf of the core reset, about
+  800 um west;
+* a buf_8 beside the flop and the four on the line carry the registered pause, with
+  the cell writer's gates tapping after the second;
+* in the cell writer, ``cell_hold`` (``second_pending`` or pause, one or2) takes the
+  place of ``second_pending`` at the six readers that use it as the inverse of
+  ``cell_advance``, and ``stage4_valid`` and not pause (an inverter and an and2)
+  enters ``issue_valid`` and the set of ``second_pending``. The other 34 readers of
+  ``second_pending`` keep it;
+* in the accumulator, four gates form ``window_issue`` from ``entry_advance`` and the
+  window count, and every reader of ``entry_advance`` but the scan data pin moves to
+  it.
+
+``make pause-edits`` applies the list to the base's synthesized netlist and compares
+every register, macro and output port input with the synthesized pause revision.
+flow/eco_pause.tcl (``make pause-eco``, ``make pause-gds``) applies the same list to
+the base's final database, which it only reads, and writes the revision's database,
+DEF, netlist, SPEF and GDS under ``build/bicm_pause``. Both refuse a list in which a
+reader of a moved driver is neither moved nor kept, so a gate that the base's repair
+has cloned or whose pins it swapped stops the ECO rather than leaving a reader on the
+old signal. The nets whose pins changed lose their wires under an incremental global
+route, and only they are routed again. Antennas are repaired on the routed wires.
 
 The registered pause reaches these two enables and nothing else. Holding
 ``entry_advance`` low in any window only delays the accumulator, as its hold test
