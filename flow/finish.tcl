@@ -9,7 +9,17 @@ file mkdir $reports
 # Plain fillers only: decap cells carry metal that can come too close to routed wires.
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_placement -verbose
+# global_connect leaves the supply pins of dont_touch cells (the spares and the pause
+# input's buffer) unconnected, so their flag is lifted while it runs.
+set untouched {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend untouched $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $untouched { $inst setDoNotTouch 1 }
 elapsed fill
 
 # PORT NETS
