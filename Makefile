@@ -418,10 +418,11 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(FLOW_DIR)/gds.py
 # Insertion delay and skew on every clock sink, at each corner of the functional mode.
 CLOCK_MAX_INSERTION ?= 3.5
 CLOCK_MAX_SKEW ?= 0.7
-check-clocks: $(BUILD_DIR)/final.odb
+CLOCKS_ODB ?= $(BUILD_DIR)/final.odb
+check-clocks: $(CLOCKS_ODB)
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; for corner in ss tt ff; do \
-	  env CHECK_ODB=$(BUILD_DIR)/final.odb CHECK_CORNER=$$corner CHECK_MODE=func CHECK_DIR=$(CHECKS_DIR)/clocks \
+	  env CHECK_ODB=$(CLOCKS_ODB) CHECK_CORNER=$$corner CHECK_MODE=func CHECK_DIR=$(CHECKS_DIR)/clocks \
 	    CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
 	    $(OPENROAD) $(SCRIPTS_DIR)/check_clocks.tcl > $(CHECKS_DIR)/clocks_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(ok|FAIL|check_clocks)' $(CHECKS_DIR)/clocks_$$corner.log; \
@@ -490,7 +491,28 @@ signoff: $(BUILD_DIR)/final.gds
 	$(MAKE) check-rtl-cones || status=1; \
 	$(MAKE) check-lockstep LOCKSTEP_NETLIST=$(BUILD_DIR)/final.v LOCKSTEP_DIR=$(CHECKS_DIR)/lockstep_final || status=1; \
 	signoff run signoff/bicm.toml -j $(THREADS) || status=1; \
+	$(MAKE) views || status=1; \
+	$(MAKE) pause-signoff || status=1; \
 	if [ $$status != 0 ]; then echo "make signoff: a check failed (see above)"; fi; exit $$status
+
+# The pause revision: its ECO on the base's final database, the same own checks on its
+# netlist and database (the chain list names the spare flop by its new name), its sign-off
+# and its views.
+PAUSE_CHECKS = CHECK_NETLIST=$(PAUSE_DIR)/final.v SCAN_NETLIST=$(PAUSE_DIR)/final.v \
+  SCAN_CHAINS=$(PAUSE_DIR)/scan_chains.txt CHECKS_DIR=$(PAUSE_DIR)/checks_final \
+  CHECK_PORTS_TIED='w_req_pipe[5] s_axil_bresp[0] s_axil_rresp[0]' CHECK_PORTS_LATCHES='scan_lockup_*' \
+  XSIM_DEFINES=-DSCAN_STITCHED
+.PHONY: pause-signoff
+pause-signoff: pause-rtl pause-tb pause-synth pause-gds
+	sed 's/ spare_pause_flop_0 / pause_pin_reg /' $(BUILD_DIR)/scan_chains.txt > $(PAUSE_DIR)/scan_chains.txt
+	@status=0; \
+	$(MAKE) own-checks $(PAUSE_CHECKS) || status=1; \
+	$(MAKE) check-scan $(PAUSE_CHECKS) || status=1; \
+	$(MAKE) check-clocks CLOCKS_ODB=$(PAUSE_DIR)/final.odb CHECKS_DIR=$(PAUSE_DIR)/checks || status=1; \
+	$(MAKE) check-floorplan CHECK_ODB=$(PAUSE_DIR)/final.odb || status=1; \
+	signoff run signoff/bicm_pause.toml -j $(THREADS) || status=1; \
+	$(MAKE) views VIEWS_DIR=$(PAUSE_DIR) VIEWS_UNTIMED="$(filter-out e_pause,$(VIEWS_UNTIMED))" || status=1; \
+	exit $$status
 
 # PAUSE REVISION
 # The refresh-pause revision is the frozen base plus the patches in eco/, each applied to a fresh

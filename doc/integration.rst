@@ -7,9 +7,10 @@ from two related clocks, ``clk_core`` at 12.152 ns and ``clk_cfg`` at twice that
 and every port is registered at a flip-flop inside. The chip places it as a hard
 macro from the views that ``make views`` writes.
 
-Figures below name their run. route-5 is the routed layout, and its clock figures
-come from the project's own clock check. signoff-3 is the sign-off run of that
-layout, and views-1 wrote its hand-off views.
+Figures below name their run. route-6 is the routed layout of the base revision, and
+its clock figures come from the project's own clock check. signoff-5 is the sign-off
+run of that layout, and views-2 wrote its hand-off views. views-1 wrote those of the
+earlier layout route-5.
 
 Views
 -----
@@ -119,22 +120,22 @@ the block's mean insertion delay.
      - ``clk_core`` mean arrival (ns)
      - ``clk_cfg`` mean arrival (ns)
    * - ss
-     - 3.012
-     - 3.218
+     - 2.803
+     - 2.740
    * - tt
-     - 1.686
-     - 1.783
+     - 1.593
+     - 1.543
    * - ff
-     - 1.115
-     - 1.177
+     - 1.053
+     - 1.018
 
-These are from views-1, counted from an ideal edge at the pin. The models' clock tree
-paths give the first and last register of each tree on the same terms, for example
-2.407 to 3.783 ns for ``clk_core`` at ss.
+These are from views-2 (route-6), mean arrivals at the registers counted from an
+ideal edge at the pin.
 
-The project's clock check on route-5 measures every sink, clock gates included,
-before derates and with the SDC's driver at the pin. The targets are 3.5 ns of
-insertion and 0.7 ns of skew. The core tree misses both at ss and its skew at tt.
+The project's clock check on route-6 measures every sink, clock gates included,
+before derates and with the SDC's driver at the pin. The limits are 3.5 ns of
+insertion and 0.7 ns of skew. Insertion is met at every corner, and skew at tt and
+ff; at ss the skew misses (signoff/pending).
 
 .. list-table::
    :header-rows: 1
@@ -145,31 +146,32 @@ insertion and 0.7 ns of skew. The core tree misses both at ss and its skew at tt
      - Skew (ns)
    * - ``clk_core``
      - ss
-     - 2.471 to 3.847
-     - 1.376
+     - 2.333 to 3.415
+     - 1.082
    * - ``clk_core``
      - tt
-     - 1.360 to 2.218
-     - 0.857
+     - 1.321 to 1.947
+     - 0.626
    * - ``clk_core``
      - ff
-     - 0.902 to 1.467
-     - 0.565
+     - 0.873 to 1.262
+     - 0.389
    * - ``clk_cfg``
      - ss
-     - 2.830 to 3.443
-     - 0.612
+     - 2.272 to 3.034
+     - 0.762
    * - ``clk_cfg``
      - tt
-     - 1.591 to 1.903
-     - 0.313
+     - 1.296 to 1.700
+     - 0.404
    * - ``clk_cfg``
      - ff
-     - 1.056 to 1.254
-     - 0.198
+     - 0.863 to 1.116
+     - 0.253
 
-Over both clocks together the skew equals the core's at each corner. The earliest
-core sink is clk1 of ``u_bil.u_fb0.u_macro`` and the latest is a flop of ``u_ldpc``.
+Over both clocks together the skew is 1.143 ns at ss, 0.650 ns at tt and 0.399 ns at
+ff. The earliest sinks are clock gates' own pins, one stage ahead of their flops, and
+the latest core sink is a flop of ``u_ldpc``.
 
 Port timing
 -----------

@@ -14,3 +14,7 @@ route-5,2026-12-25,final (antenna ECO),-0.735,-19.21,-0.382,0,0,3513133,trunk wi
 signoff-3,2026-12-25,sign-off (route-5 layout),-0.735,,-0.382,0,18,,complete run; OPEN (every failure pending) in rtl routing drc lvs parasitics slack clocks electrical
 views-1,2026-12-25,hand-off views (route-5 layout),,,,,,,Liberty models at ss tt ff and mode SDCs; check-views passes
 eco-pause-1,2026-12-26,pause ECO on the base final,0.047,0.00,0.034,,0,3495178,16 spare cells and 10 pins moved; 1 diode added; pause paths +1.495 setup +0.043 hold ff; frozen and equiv pass
+cts-2,2026-12-25,detailed route (route-5 flow without the trunk's wide rule),,,,0,0,,trunk connected; own clock check at ss core skew 0.99 ns and insertion 3.99 ns
+cts-3,2026-12-25,clock tree (placement parasitics),,,,,,,trees of equal depth tried on route-5's scan database; sized tree 2.74 to 3.28 ns core at ss
+route-6,2026-12-26,final (ECO repair and reroute),0.047,0.00,0.034,0,0,3495175,equal-depth tree; drain registers; 67 spares; own clock check ss skew 1.08 ns insertion 3.42 ns; 458 slew violations at ss
+signoff-4,2026-12-26,sign-off (route-6 layout; stopped in drc),0.047,,0.034,0,,,grid found 240 supply pins of dont_touch cells unconnected; finishing stage fixed; superseded by signoff-5
