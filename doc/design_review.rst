@@ -375,7 +375,9 @@ placement parasitics, with the tree's own clock-wire figures (0.12 ohm/um,
      - Specification corrected (gate pins see five drivers). Open in the flow: the
        balance step sizes each level to a mean and never weighs gate pins against
        flops. It must hold both in one window, for example with a later target for
-       the clusters that drive gates and larger gates below them.
+       the clusters that drive gates and larger gates below them. On route-6,
+       extracted at ss, gate pins arrive at 2.27 to 2.63 ns and flops at 2.51 to
+       3.42 ns (skew 1.14 ns over both clocks, signoff/pending).
      - ``make check-clocks`` (skew per clock and over both clocks)
    * - C3
      - Nothing checks the aims of 3.3 ns and 0.5 ns. The balance step aims each
@@ -399,8 +401,10 @@ placement parasitics, with the tree's own clock-wire figures (0.12 ohm/um,
        up to 528 ps on the previous tree. The section also applied sign-off's limit
        to every clock pin, where sign-off holds register clock pins.
      - serious
-     - Specification now quotes sign-off's limit at register clock pins. Open in
-       the flow: a leaf limit of about 0.2 ns at ss.
+     - Specification now quotes sign-off's limit at register clock pins. The
+       leaves and clusters are now held to 0.22 ns at ss, gates' own pins included.
+       On route-6 sign-off found 39 of 8,505 register clock pins over 150 ps at tt,
+       the worst 168.7 ps (signoff-5), against 235 pins up to 528 ps on route-5.
      - sign-off clocks item (slew at tt); check-clocks holds every clock-network
        pin to the SDC's 0.75 ns only
    * - C5

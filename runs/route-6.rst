@@ -2,7 +2,7 @@ route-6: the tree of equal depth, the drain registers and the spare cells, to GD
 ================================================================================
 
 route-6 is the first layout of the RTL with the cell drain's bank registers, and of
-the flow of 7bb2769: port buffers at 196 pins in placement (e_pause's kept for the pause
+the flow of 2dd8166 (its finishing stage ran again after signoff-4): port buffers at 196 pins in placement (e_pause's kept for the pause
 change) and 8 more at the scan inputs, of which 199 remain in the final database, 67
 spare cells by cell_advance, entry_advance and
 the pause pin, the clock tree of the specification, and an ECO stage that repairs on

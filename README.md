@@ -4,43 +4,59 @@ bicm is the DVB-T2 BICM encoder of a four-multiplex exciter: BCH and LDPC coding
 16,200-bit FEC blocks at rates 1/3 to 3/4, bit interleaving, demultiplexing into cell
 words for QPSK to 256-QAM and cell interleaving into six output banks, for every pipe
 of the four multiplexes, with an earliest-deadline scheduler in front. It is one flat
-sky130hd block at 82.29 MHz with ten 512x32 SRAMs and about 35,000 placed cells.
+sky130hd block at 82.29 MHz with ten 512x32 SRAMs and about 46,700 placed cells. It
+comes in two revisions: the base, which ignores the refresh pause, and ``bicm_pause``,
+a functional ECO on the base's routed database that holds the cell writer and the
+parity accumulator while ``e_pause`` is high.
 
-![Final layout, run route-5](runs/route-5-layout.png)
+![Final layout, run route-6](runs/route-6-layout.png)
 
-*Final layout of run route-5 (flow of commit e6f47e9): SRAMs dark, fillers grey, each
-unit's cells in its own colour.*
+*Final layout of the base revision, run route-6 (flow of commit 2dd8166): SRAMs dark,
+fillers grey, each unit's cells in its own colour.*
 
-**Status: not signed off.** The latest complete sign-off run of the routed block in
-both modes at every corner, signoff-3 (runs/signoff-3.rst, figures in
-runs/signoff.csv), ends in SIGNOFF OPEN: 21 checks pass, and every item that fails
-stands in signoff/pending with its figure (signoff-2, the run before, is recorded
-too). The block is one level, so its timing is judged flat. RTL freeze is declared on
-the RTL of commit 4195e16, with the outline fixed in flow/config.tcl (die 2,435.70 x
-3,160.64 um); see the specification's floorplan section.
+**Status: not signed off, and release 1.0 is not made.** The latest sign-off runs are
+signoff-5 on the base (route-6) and signoff-pause-1 on the pause revision (eco-pause-2),
+both of commit 2dd8166's flow, run stage by stage in one build folder rather than from
+a clean checkout. Each ends SIGNOFF OPEN: every failed item stands in signoff/pending
+with its figure. The release run, one `make signoff` from a clean checkout with
+`signoff run --release` on both configurations, has not been run. RTL freeze is on the
+RTL of commit 44ca148 (the cell drain's bank registers), with the outline fixed in
+flow/config.tcl (die 2,435.70 x 3,160.64 um); see the specification's floorplan
+section.
 
-Open, in order of weight: 9 clock trunk nets with the double-width rule left open by
-the router (routing, LVS, parasitics, min-area markers in routing and drc); setup
--0.735 ns at ss on the cell drain's half-cycle SRAM read leg and hold misses of up to
-0.38 ns; the clock tree (core skew 1.38 ns and insertion 3.85 ns at ss by the
-project's clock check, port skew and clock-pin slew in sign-off); 606 slew violations
-at ss; the rtl check, which finds two registers and two SRAM chip selects of
-``u_bil`` that differ from the RTL while equivalence with the synthesized netlist and
-the bench on the final netlist pass. The ECO stage repairs antennas; its timing repair
-does not complete yet (runs/route-4.rst).
-
-| Target (specification) | Measured | Run, commit |
+| Target (specification) | Base (route-6, signoff-5) | Pause revision (eco-pause-2, signoff-pause-1) |
 |---|---|---|
-| 82.29 MHz (12.152 ns), setup at ss 1.60 V 100 C | -0.735 ns, 44 of 21,781 endpoints (open) | signoff-3, e6f47e9 |
-| Hold at every corner, 50 ps uncertainty | -0.382 ns ss, -0.357 ns tt, -0.234 ns ff (open) | signoff-3, e6f47e9 |
-| One FEC frame per 4,000 cycles at 64- and 256-QAM | 3,064 cycles (bench workload) | signoff-3 (bench), e6f47e9 |
-| About 36,000 placed cells, 32 pipes (16 to 40 accepted) | 46,883 placed cells (31,507 synthesized), 32 pipes | signoff-3, e6f47e9 |
-| Outline 1.3 to 1 from 44% starting utilization | core 2,415.46 x 3,138.88 um fixed; 46.3% with the tree, repair and antenna cells | signoff-3, e6f47e9 |
-| Full scan in eight chains | 8 chains of 1,042 flops, 1 lockup latch; shift simulation passes on the final netlist | route-5, e6f47e9 |
-| Insertion delay 3.5 ns, skew 0.7 ns (own clock check, every sink) | core 3.85 ns and 1.38 ns at ss, cfg 3.44 and 0.61 ns (open) | route-5, e6f47e9 |
-| Static IR drop 2.5% per rail | 0.088% (1.58 mV), fed over every met5 strap, so a lower bound | signoff-3, e6f47e9 |
-| Routing on met1 to met4 | detailed route with 0 markers; 9 trunk nets open; drc 18 markers (13 m3.6, 4 m4.4a, 1 npc.2) (open) | signoff-3, e6f47e9 |
-| One cell per cycle into the banks | 0.8896 cells per cycle at 64-QAM (open, see the design review); 1.0000 at QPSK, 0.9998 at 16-QAM and 0.9994 at 256-QAM, where a block after a 64-QAM block loses 2 or 3 cycles (open) | cell unit bench without holds (make test-units), ec2c1b2 |
+| 82.29 MHz (12.152 ns), setup at ss 1.60 V 100 C | +0.047 ns | +0.047 ns |
+| Hold at every corner, 50 ps uncertainty | +0.311 ns ss, +0.034 ns ff | +0.311 ns ss, +0.034 ns ff |
+| One FEC frame per 4,000 cycles at 64- and 256-QAM | 3,064 cycles (bench workload) | 3,064 cycles with pause low; 3,992 with 930 paused cycles in every 4,000 |
+| About 36,000 placed cells, 32 pipes (16 to 40 accepted) | 46,696 placed cells (29,939 synthesized logic, 11,153 repair buffers, 3,600 antenna diodes, 1,497 clock cells, 240 hold buffers, 199 port buffers, 67 spares), 32 pipes | 46,697 (1 diode added; 16 spares reused) |
+| Outline 1.3 to 1 from 44% starting utilization | core 2,415.46 x 3,138.88 um fixed; 46.1% | unchanged (frozen) |
+| Full scan in eight chains | 8 chains of 1,063 flops, 1 lockup latch; shift simulation passes | passes |
+| Insertion 3.5 ns, skew 0.7 ns (own clock check, every sink) | insertion 3.415 ns at ss; skew 1.082 ns core, 1.143 ns over both clocks at ss (open); tt and ff pass | the same |
+| Clock-pin slew 150 ps at tt (sign-off) | 168.7 ps, 39 of 8,505 pins (open) | the same |
+| Slew 0.75 ns (SDC) | 454 pins over at ss, worst 3.07 ns (open) | see signoff-pause-1 |
+| Routing on met1 to met4, DRC and LVS | 0 routing markers; LVS clean | 0 routing markers |
+| ECO: at most 150 cells added, 400 moved | | 1 added (the rename), 0 moved |
+| One cell per cycle into the banks | 0.8896 cells per cycle at 64-QAM (open, see the design review); 1.0000 at QPSK, 0.9998 at 16-QAM and 0.9994 at 256-QAM, where a block after a 64-QAM block loses 2 or 3 cycles (open) | the same |
+
+Signed off by the command on the base: timing at every corner and mode, hold, power
+grid and IR drop, LVS, routing, antennas, parasitics, crossings, equivalence, the bench
+on RTL and netlist, coverage and mutants. Open, with their causes in signoff/pending
+and runs/route-6.rst:
+
+- Skew at ss by the project's clock check, 1.14 ns over both clocks. The tree of equal
+  depth meets the insertion limit, but clock gates' own pins come one stage ahead of
+  their flops, and clusters sized down to clkbuf_4 turned the estimate's wire error
+  into up to 0.5 ns. Three trees were tried (route-5, cts-2, route-6).
+- Slew: 454 pins over 0.75 ns at ss, the worst on clkbuf_1 repeaters that the ECO's
+  repair put on nets it saw without parasitics, and 39 register clock pins between
+  150 and 169 ps at tt.
+- rtl: the command pairs registers by name and does not pair those that synthesis
+  merged or renamed, so it reports 1,574 registers as unmatched (a row starting with
+  'tool:'). Two own checks stand in: `make check-rtl-cones` proves the 41 points it
+  names equal to the RTL on the final netlist, and `make check-lockstep` runs the RTL
+  and the netlist side by side on the workload.
+- The 64-QAM bank rate, as above.
 
 ## Documents
 
@@ -68,9 +84,11 @@ refresh-pause revision as an ECO on the base's final database, under
 build/bicm_pause), and `make signoff`, which rebuilds the block
 from a clean checkout to GDS, runs the own checks on the final netlist and database
 (port structure, four-state reset simulation, scan shift, clock insertion, skew and
-slew, floorplan and utilization) and then the sign-off command (about 90 minutes on
-eight threads; not in CI). The own checks and what each was seen to fail on are in
-doc/verification.rst; the clock check fails on route-5 and stands in signoff/pending.
+slew, floorplan and utilization, the RTL cone proof and the lockstep run) and then the
+sign-off command, writes the base's views, and does the same for the pause revision
+after its ECO (`make pause-signoff`; several hours on eight threads, not in CI). The
+own checks and what each was seen to fail on are in doc/verification.rst; the clock
+check fails at ss on route-6 and stands in signoff/pending.
 
 Tools needed: Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog,
 Python 3 with numpy and pytest, the sky130A kit with sky130_sram_macros in
