@@ -557,8 +557,10 @@ pause-edits: pause-synth synth
 
 # The ECO on the base's final database, which it reads and leaves as it is. The revision's
 # database, DEF, netlist and SPEF go to PAUSE_DIR, and its GDS is streamed as the base's.
-# The SRAM LEF is named by its absolute path, since KLayout reads a relative one from the
-# DEF's folder and makes a dummy macro when it finds none there.
+# The GDS is streamed as the base's: KLayout reads the SRAM LEF's relative path from the
+# DEF's folder, finds none there and takes the SRAM by name from its GDS, which gds.py
+# then moves onto its DEF outline. With the LEF found, the reader places the SRAMs itself
+# and that move put all ten off their places (signoff-pause-1, gds/cells).
 pause-eco: $(PAUSE_DIR)/final.odb
 pause-gds: $(PAUSE_DIR)/final.gds
 
@@ -574,7 +576,7 @@ $(PAUSE_DIR)/final.odb $(PAUSE_DIR)/final.def $(PAUSE_DIR)/final.v: $(PAUSE_DIR)
 	  PAUSE_EDITS=$(PAUSE_EDITS) $(OPENROAD) $(FLOW_DIR)/eco_pause.tcl)
 
 $(PAUSE_DIR)/final.gds: $(PAUSE_DIR)/final.def $(FLOW_DIR)/gds.py
-	$(call run,gds,env BUILD_DIR=$(PAUSE_DIR) SRAM_LEF_RUN=$(abspath $(SRAM_LEF_RUN)) klayout -zz -r $(FLOW_DIR)/gds.py)
+	$(call run,gds,env BUILD_DIR=$(PAUSE_DIR) klayout -zz -r $(FLOW_DIR)/gds.py)
 endif
 
 # Pause unit benches: the registered pause driven into the cell interleaver and the LDPC encoder of

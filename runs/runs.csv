@@ -19,3 +19,4 @@ cts-3,2026-12-25,clock tree (placement parasitics),,,,,,,trees of equal depth tr
 route-6,2026-12-26,final (ECO repair and reroute),0.047,0.00,0.034,0,0,3495175,equal-depth tree; drain registers; 67 spares; own clock check ss skew 1.08 ns insertion 3.42 ns; 458 slew violations at ss
 signoff-4,2026-12-26,sign-off (route-6 layout; stopped in drc),0.047,,0.034,0,,,grid found 240 supply pins of dont_touch cells unconnected; finishing stage fixed; superseded by signoff-5
 eco-pause-2,2026-12-26,pause ECO on the base final (route-6),0.047,0.00,0.034,,0,3495178,in the main build on the final of 2dd8166; 16 spares used; 1 cell added (rename) and 1 diode; pause paths +1.495 setup +0.043 hold ff
+signoff-5,2026-12-26,sign-off (route-6 layout),0.394,,0.034,0,0,,complete run; OPEN (every failure pending) in rtl clocks electrical; drc and lvs clean
