@@ -288,8 +288,8 @@ straight onto each SRAM's met4 ring.
      - 58
      - 36.48
 
-signoff-3 found 198.7 mW at tt and a static IR drop of 0.088% (1.58 mV), with the
-supply fed at every met5 strap. The chip can reach the straps only at the two edges,
+signoff-5 found 188.5 mW at tt on the workload and a static IR drop of 0.088%
+(1.58 mV on VSS, 1.56 mV on VDD), with the supply fed at every met5 strap. The chip can reach the straps only at the two edges,
 so the drop there will be larger and this figure is a lower bound. The specification's limit is 2.5%
 per rail, and the chip's own drop adds to the block's.
 
@@ -301,9 +301,9 @@ The ten sky130_sram_2kbyte_1rw1r_32x512_8 macros have only a typical Liberty vie
 cell derate (0.90 early, 1.10 late) to cover that. The following figures are
 therefore estimates:
 
-* every timing path through a macro, at every corner, among them the setup miss at
-  ss on the cell drain's read leg (signoff-3)
-* the SRAMs' 125.7 mW of the 198.7 mW at tt (signoff-3), and with it the IR drop
+* every timing path through a macro, at every corner, among them the cell drain's
+  read leg, now registered at each bank's pins
+* the SRAMs' share of the 188.5 mW at tt (signoff-5), and with it the IR drop
 * the load of the SRAM clock pins on the tree at ss and ff, and so the clock figures
   at those pins
 
@@ -316,17 +316,15 @@ Open items
 The block is not signed off. Every item that fails stands in signoff/pending with
 its figure. These matter at the chip:
 
-* Nine clock trunk nets are left open at a cell pin by the router, among them
-  ``clk_core`` and ``clk_cfg`` between the pin and the root buffer. LVS fails on them
-  (signoff-3), and their parasitics are partial in every SPEF, so the clock figures
-  above leave out that wire.
-* The core tree misses its insertion and skew targets (route-5), and port skew is
-  0.551 ns against 0.5 ns (signoff-3).
-* Setup is -0.735 ns at ss and hold down to -0.382 ns inside the block (signoff-3).
-  The models carry no internal path, so timing at the chip with them will not show
-  these.
-* 36 ports reach logic with no buffer between (signoff-3), so the chip's wire at
-  those pins loads the block's cells directly.
-* The pause revision's views are not written yet.
+* Skew at ss by the project's clock check is 1.14 ns over both clocks against 0.7 ns
+  (route-6). Port skew at the registers passes at every corner (0.255 ns core and
+  0.287 ns cfg at ss, signoff-5).
+* 39 register clock pins exceed 150 ps of slew at tt (up to 168.7 ps), and 454 pins
+  exceed the SDC's 0.75 ns at ss inside the block (signoff-5). Timing passes at every
+  corner with them.
+* The pause revision misses hold at ff by 0.005 ns on its pause input (e_pause to
+  ``pause_pin_reg``) with sign-off's port driver; see its sign-off record.
+* The port timing table above is from views-1 of route-5; the views of route-6 and
+  of the pause revision are written by make views and make signoff.
 * The models were read by OpenSTA and Yosys only, and the abstract has not been
   through a chip-level router.

@@ -415,8 +415,8 @@ and 3,130 um tall at 1.3 to 1. The outline is fixed at RTL freeze from the
 synthesized area.
 
 RTL freeze was declared on the RTL of commit 4195e16, the RTL of every layout run
-since place-2, and moves to the commit that registers the cell drain's read data at
-each bank (see the timing plan). The netlist of the 4195e16 RTL, with its flops
+from place-2 to route-5, and moved to commit 44ca148, which registers the cell
+drain's read data at each bank (see the timing plan); route-6 is its first layout. The netlist of the 4195e16 RTL, with its flops
 swapped for scan flops, holds 418,048 um2 of cells for 2,845,385 um2 of macros,
 which at 44% with taps sets the outline that the floorplan settings now give
 explicitly: a core of 2,415.46 x 3,138.88 um (7,581,839 um2) with its origin at

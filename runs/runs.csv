@@ -20,3 +20,4 @@ route-6,2026-12-26,final (ECO repair and reroute),0.047,0.00,0.034,0,0,3495175,e
 signoff-4,2026-12-26,sign-off (route-6 layout; stopped in drc),0.047,,0.034,0,,,grid found 240 supply pins of dont_touch cells unconnected; finishing stage fixed; superseded by signoff-5
 eco-pause-2,2026-12-26,pause ECO on the base final (route-6),0.047,0.00,0.034,,0,3495178,in the main build on the final of 2dd8166; 16 spares used; 1 cell added (rename) and 1 diode; pause paths +1.495 setup +0.043 hold ff
 signoff-5,2026-12-26,sign-off (route-6 layout),0.394,,0.034,0,0,,complete run; OPEN (every failure pending) in rtl clocks electrical; drc and lvs clean
+views-2,2026-12-26,hand-off views (route-6 layout),,,,,,,Liberty models at ss tt ff and mode SDCs; check-views passes; core mean arrival 2.803 ns at ss
