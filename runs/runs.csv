@@ -21,3 +21,5 @@ signoff-4,2026-12-26,sign-off (route-6 layout; stopped in drc),0.047,,0.034,0,,,
 eco-pause-2,2026-12-26,pause ECO on the base final (route-6),0.047,0.00,0.034,,0,3495178,in the main build on the final of 2dd8166; 16 spares used; 1 cell added (rename) and 1 diode; pause paths +1.495 setup +0.043 hold ff
 signoff-5,2026-12-26,sign-off (route-6 layout),0.394,,0.034,0,0,,complete run; OPEN (every failure pending) in rtl clocks electrical; drc and lvs clean
 views-2,2026-12-26,hand-off views (route-6 layout),,,,,,,Liberty models at ss tt ff and mode SDCs; check-views passes; core mean arrival 2.803 ns at ss
+signoff-pause-1,2026-12-26,sign-off (eco-pause-2 layout; stopped in drc),,,-0.005,0,,,GDS misplaced the SRAMs (fixed); hold -0.005 ns at ff on the pause input
+views-pause-1,2026-12-26,hand-off views (eco-pause-2 layout),,,,,,,Liberty models at ss tt ff and mode SDCs of the pause revision; check-views passes

@@ -22,3 +22,9 @@ skew and port buffers to fail no more. The own checks on the final netlist passe
 except the clock check at ss; check-ports had first failed on the assign statements
 that the port buffers' nets left in the netlist, which the finishing stage now
 avoids by naming each port's net after its port (7bb2769).
+
+CI's check of the placed database (ci-flow, in a fresh clone of bb21f34) then found
+the same 240 pins open after placement, whose global_connect skips the dont_touch
+cells too. Placement now lifts the flag the same way (a0ef95f). route-6 was
+placed before that change; its final database has the pins joined by the finishing
+stage, which signoff-5's grid item confirms.
