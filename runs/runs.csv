@@ -23,3 +23,4 @@ signoff-5,2026-12-26,sign-off (route-6 layout),0.394,,0.034,0,0,,complete run; O
 views-2,2026-12-26,hand-off views (route-6 layout),,,,,,,Liberty models at ss tt ff and mode SDCs; check-views passes; core mean arrival 2.803 ns at ss
 signoff-pause-1,2026-12-26,sign-off (eco-pause-2 layout; stopped in drc),,,-0.005,0,,,GDS misplaced the SRAMs (fixed); hold -0.005 ns at ff on the pause input
 views-pause-1,2026-12-26,hand-off views (eco-pause-2 layout),,,,,,,Liberty models at ss tt ff and mode SDCs of the pause revision; check-views passes
+signoff-pause-2,2026-12-26,sign-off (eco-pause-2 layout),,,-0.005,0,0,,complete run; OPEN (every failure pending) in rtl slack clocks electrical; frozen goals drc lvs pass

@@ -21,3 +21,11 @@ two faults had shown:
 The other failures were the base's (rtl, clock-pin slew at tt, signal slew and
 capacitance), which had no rows of the pause configuration yet, so they read FAIL
 instead of OPEN. Rows for them were added before signoff-pause-2.
+
+signoff-pause-2, the full run that followed with the GDS streamed as the base's and the
+pause configuration's pending rows in place, ends::
+
+    SIGNOFF OPEN bicm_pause (not signed off): 26 passed; open: rtl, slack, clocks, electrical
+
+frozen (1 cell added, the renamed flop; 0 moved or removed), goals, DRC and LVS pass.
+The slack item is the pause input's hold at ff above; the rest are the base's.

@@ -13,3 +13,18 @@ bicm,setup_slack_ns,0.394102
 bicm,synth_cells,31906
 bicm,timed_endpoints,44983
 bicm,wire_length_um,4.11475e+06
+bicm_pause,bench_fec_frame_cycles,3064
+bicm_pause,bench_pause_fec_frame_cycles,3992
+bicm_pause,cell_area_um2,573725
+bicm_pause,core_area_um2,7.58184e+06
+bicm_pause,die_area_um2,7.69837e+06
+bicm_pause,excepted_endpoints,22
+bicm_pause,exceptions,7
+bicm_pause,hold_slack_ns,-0.005025
+bicm_pause,max_delays_ns,6
+bicm_pause,period_ns,12.152
+bicm_pause,power_mw,188.519
+bicm_pause,setup_slack_ns,0.394104
+bicm_pause,synth_cells,32062
+bicm_pause,timed_endpoints,44986
+bicm_pause,wire_length_um,4.11776e+06

@@ -24,7 +24,7 @@ RTL of commit 44ca148 (the cell drain's bank registers), with the outline fixed 
 flow/config.tcl (die 2,435.70 x 3,160.64 um); see the specification's floorplan
 section.
 
-| Target (specification) | Base (route-6, signoff-5) | Pause revision (eco-pause-2, signoff-pause-2) |
+| Target (specification) | Base: route-6 and signoff-5, flow of 2dd8166 | Pause revision: eco-pause-2 and signoff-pause-2, flow of 2dd8166 |
 |---|---|---|
 | 82.29 MHz (12.152 ns), setup at ss 1.60 V 100 C | +0.394 ns (sign-off; the flow's own extraction read +0.047 ns) | passes |
 | Hold at every corner, 50 ps uncertainty | +0.311 ns ss, +0.093 ns tt, +0.034 ns ff | -0.005 ns at ff on e_pause to pause_pin_reg, 1 endpoint (open) |
@@ -32,13 +32,13 @@ section.
 | About 36,000 placed cells, 32 pipes (16 to 40 accepted) | 46,696 placed cells (29,939 synthesized logic, 11,153 repair buffers, 3,600 antenna diodes, 1,497 clock cells, 240 hold buffers, 199 port buffers, 67 spares), 32 pipes | 46,697 (1 diode added; 16 spares reused) |
 | Outline 1.3 to 1 from 44% starting utilization | core 2,415.46 x 3,138.88 um fixed; 46.1% | unchanged (frozen) |
 | Full scan in eight chains | 8 chains of 1,063 flops, 1 lockup latch; shift simulation passes | passes |
-| Insertion 3.5 ns, skew 0.7 ns (own clock check, every sink) | insertion 3.415 ns at ss; skew 1.082 ns core, 1.143 ns over both clocks at ss (open); tt and ff pass | the same |
+| Insertion 3.5 ns, skew 0.7 ns (own clock check, every sink) | insertion 3.415 ns at ss; skew 1.082 ns core, 1.143 ns over both clocks at ss (open); tt and ff pass | 1.082 ns core, 1.144 ns over both clocks at ss (open); tt and ff pass |
 | Clock-pin slew 150 ps at tt; port registers within 0.5 ns (core) and 0.73 ns (cfg) of the mean | 168.7 ps, 39 of 8,505 pins (open); port skew 0.255 ns core, 0.287 ns cfg at ss | the same tree |
 | Slew 0.75 ns (SDC) | 454 pins over at ss, worst 3.07 ns; 4 pins over the capacitance limit (open) | 480 pins over at ss (open) |
 | Static IR drop 2.5% per rail | 0.088% (1.58 mV), fed over every met5 strap, so a lower bound; 188.5 mW at tt on the workload, SRAMs from their typical view (an estimate) | |
-| Routing on met1 to met4, DRC and LVS | routing, DRC and LVS pass | routing passes; DRC and LVS in signoff-pause-2 |
+| Routing on met1 to met4, DRC and LVS | routing, DRC and LVS pass | routing, DRC and LVS pass |
 | ECO: at most 150 cells added, 400 moved | | 1 added (the rename), 0 moved |
-| One cell per cycle into the banks | 0.8896 cells per cycle at 64-QAM (open, see the design review); 1.0000 at QPSK, 0.9998 at 16-QAM and 0.9994 at 256-QAM, where a block after a 64-QAM block loses 2 or 3 cycles (open) | the same |
+| One cell per cycle into the banks | 0.8896 cells per cycle at 64-QAM (open, see the design review); 1.0000 at QPSK, 0.9998 at 16-QAM and 0.9994 at 256-QAM, where a block after a 64-QAM block loses 2 or 3 cycles (open); cell unit bench, ec2c1b2 | the base's writer, pause low |
 
 On the base, signoff-5 passes 26 checks, among them timing at every corner and mode,
 port skew, the power grid and IR drop, DRC, LVS, routing, antennas, parasitics,
