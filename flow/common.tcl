@@ -65,3 +65,55 @@ proc load_checkpoint {name} {
   read_db $::env(BUILD_DIR)/$name.odb
   read_constraints
 }
+
+# SUPPLIES
+# global_connect leaves the supply pins of dont_touch cells (the spares and the pause
+# input's buffer) unconnected, so their flag is lifted while it runs.
+proc connect_supplies {} {
+  set untouched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend untouched $inst
+      $inst setDoNotTouch 0
+    }
+  }
+  global_connect
+  foreach inst $untouched { $inst setDoNotTouch 1 }
+}
+
+# FINAL OUTPUTS
+# Output ports sit on their port buffers' nets, so each port's net takes the port's name
+# and the net it had takes the buffer's, or the netlist would join them by assign.
+proc name_port_nets {} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getName] eq [$bterm getName] || [llength [$net getBTerms]] != 1} continue
+    set held [$block findNet [$bterm getName]]
+    if {$held ne "NULL"} { $held rename [$net getName]_in }
+    $net rename [$bterm getName]
+  }
+}
+
+# The database and DEF are written before extraction, which drops the router's patches.
+# Fillers have no Liberty, so they are named by master, as the taps are.
+proc write_final {} {
+  write_db $::build/final.odb
+  write_def $::build/final.def
+  write_verilog -remove_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 \
+    sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__tapvpwrvgnd_1} $::build/final.v
+}
+
+# Each corner is extracted with its own rules, ss with the maximum and ff with the
+# minimum, written as PREFIX_slow.spef and PREFIX_fast.spef and read back.
+proc extract_corners {prefix} {
+  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+  foreach {scene rc} {slow max fast min} {
+    define_process_corner -ext_model_index 0 $rules.$rc.calibre
+    extract_parasitics -ext_model_file $rules.$rc.calibre
+    write_spef $::build/${prefix}_$scene.spef
+  }
+  foreach scene {slow fast} {
+    read_spef -corner $scene $::build/${prefix}_$scene.spef
+  }
+}

@@ -331,11 +331,6 @@ proc worst_slew {pins} {
   return $worst
 }
 
-proc median {values} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {[llength $sorted] / 2}]]
-}
-
 # Each entry: instance, its input pin, and the pins that its output drives. Resizing drops
 # the estimated parasitics of the nets at the cell, so every entry is set to its n-th size
 # at once and estimated, for each n. Each entry then takes the size whose stage delay,

@@ -12,18 +12,6 @@ pad_cells
 # rules, as the finishing stage reads it. Misses left by routing are repaired here by
 # script: resized and new cells are legalised with every other cell locked, and the
 # block is routed again on the guides of an incremental global route.
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-proc extract_corners {} {
-  foreach {scene rc} {slow max fast min} {
-    define_process_corner -ext_model_index 0 $::rules.$rc.calibre
-    extract_parasitics -ext_model_file $::rules.$rc.calibre
-    write_spef $::build/eco_$scene.spef
-  }
-  foreach scene {slow fast} {
-    read_spef -corner $scene $::build/eco_$scene.spef
-  }
-}
-
 # Antenna repair on routed wires: diodes where check_antennas finds a net, then the
 # router connects them, up to five rounds.
 proc fix_antennas {label} {
@@ -53,7 +41,7 @@ proc timing_summary {label} {
   return [list $setup [expr {min($hold_slow, $hold_fast)}]]
 }
 
-extract_corners
+extract_corners eco
 lassign [timing_summary before] setup hold
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.txt
 set electrical [regexp -all -line {VIOLATED} [read [open $reports/eco_electrical_before.txt]]]
@@ -139,5 +127,5 @@ elapsed "eco detailed route"
 fix_antennas eco
 
 write_db $build/eco.odb
-extract_corners
+extract_corners eco
 timing_summary after

@@ -352,36 +352,14 @@ set removed [llength [lmap id [dict keys $before] { if {[dict exists $final $id]
 puts "eco_pause: against the base, $added cells added, $removed removed, $resized resized, $moved moved (fill aside)"
 elapsed fill
 
-# PORT NETS
-# As in the finishing stage: each output port's net takes the port's name, and the net it
-# had takes the buffer's, or the netlist would join them by assign. A base finished that
-# way is left as it is.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getName] eq [$bterm getName] || [llength [$net getBTerms]] != 1} continue
-  set held [$block findNet [$bterm getName]]
-  if {$held ne "NULL"} { $held rename [$net getName]_in }
-  $net rename [$bterm getName]
-}
-
 # OUTPUTS
-# The database and DEF are written before extraction, which drops the router's patches.
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog -remove_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 \
-  sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__tapvpwrvgnd_1} $build/final.v
+# As in the finishing stage. A base finished with its port nets named is left as it is.
+name_port_nets
+write_final
 elapsed outputs
 
 # EXTRACTED TIMING
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-foreach {scene rc} {slow max fast min} {
-  define_process_corner -ext_model_index 0 $rules.$rc.calibre
-  extract_parasitics -ext_model_file $rules.$rc.calibre
-  write_spef $build/final_$scene.spef
-}
-foreach scene {slow fast} {
-  read_spef -corner $scene $build/final_$scene.spef
-}
+extract_corners final
 elapsed extraction
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} \
   -format full_clock_expanded > $reports/final_setup_slow.txt

@@ -170,17 +170,8 @@ repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-# New buffers join the supply nets. global_connect skips dont_touch cells, so the
-# spares' and the pause buffer's flag is lifted while it runs.
-set untouched {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    lappend untouched $inst
-    $inst setDoNotTouch 0
-  }
-}
-global_connect
-foreach inst $untouched { $inst setDoNotTouch 1 }
+# New buffers join the supply nets.
+connect_supplies
 elapsed legalization
 
 estimate_parasitics -placement
