@@ -43,10 +43,12 @@ export TOP BUILD_DIR THREADS FLOW_DIR SCRIPTS_DIR REPORTS_DIR TECH_LEF SC_LEF SR
 # CONTENT STAMPS
 # A stage reruns when the sha1 of its inputs and settings changes, not when a date does.
 # The stamp is rewritten only on a change, so its date moves only then.
+# The new stamp has a name of its own, since make signoff's branches can stamp one stage at
+# the same time.
 define stamp
 @mkdir -p $(@D)
-@{ sha1sum $(1); echo '$(2)'; } | sha1sum > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+@new=$@.new.$$$$; { sha1sum $(1); echo '$(2)'; } | sha1sum > $$new; \
+if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 # Runs a tool with its log, elapsed time and peak memory.
@@ -481,8 +483,17 @@ check-views:
 FINAL_CHECKS = CHECK_NETLIST=$(BUILD_DIR)/final.v SCAN_NETLIST=$(BUILD_DIR)/final.v \
   CHECKS_DIR=$(BUILD_DIR)/checks_final CHECK_PORTS_TIED='w_req_pipe[5] s_axil_bresp[0] s_axil_rresp[0]' \
   CHECK_PORTS_LATCHES='scan_lockup_*' XSIM_DEFINES=-DSCAN_STITCHED
-# Every check runs even when one before it fails; the target fails if any did.
+# Every check runs even when one before it fails; the target fails if any did. Three
+# branches run side by side once the base's GDS is built: the base's own checks, the
+# base's sign-off and views, and the pause revision with all of its checks.
+# SIGNOFF_ARGS goes to both sign-off runs: the release run gives --release --record.
+SIGNOFF_ARGS ?=
+.PHONY: signoff signoff-own signoff-base
 signoff: $(BUILD_DIR)/final.gds
+	@$(MAKE) -k -j3 --output-sync=line signoff-own signoff-base pause-signoff \
+	  || { echo "make signoff: a check failed (see above)"; exit 1; }
+
+signoff-own: $(BUILD_DIR)/final.gds
 	@status=0; \
 	$(MAKE) own-checks $(FINAL_CHECKS) || status=1; \
 	$(MAKE) check-scan $(FINAL_CHECKS) || status=1; \
@@ -490,10 +501,13 @@ signoff: $(BUILD_DIR)/final.gds
 	$(MAKE) check-floorplan CHECK_ODB=$(BUILD_DIR)/final.odb || status=1; \
 	$(MAKE) check-rtl-cones || status=1; \
 	$(MAKE) check-lockstep LOCKSTEP_NETLIST=$(BUILD_DIR)/final.v LOCKSTEP_DIR=$(CHECKS_DIR)/lockstep_final || status=1; \
-	signoff run signoff/bicm.toml -j $(THREADS) || status=1; \
+	exit $$status
+
+signoff-base: $(BUILD_DIR)/final.gds
+	@status=0; \
+	signoff run signoff/bicm.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) views || status=1; \
-	$(MAKE) pause-signoff || status=1; \
-	if [ $$status != 0 ]; then echo "make signoff: a check failed (see above)"; fi; exit $$status
+	exit $$status
 
 # The pause revision: its ECO on the base's final database, the same own checks on its
 # netlist and database (the chain list names the spare flop by its new name), its sign-off
@@ -510,7 +524,7 @@ pause-signoff: pause-rtl pause-tb pause-synth pause-gds
 	$(MAKE) check-scan $(PAUSE_CHECKS) || status=1; \
 	$(MAKE) check-clocks CLOCKS_ODB=$(PAUSE_DIR)/final.odb CHECKS_DIR=$(PAUSE_DIR)/checks || status=1; \
 	$(MAKE) check-floorplan CHECK_ODB=$(PAUSE_DIR)/final.odb || status=1; \
-	signoff run signoff/bicm_pause.toml -j $(THREADS) || status=1; \
+	signoff run signoff/bicm_pause.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) views VIEWS_DIR=$(PAUSE_DIR) VIEWS_UNTIMED="$(filter-out e_pause,$(VIEWS_UNTIMED))" || status=1; \
 	exit $$status
 

@@ -460,8 +460,9 @@ placement parasitics, with the tree's own clock-wire figures (0.12 ohm/um,
        figures (0.157 ohm/um, 0.22 fF/um) core insertion is 3.51 ns, so the 0.38 ns
        left below the limit is about what 28% more wire capacitance adds.
      - minor
-     - No change to the figures. The script comment overstates their source (open
-       in the flow).
+     - The tree now estimates clock wires at the extraction rules' maximum-corner
+       resistance of met3 and met4, 0.232 ohm/um, and the script's comment names
+       the source of both figures (run route-7).
      - ``make check-clocks`` on the routed layout
    * - C11
      - The section held port registers to 0.5 ns at every corner. Sign-off's bar is

@@ -491,9 +491,15 @@ cell centres in both macro columns), so the nets of a level differ by up to abou
 drivers, clusters and leaf drivers are sized in place, one level at a time from the
 top, so that the mean arrival at ss of the pins that each drives, on placement
 parasitics and with the SDC's derates, lands nearest the 75th percentile of the
-earliest arrivals that the drivers of its level can reach. The slew is held to 0.22 ns at ss at the pins that
-clusters and leaf drivers drive, which include the clock gates' own pins, and to
-0.5 ns above them. The tree keeps its stage count through this. The scan lockup latch
+earliest arrivals that the drivers of its level can reach. Cell drivers and clusters
+take clkbuf_8 or clkbuf_16 only: in route-6 the balance slowed some clusters by sizing
+them down to clkbuf_4, and those leaves arrived up to 0.5 ns later extracted than
+estimated. Leaf drivers and gates take any size. The slew is held to 0.18 ns at ss at
+the pins that clusters and leaf drivers drive, which include the clock gates' own
+pins (route-6 held 0.22 ns, which read up to 168.7 ps at tt against sign-off's 150),
+and to 0.5 ns above them. Clock wires are estimated at 0.17 fF/um and at the
+resistance of met3 and met4 in sign-off's extraction rules at the maximum corner,
+0.232 ohm/um. The tree keeps its stage count through this. The scan lockup latch
 hangs on a leaf of the clock that launches into it. The spare flops, placed
 before the tree, are leaf sinks like any other.
 

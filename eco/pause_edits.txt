@@ -15,12 +15,20 @@
 # PAUSE REGISTER
 # The spare flop beside the pin. Its reset is the core reset's nearest leaf, that of the
 # cell interleaver's bank flags about 800 um west, since no reset net runs near the pin.
-# The pin's data path takes three spares as a delay, for hold at ff against the flop's
-# clock, which arrives 0.13 ns after that of the reference register at the pins.
+# A spare buf_8 of the cell writer's group, about 200 um from that leaf, drives the branch,
+# which hung on the leaf itself took the leaf's driver over the slew limit at ss
+# (signoff-pause-2: 26 pins of that net up to 0.91 ns).
+spare spare_writer_15 sky130_fd_sc_hd__buf_8 A=pin:u_cil.bank_freed_reg/RESET_B X=pause_reset
+# The pin's data path takes five spares as a delay, for hold at ff against the flop's
+# clock, which arrives 0.13 ns after that of the reference register at the pins. Three
+# (signoff-pause-2) left -0.005 ns at ff with sign-off's port driver and derates; the
+# fourth and fifth are a NOR2 and a NAND2 with both inputs on one net, an inverter pair.
 spare spare_pause_14 sky130_fd_sc_hd__buf_4 A=port:e_pause X=pause_delay_1
 spare spare_pause_4 sky130_fd_sc_hd__inv_2 A=net:pause_delay_1 Y=pause_delay_2
 spare spare_pause_5 sky130_fd_sc_hd__inv_2 A=net:pause_delay_2 Y=pause_delay_3
-spare spare_pause_flop_0 sky130_fd_sc_hd__sdfrtp_1 CLK=port:clk_core D=net:pause_delay_3 RESET_B=pin:u_cil.bank_freed_reg/RESET_B Q=pause_pin
+spare spare_pause_1 sky130_fd_sc_hd__nor2_2 A=net:pause_delay_3 B=net:pause_delay_3 Y=pause_delay_4
+spare spare_pause_0 sky130_fd_sc_hd__nand2_2 A=net:pause_delay_4 B=net:pause_delay_4 Y=pause_delay_5
+spare spare_pause_flop_0 sky130_fd_sc_hd__sdfrtp_1 CLK=port:clk_core D=net:pause_delay_5 RESET_B=net:pause_reset Q=pause_pin
 rename spare_pause_flop_0 pause_pin_reg
 
 # REPEATERS TO BOTH UNITS

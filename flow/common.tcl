@@ -54,6 +54,24 @@ proc read_constraints {} {
   set_wire_rc -clock -layer met3
 }
 
+# Wire resistance of sign-off's extraction. The figures above are the layers' nominal
+# resistance. The extraction rules that sign-off's parasitics come from give met1 and
+# met2 1.665 ohm/um at the maximum corner, 1.86 times that, and met3 and met4 0.232, 1.48
+# times; 0.937 and 0.127 at the minimum. Route-6's long nets over the slew limit at ss
+# extracted at 1.9 to 2.2 kohm for 0.21 to 0.23 pF, about twice what the estimate gave,
+# so that the repair spaced their repeaters twice too far apart. The routing stage and
+# the ECO estimate with these figures, the slow corner with the maximum and the fast
+# corner with the minimum; capacitance stays as above.
+proc extraction_resistance {} {
+  foreach {corner low high} {slow 1.66468e-3 2.32242e-4 fast 9.3671e-4 1.26988e-4} {
+    foreach {layer resistance capacitance} [list met1 $low 2.06e-4 met2 $low 1.63e-4 \
+        met3 $high 2.58e-4 met4 $high 1.78e-4] {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    set_wire_rc -corner $corner -signal -resistance $low -capacitance 1.9e-4
+  }
+}
+
 proc pad_cells {} {
   foreach {master sites} $::padded_cells {
     set_placement_padding -masters $master -left [lindex $sites 0] -right [lindex $sites 1]

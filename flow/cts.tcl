@@ -7,9 +7,11 @@ pad_cells
 
 # CLOCK WIRES
 # The LEF's met3 capacitance leaves out coupling. Clock nets are estimated at 0.17 fF/um,
-# above the 0.15 fF/um that route-5's default-width clock nets extracted at ss; their
-# resistance moves the insertion by a few ps only.
-set clock_wire_rc {-resistance 1.2e-4 -capacitance 1.7e-4}
+# above the 0.15 fF/um that route-5's default-width clock nets extracted at ss, and at
+# the resistance of met3 and met4 in sign-off's extraction rules at the maximum corner,
+# 0.232 ohm/um (route-6 estimated at 0.12 and its leaves came up to 0.5 ns later
+# extracted than estimated).
+set clock_wire_rc {-resistance 2.32242e-4 -capacitance 1.7e-4}
 set_wire_rc -clock {*}$clock_wire_rc
 
 # FLOORPLAN LANDMARKS
@@ -304,10 +306,15 @@ set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock {*}$clock_wire_rc
 estimate_parasitics -placement
-set max_leaf_slew 0.22
+# Leaves at 0.18 ns at ss: route-6's 0.22 read up to 168.7 ps at tt against 150 ps.
+set max_leaf_slew 0.18
 set max_branch_slew 0.5
 set size_quantile 0.75
 set buffer_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+# Cell drivers and clusters stay at clkbuf_8 or larger: in route-6 the balance slowed
+# clusters by sizing them down to clkbuf_4, and a weak driver turned the estimate's wire
+# error into up to 0.5 ns of extracted delay.
+set branch_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
 set gate_sizes {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
 
 proc load_pins {net} {
@@ -381,6 +388,8 @@ proc size_level {entries sizes_of quantile max_slew} {
 set sizes_of [dict create]
 foreach name $buffer_sizes { dict set sizes_of $name $buffer_sizes }
 foreach name $gate_sizes { dict set sizes_of $name $gate_sizes }
+set branch_sizes_of [dict create]
+foreach name $buffer_sizes { dict set branch_sizes_of $name $branch_sizes }
 proc driven {inst} {
   set gate [string match *sdlclkp* [[$inst getMaster] getName]]
   set net [[$inst findITerm [expr {$gate ? "GCLK" : "X"}]] getNet]
@@ -412,8 +421,9 @@ foreach clock {core cfg} {
     if {$depth < 3} continue
     set before [lmap entry $level { mean_arrival [lindex $entry 2] }]
     set max_slew [expr {$depth >= 4 ? $max_leaf_slew : $max_branch_slew}]
-    size_level $level $sizes_of $size_quantile $max_slew
-    set target [size_level $level $sizes_of $size_quantile $max_slew]
+    set level_sizes [expr {$depth <= 4 ? $branch_sizes_of : $sizes_of}]
+    size_level $level $level_sizes $size_quantile $max_slew
+    set target [size_level $level $level_sizes $size_quantile $max_slew]
     set after [lmap entry $level { mean_arrival [lindex $entry 2] }]
     puts [format "%s level %d: %.3f to %.3f ns before, %.3f to %.3f ns after, target %.3f" \
       $clock $depth [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \

@@ -41,6 +41,9 @@ proc timing_summary {label} {
   return [list $setup [expr {min($hold_slow, $hold_fast)}]]
 }
 
+# Nets that the repair splits lose their extracted parasitics and are estimated, with the
+# extraction's resistance (common.tcl).
+extraction_resistance
 extract_corners eco
 lassign [timing_summary before] setup hold
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.txt
@@ -129,3 +132,5 @@ fix_antennas eco
 write_db $build/eco.odb
 extract_corners eco
 timing_summary after
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_after.txt
+puts "eco after: [regexp -all -line {VIOLATED} [read [open $reports/eco_electrical_after.txt]]] slew or capacitance violations"

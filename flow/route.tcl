@@ -23,6 +23,9 @@ if {![[$sram_master findMTerm clk0] hasDefaultAntennaModel]} {
   }
 }
 
+# Repair at this stage estimates with the extraction's resistance (common.tcl).
+extraction_resistance
+
 # ROUTING LAYERS
 # Signals and clocks stay on met1 to met4, met5 carries the straps only.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
@@ -53,6 +56,26 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 elapsed "repair"
+
+# SECOND REPAIR ROUND
+# The first round's repeaters are spaced by the resizer's straight-line estimate, and
+# their nets get their first routes in the global route above. Round the macro columns
+# those routes detour: the 112 nets over the slew limit after route-6's extraction carried
+# 0.46 fF per um of their span, against 0.21 for a sample of other long nets. Repair runs
+# again on this global route, which has the detours, with a margin, and a last global
+# route takes the new repeaters.
+report_check_types -max_slew -max_capacitance -violators > $reports/route_electrical_repair.txt
+puts "route: [regexp -all -line {VIOLATED} [read [open $reports/route_electrical_repair.txt]]] slew or capacitance violations after the first round"
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_repair2.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_check_types -max_slew -max_capacitance -violators > $reports/route_electrical_repair2.txt
+puts "route: [regexp -all -line {VIOLATED} [read [open $reports/route_electrical_repair2.txt]]] slew or capacitance violations after the second round"
+elapsed "second repair"
 write_db $build/groute.odb
 
 # ANTENNAS
