@@ -20,7 +20,7 @@ proc fix_antennas {label} {
     set nets [check_antennas -report_file $::reports/antenna_${label}_$round.txt]
     puts "eco $label antennas, round $round: $nets nets"
     if {$nets == 0} return
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10 -allow_congestion
     detailed_route -output_drc $::reports/eco_${label}_drc_$round.rpt -verbose 1
   }
   set nets [check_antennas -report_file $::reports/antenna_${label}_final.txt]
@@ -123,7 +123,10 @@ foreach net [$block getNets] {
 }
 
 # DETAILED ROUTE AND ANTENNAS
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# The global router's reroute of the nets that take diodes may overflow a few edges,
+# which the detailed router clears: without -allow_congestion the command stopped with
+# GRT-0232 after 719 diodes (route-7), at 14.6% usage and no overflow after routing.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
 set_thread_count $route_threads
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 elapsed "eco detailed route"
