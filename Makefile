@@ -486,7 +486,10 @@ FINAL_CHECKS = CHECK_NETLIST=$(BUILD_DIR)/final.v SCAN_NETLIST=$(BUILD_DIR)/fina
 # Every check runs even when one before it fails; the target fails if any did. Three
 # branches run side by side once the base's GDS is built: the base's own checks, the
 # base's sign-off and views, and the pause revision with all of its checks.
-# SIGNOFF_ARGS goes to both sign-off runs: the release run gives --release --record.
+# SIGNOFF_ARGS goes to both sign-off runs; --record writes their figures to
+# runs/signoff.csv. The release bars (signoff run --release) compare the figures with
+# that record and take a run of their own after it: signoff refuses --release with
+# --record (release-2).
 SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-own signoff-base
 signoff: $(BUILD_DIR)/final.gds

@@ -402,9 +402,12 @@ placement parasitics, with the tree's own clock-wire figures (0.12 ohm/um,
        to every clock pin, where sign-off holds register clock pins.
      - serious
      - Specification now quotes sign-off's limit at register clock pins. The
-       leaves and clusters are now held to 0.22 ns at ss, gates' own pins included.
-       On route-6 sign-off found 39 of 8,505 register clock pins over 150 ps at tt,
+       leaves and clusters were held to 0.22 ns at ss, gates' own pins included:
+       on route-6 sign-off found 39 of 8,505 register clock pins over 150 ps at tt,
        the worst 168.7 ps (signoff-5), against 235 pins up to 528 ps on route-5.
+       They are now held to 0.18 ns, with cell drivers and clusters at clkbuf_8 or
+       larger: 4 pins over, up to 174.2 ps, all behind one gate clone that the
+       balance sized down to sdlclkp_2 (signoff-6 on release-2; open).
      - sign-off clocks item (slew at tt); check-clocks holds every clock-network
        pin to the SDC's 0.75 ns only
    * - C5
