@@ -7,10 +7,11 @@ from two related clocks, ``clk_core`` at 12.152 ns and ``clk_cfg`` at twice that
 and every port is registered at a flip-flop inside. The chip places it as a hard
 macro from the views that ``make views`` writes.
 
-Figures below name their run. route-6 is the routed layout of the base revision, and
-its clock figures come from the project's own clock check. signoff-5 is the sign-off
-run of that layout, and views-2 wrote its hand-off views. views-1 wrote those of the
-earlier layout route-5.
+Figures below name their run. release-2 is the release run, one ``make signoff``
+from a clean checkout of 4aa9713, which built both revisions and ran the project's
+own checks; its clock figures come from the project's clock check. signoff-6 and
+signoff-pause-3 are the sign-off runs of its two layouts, and views-3 and
+views-pause-2 are the hand-off views that it wrote.
 
 Views
 -----
@@ -120,19 +121,19 @@ the block's mean insertion delay.
      - ``clk_core`` mean arrival (ns)
      - ``clk_cfg`` mean arrival (ns)
    * - ss
-     - 2.803
-     - 2.740
+     - 2.754
+     - 2.754
    * - tt
-     - 1.593
-     - 1.543
+     - 1.564
+     - 1.548
    * - ff
-     - 1.053
-     - 1.018
+     - 1.036
+     - 1.017
 
-These are from views-2 (route-6), mean arrivals at the registers counted from an
+These are from views-3 (release-2), mean arrivals at the registers counted from an
 ideal edge at the pin.
 
-The project's clock check on route-6 measures every sink, clock gates included,
+The project's clock check on release-2 measures every sink, clock gates included,
 before derates and with the SDC's driver at the pin. The limits are 3.5 ns of
 insertion and 0.7 ns of skew. Insertion is met at every corner, and skew at tt and
 ff; at ss the skew misses (signoff/pending).
@@ -146,30 +147,30 @@ ff; at ss the skew misses (signoff/pending).
      - Skew (ns)
    * - ``clk_core``
      - ss
-     - 2.333 to 3.415
-     - 1.082
+     - 2.310 to 3.265
+     - 0.955
    * - ``clk_core``
      - tt
-     - 1.321 to 1.947
-     - 0.626
+     - 1.313 to 1.852
+     - 0.539
    * - ``clk_core``
      - ff
-     - 0.873 to 1.262
-     - 0.389
+     - 0.870 to 1.214
+     - 0.344
    * - ``clk_cfg``
      - ss
-     - 2.272 to 3.034
-     - 0.762
+     - 2.307 to 3.078
+     - 0.771
    * - ``clk_cfg``
      - tt
-     - 1.296 to 1.700
-     - 0.404
+     - 1.318 to 1.717
+     - 0.399
    * - ``clk_cfg``
      - ff
-     - 0.863 to 1.116
-     - 0.253
+     - 0.876 to 1.122
+     - 0.246
 
-Over both clocks together the skew is 1.143 ns at ss, 0.650 ns at tt and 0.399 ns at
+Over both clocks together the skew is 0.958 ns at ss, 0.539 ns at tt and 0.344 ns at
 ff. The earliest sinks are clock gates' own pins, one stage ahead of their flops, and
 the latest core sink is a flop of ``u_ldpc``.
 
@@ -178,28 +179,28 @@ Port timing
 
 The models give the following ranges over all ports, rise and fall, from the clock
 pin of each port's clock. Clock-to-output is read at 10 fF. Hold is positive and
-setup negative because every port register sees its clock one insertion delay after
-the pin.
+setup mostly negative because every port register sees its clock one insertion delay
+after the pin.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner (views-1)
+   * - Corner (views-3)
      - Clock-to-output (ns)
      - Setup (ns)
      - Hold (ns)
    * - ss
-     - 4.145 to 7.573
-     - -2.390 to -0.152
-     - 0.507 to 2.532
+     - 3.796 to 7.103
+     - -2.325 to 0.541
+     - 0.848 to 2.404
    * - tt
-     - 2.268 to 4.058
-     - -1.391 to -0.187
-     - 0.319 to 1.435
+     - 2.080 to 3.836
+     - -1.368 to 0.002
+     - 0.522 to 1.397
    * - ff
-     - 1.497 to 2.652
-     - -0.940 to -0.161
-     - 0.249 to 1.001
+     - 1.370 to 2.483
+     - -0.917 to -0.109
+     - 0.304 to 0.931
 
 The AXI4-Lite ports are timed against ``clk_cfg`` and the rest against ``clk_core``,
 except that the scan chains that start or end on ``clk_cfg`` flops give ``scan_in[7]``,
@@ -288,7 +289,7 @@ straight onto each SRAM's met4 ring.
      - 58
      - 36.48
 
-signoff-5 found 188.5 mW at tt on the workload and a static IR drop of 0.088%
+signoff-6 found 190.0 mW at tt on the workload and a static IR drop of 0.088%
 (1.58 mV on VSS, 1.56 mV on VDD), with the supply fed at every met5 strap. The chip can reach the straps only at the two edges,
 so the drop there will be larger and this figure is a lower bound. The specification's limit is 2.5%
 per rail, and the chip's own drop adds to the block's.
@@ -303,7 +304,7 @@ therefore estimates:
 
 * every timing path through a macro, at every corner, among them the cell drain's
   read leg, now registered at each bank's pins
-* the SRAMs' share of the 188.5 mW at tt (signoff-5), and with it the IR drop
+* the SRAMs' share of the 190.0 mW at tt (signoff-6), and with it the IR drop
 * the load of the SRAM clock pins on the tree at ss and ff, and so the clock figures
   at those pins
 
@@ -316,15 +317,13 @@ Open items
 The block is not signed off. Every item that fails stands in signoff/pending with
 its figure. These matter at the chip:
 
-* Skew at ss by the project's clock check is 1.14 ns over both clocks against 0.7 ns
-  (route-6). Port skew at the registers passes at every corner (0.255 ns core and
-  0.287 ns cfg at ss, signoff-5).
-* 39 register clock pins exceed 150 ps of slew at tt (up to 168.7 ps), and 454 pins
-  exceed the SDC's 0.75 ns at ss inside the block (signoff-5). Timing passes at every
-  corner with them.
-* The pause revision misses hold at ff by 0.005 ns on its pause input (e_pause to
-  ``pause_pin_reg``) with sign-off's port driver; see its sign-off record.
-* The port timing table above is from views-1 of route-5; the views of route-6 and
-  of the pause revision are written by make views and make signoff.
+* Skew at ss by the project's clock check is 0.958 ns over both clocks against 0.7 ns
+  (release-2). Port skew at the registers passes at every corner (0.327 ns core and
+  0.256 ns cfg at ss, signoff-6).
+* 4 register clock pins exceed 150 ps of slew at tt (up to 174.2 ps), and 38 pins
+  exceed the SDC's 0.75 ns at ss inside the block (signoff-6; the same in
+  signoff-pause-3). Timing passes at every corner with them.
+* The pause revision's worst hold is its pause input at ff, +0.035 ns (e_pause to
+  ``pause_pin_reg``, signoff-pause-3), behind five spare cells of delay.
 * The models were read by OpenSTA and Yosys only, and the abstract has not been
   through a chip-level router.

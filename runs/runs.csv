@@ -24,3 +24,11 @@ views-2,2026-12-26,hand-off views (route-6 layout),,,,,,,Liberty models at ss tt
 signoff-pause-1,2026-12-26,sign-off (eco-pause-2 layout; stopped in drc),,,-0.005,0,,,GDS misplaced the SRAMs (fixed); hold -0.005 ns at ff on the pause input
 views-pause-1,2026-12-26,hand-off views (eco-pause-2 layout),,,,,,,Liberty models at ss tt ff and mode SDCs of the pause revision; check-views passes
 signoff-pause-2,2026-12-26,sign-off (eco-pause-2 layout),,,-0.005,0,0,,complete run; OPEN (every failure pending) in rtl slack clocks electrical; frozen goals drc lvs pass
+release-1,2026-12-26,make signoff from a clean checkout (dd81a3f),,,,,,,stopped in routing: route-7's ECO had stopped with GRT-0232 in the same flow
+route-7,2026-12-26,trial by hand to the finished database (tree of dd81a3f; route eco finish of 4aa9713),0.157,,0.041,0,0,,slack from signoff --only (passes); 38 slew pins at ss (454 in route-6); 4 clock pins over 150 ps at tt; own skew 0.958 ns at ss
+route-8,2026-12-26,trial by hand (route-6's tree; route eco finish of 4aa9713),0.218,,0.020,0,0,,control for route-7 (slack from the ECO's extraction): 179 slew pins at ss; 27 clock pins over 150 ps at tt; own skew 0.920 ns at ss
+release-2,2026-12-26,make signoff from a clean checkout (4aa9713) to GDS with own checks and views of both revisions,0.157,,0.006,0,0,587000,flow's figures after finishing; sign-off steps stopped with SIGNOFF ERROR (--release with --record); own checks pass but check-clocks at ss (0.958 ns)
+signoff-6,2026-12-26,sign-off --record (release-2 layout),0.157,,0.041,0,0,586998,26 passed; electrical fails (38 slew pins at ss; a stale capacitance row); open rtl clocks (4 pins at tt); drc and lvs clean
+signoff-pause-3,2026-12-26,sign-off --record (release-2 pause layout),0.156,,0.035,0,0,587003,26 passed; frozen and goals pass (1 added 0 moved); slack fails only on a stale pending row; electrical as the base; open rtl clocks
+views-3,2026-12-26,hand-off views (release-2 layout),,,,,,,written by make signoff; check-views passes; core mean arrival 2.754 ns at ss
+views-pause-2,2026-12-26,hand-off views (release-2 pause layout),,,,,,,written by make signoff; check-views passes
