@@ -84,7 +84,12 @@ rtl and clocks. Frozen items pass with 1 cell added and 0 moved.
 Both record runs ended SIGNOFF FAIL on the stale rows alone. The rows were then
 brought in line with these runs (b4d5e63).
 
-signoff-7 and signoff-pause-4 (``--release``): see the end of this record.
+signoff-7 (base, ``--release``, b4d5e63): SIGNOFF FAIL with 27 checks passed, the
+record among them (16 figures equal to runs/signoff.csv); failed: rtl, clocks and
+electrical, the items of signoff/pending, which the release bars do not accept.
+signoff-pause-4 (pause revision, ``--release``): SIGNOFF FAIL with 28 passed (frozen,
+goals and the record's 17 figures among them); failed: rtl, clocks and electrical.
+DRC took 29 to 30 minutes of each run.
 
 Weaknesses seen
 ---------------

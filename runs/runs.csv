@@ -32,3 +32,5 @@ signoff-6,2026-12-26,sign-off --record (release-2 layout),0.157,,0.041,0,0,58699
 signoff-pause-3,2026-12-26,sign-off --record (release-2 pause layout),0.156,,0.035,0,0,587003,26 passed; frozen and goals pass (1 added 0 moved); slack fails only on a stale pending row; electrical as the base; open rtl clocks
 views-3,2026-12-26,hand-off views (release-2 layout),,,,,,,written by make signoff; check-views passes; core mean arrival 2.754 ns at ss
 views-pause-2,2026-12-26,hand-off views (release-2 pause layout),,,,,,,written by make signoff; check-views passes
+signoff-7,2026-12-26,sign-off --release (release-2 layout; b4d5e63),0.157,,0.041,0,0,586998,FAIL: 27 passed incl. record; failed rtl clocks electrical (the pending items)
+signoff-pause-4,2026-12-26,sign-off --release (release-2 pause layout; b4d5e63),0.156,,0.035,0,0,587003,FAIL: 28 passed incl. frozen goals record; failed rtl clocks electrical (the pending items)
