@@ -91,6 +91,18 @@ signoff-pause-4 (pause revision, ``--release``): SIGNOFF FAIL with 28 passed (fr
 goals and the record's 17 figures among them); failed: rtl, clocks and electrical.
 DRC took 29 to 30 minutes of each run.
 
+make signoff again on the same build
+------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in the same clone at 451aa5f, on the
+build folder of release-2, from 07:42 to 08:20 UTC: no stage ran again (no stamp
+changed), the three branches ran side by side, and both sign-off runs ran inside make
+(signoff-8 and signoff-pause-5): SIGNOFF OPEN for bicm with 26 checks passed and for
+bicm_pause with 27, every failure on the pending list (rtl, clocks, electrical). The
+record they wrote equals runs/signoff.csv. The own checks gave the results above, and
+the target failed on the clock check at ss, as listed. This run was not from a clean
+checkout: it reused release-2's build.
+
 Weaknesses seen
 ---------------
 
@@ -98,5 +110,6 @@ Weaknesses seen
   -0.009 ns in the flow's own timing of the pause ECO. On route-6's base the two read
   -0.005 and +0.043 ns. Their difference (the port driver and derates) is as large as
   the margin, so the flow's figure alone does not tell whether the path passes.
-* The release run's sign-off steps did not run inside make signoff; the verdicts
-  come from runs by hand on the same build folder.
+* The release run's own sign-off steps did not run; its verdicts come from runs by
+  hand and from a second make signoff on the same build folder, not from one make
+  signoff from a clean checkout.

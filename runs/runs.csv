@@ -34,3 +34,5 @@ views-3,2026-12-26,hand-off views (release-2 layout),,,,,,,written by make signo
 views-pause-2,2026-12-26,hand-off views (release-2 pause layout),,,,,,,written by make signoff; check-views passes
 signoff-7,2026-12-26,sign-off --release (release-2 layout; b4d5e63),0.157,,0.041,0,0,586998,FAIL: 27 passed incl. record; failed rtl clocks electrical (the pending items)
 signoff-pause-4,2026-12-26,sign-off --release (release-2 pause layout; b4d5e63),0.156,,0.035,0,0,587003,FAIL: 28 passed incl. frozen goals record; failed rtl clocks electrical (the pending items)
+signoff-8,2026-12-26,sign-off inside make signoff --record (release-2 build reused; 451aa5f),0.157,,0.041,0,0,586998,OPEN: 26 passed; every failure pending (rtl clocks electrical); no stage rebuilt
+signoff-pause-5,2026-12-26,sign-off inside make signoff --record (release-2 pause build reused; 451aa5f),0.156,,0.035,0,0,587003,OPEN: 27 passed; every failure pending (rtl clocks electrical)

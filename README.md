@@ -24,8 +24,10 @@ build folder by hand, first with `--record` (signoff-6 and signoff-pause-3, whic
 runs/signoff.csv) and then with `--release` (signoff-7 and signoff-pause-4) at commit
 b4d5e63, whose flow, RTL, scripts, benches and sign-off configurations equal 4aa9713's
 (the pending rows and the record differ).
-Both revisions pass 26 checks and miss only the items in signoff/pending, so the
-release bars fail on those items (runs/release-2.rst). RTL freeze is on the RTL of
+A second `make signoff SIGNOFF_ARGS=--record` on the same build at 451aa5f, which
+rebuilt nothing, ran both sign-off runs inside make: SIGNOFF OPEN for both revisions
+(signoff-8, signoff-pause-5), every failure on the pending list. The release bars fail
+on those items (runs/release-2.rst). RTL freeze is on the RTL of
 commit 44ca148, with the outline fixed in flow/config.tcl (die 2,435.70 x 3,160.64 um).
 
 | Target (specification) | Base: release-2, signoff-6 | Pause revision: release-2, signoff-pause-3 |
