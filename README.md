@@ -30,7 +30,7 @@ rebuilt nothing, ran both sign-off runs inside make: SIGNOFF OPEN for both revis
 on those items (runs/release-2.rst). RTL freeze is on the RTL of
 commit 44ca148, with the outline fixed in flow/config.tcl (die 2,435.70 x 3,160.64 um).
 
-| Target (specification) | Base: release-2, signoff-6 | Pause revision: release-2, signoff-pause-3 |
+| Target (specification) | Base: release-2 (make signoff at 4aa9713), signoff-6 | Pause revision: release-2 (4aa9713), signoff-pause-3 |
 |---|---|---|
 | 82.29 MHz (12.152 ns), setup at ss 1.60 V 100 C | +0.157 ns | +0.156 ns |
 | Hold at every corner, 50 ps uncertainty | +0.354 ns ss, +0.112 ns tt, +0.041 ns ff | +0.260 ns ss, +0.066 ns tt, +0.035 ns ff (e_pause to pause_pin_reg) |
