@@ -386,10 +386,11 @@ $(SRAM_LEF_RUN): $(SRAM_LEF)
 	@mkdir -p $(@D)
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
-.PHONY: cts route eco finish gds check-clocks signoff
+.PHONY: cts route eco touch finish gds check-clocks signoff
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
+touch: $(BUILD_DIR)/touch.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -409,8 +410,15 @@ $(BUILD_DIR)/eco.sha1: $(BUILD_DIR)/route.odb FORCE
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sha1
 	$(call run,eco,$(OPENROAD) $(FLOW_DIR)/eco.tcl)
 
-$(BUILD_DIR)/final.sha1: $(BUILD_DIR)/eco.odb FORCE
-	$(call stamp,$(BUILD_DIR)/eco.odb $(COMMON_TCL) $(FLOW_DIR)/finish.tcl,$(THREADS))
+# Touch-up on the ECO's routed database: repairs what its extraction shows and reroutes
+# only the nets whose pins change.
+$(BUILD_DIR)/touch.sha1: $(BUILD_DIR)/eco.odb FORCE
+	$(call stamp,$(BUILD_DIR)/eco.odb $(COMMON_TCL) $(FLOW_DIR)/touch.tcl $(SDC_FUNC),$(THREADS))
+$(BUILD_DIR)/touch.odb: $(BUILD_DIR)/touch.sha1
+	$(call run,touch,$(OPENROAD) $(FLOW_DIR)/touch.tcl)
+
+$(BUILD_DIR)/final.sha1: $(BUILD_DIR)/touch.odb FORCE
+	$(call stamp,$(BUILD_DIR)/touch.odb $(COMMON_TCL) $(FLOW_DIR)/finish.tcl,$(THREADS))
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.sha1
 	$(call run,finish,$(OPENROAD) $(FLOW_DIR)/finish.tcl)
 

@@ -9,8 +9,10 @@ pad_cells
 # The LEF's met3 capacitance leaves out coupling. Clock nets are estimated at 0.17 fF/um,
 # above the 0.15 fF/um that route-5's default-width clock nets extracted at ss, and at
 # the resistance of met3 and met4 in sign-off's extraction rules at the maximum corner,
-# 0.232 ohm/um (route-6 estimated at 0.12 and its leaves came up to 0.5 ns later
-# extracted than estimated).
+# 0.232 ohm/um. The resistance moves insertion by about 0.015 ns (design review, C10);
+# route-6's leaves that came up to 0.5 ns later extracted than estimated owed it to weak
+# cluster drivers, which turn any error in the wire estimate into delay (see the branch
+# sizes below).
 set clock_wire_rc {-resistance 2.32242e-4 -capacitance 1.7e-4}
 set_wire_rc -clock {*}$clock_wire_rc
 

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_checkpoint eco
+load_checkpoint touch
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 file mkdir $reports

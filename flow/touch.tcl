@@ -1,0 +1,226 @@
+source $::env(FLOW_DIR)/common.tcl
+set ::clock_tree_built 1
+load_checkpoint eco
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+pad_cells
+
+# TOUCH-UP ON THE ECO'S ROUTED DATABASE
+# The ECO routes every signal wire again, and some of them detour more than their global
+# routes did: release-2 ended with 38 pins over the slew limit at ss, on nets whose wire
+# extracted at two to three times the span of their pins. This stage reads the ECO's
+# extracted parasitics, repairs only what they show, and reroutes only the nets whose
+# pins change, so that the other wires keep the routes that were extracted.
+extraction_resistance
+foreach scene {slow fast} { read_spef -corner $scene $::build/eco_$scene.spef }
+
+proc violations {label} {
+  set file $::reports/touch_electrical_$label.txt
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set count [regexp -all -line {VIOLATED} [read [set channel [open $file]]]]
+  close $channel
+  puts "touch $label: $count slew or capacitance violations"
+  return $file
+}
+
+proc worst {min_max scene} {
+  set path [lindex [find_timing_paths -path_delay $min_max -scenes $scene -group_path_count 1 -sort_by_slack] 0]
+  # the path object gives seconds
+  return [expr {[$path slack] * 1e9}]
+}
+
+proc timing_summary {label} {
+  puts [format "touch %s: setup ss %.3f ns, hold ss %.3f ns, hold ff %.3f ns" $label \
+    [worst max slow] [worst min slow] [worst min fast]]
+}
+
+violations before
+timing_summary before
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+foreach {layer adjustment} $gr_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
+global_route -start_incremental
+
+proc snapshot {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    lassign [$inst getLocation] x y
+    dict set state [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+  }
+  return $state
+}
+set before [snapshot]
+
+# Clock gates. The tree's balance sized some gate clones down to sdlclkp_1 or sdlclkp_2;
+# one of them (release-2) left 4 register clock pins over the 150 ps limit at tt. Each
+# such gate whose registers see more than 0.25 ns at ss goes to sdlclkp_4, which has the
+# same pins; its registers are clocked a few picoseconds earlier, which the hold repair
+# below covers.
+set gate4 [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![regexp {sdlclkp_[12]$} [[$inst getMaster] getName]]} continue
+  if {[[$inst findITerm GCLK] getNet] eq "NULL"} continue
+  set worst_slew 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/GCLK]] -filter "direction==input"] {
+    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  if {$worst_slew > 0.25} {
+    puts [format "touch: %s %s to sdlclkp_4 (%.3f ns at its registers)" [$inst getName] [[$inst getMaster] getName] $worst_slew]
+    $inst swapMaster $gate4
+    incr upsized
+  }
+}
+puts "touch: $upsized clock gates to sdlclkp_4"
+
+repair_design
+
+# What repair_design leaves. It splits a net by its Steiner estimate, which sees the
+# pins' span and not the detour, so a long net whose driver is already its largest
+# buffer stays over the limit: such a net (loads 200 um or more from the driver) gets one
+# buffer halfway from its driver to its far loads (those beyond half the farthest load's
+# distance), which then drives them. On a short net the driver's own edge is too slow
+# (release-2: an a222oi_1, which has no larger size, with 0.43 to 0.53 ns at three of
+# its inputs; a buffer on the slowest alone left it at 0.75 ns): each of the driver's
+# inputs over 0.3 ns, and at least its slowest, gets a buffer of its own beside it.
+set limit_file [violations after_repair_design]
+set split [dict create]
+set channel [open $limit_file]
+set section ""
+while {[gets $channel line] >= 0} {
+  if {[regexp {^max (slew|capacitance)} $line -> section]} continue
+  if {$section ne "slew" || ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} { set pin [get_pins -quiet $name] }
+  if {$pin eq ""} { puts "touch: pin $name not found; its net is left"; continue }
+  set net [get_nets -of_objects $pin]
+  dict set split [get_full_name $net] 1
+}
+close $channel
+set count 0
+foreach name [dict keys $split] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {$driver eq "" || [llength $loads] == 0} {
+    puts "touch: $name has no driver or no load; left"
+    continue
+  }
+  lassign [$driver getAvgXY] ok dx dy
+  set far_distance 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok x y
+    set far_distance [expr {max($far_distance, abs($x - $dx) + abs($y - $dy))}]
+  }
+  if {$far_distance < 200000} {
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set input [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      lappend inputs [list $input [expr {max([get_property $input slew_max_rise], [get_property $input slew_max_fall])}]]
+    }
+    if {[llength $inputs] == 0} { puts "touch: $name: driver [$inst getName] has no input; left"; continue }
+    set inputs [lsort -real -decreasing -index 1 $inputs]
+    lassign [$driver getAvgXY] ok x y
+    set first 1
+    foreach item $inputs {
+      lassign $item input slew
+      if {!$first && $slew <= 0.3} break
+      set first 0
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins [list $input] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name touch_input_$count -net_name touch_input_net_$count
+      puts [format "touch: %s: input %s of its driver (%.3f ns) buffered beside it" $name \
+        [get_full_name $input] $slew]
+      incr count
+    }
+    continue
+  }
+  set far {}
+  set sx 0
+  set sy 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok x y
+    if {abs($x - $dx) + abs($y - $dy) > $far_distance / 2} {
+      lappend far [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+  }
+  set n [llength $far]
+  set mx [expr {($dx + $sx / $n) / 2.0 / 1000.0}]
+  set my [expr {($dy + $sy / $n) / 2.0 / 1000.0}]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $far -location [list $mx $my] \
+    -buffer_name touch_split_$count -net_name touch_split_net_$count
+  puts [format "touch: %s split at (%.1f, %.1f) um, %d of %d loads %.0f um away or less" \
+    $name $mx $my $n [llength $loads] [expr {$far_distance / 1000.0}]]
+  incr count
+}
+puts "touch: $count nets split or buffered"
+
+set hold_margin 0.03
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+
+# Only new and resized cells move in legalisation; every other cell keeps its status after.
+set status [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    dict set status $name PLACED
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {name value} $status { [$block findInst $name] setPlacementStatus $value }
+global_connect
+
+set touched [dict create]
+set after [snapshot]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+  }
+}
+foreach name [dict keys $before] {
+  if {[$block findInst $name] eq "NULL"} { puts "touch: removed $name" }
+}
+puts "touch: [dict size $touched] nets to route again"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $reports/congestion_touch.rpt
+elapsed "touch repair"
+
+set_thread_count $route_threads
+detailed_route -output_drc $reports/touch_drc.rpt -verbose 1
+elapsed "touch detailed route"
+# Antennas on the rerouted nets: diodes where check_antennas finds a net, then the
+# router connects them, up to five rounds.
+for {set round 1} {$round <= 5} {incr round} {
+  set nets [check_antennas -report_file $reports/antenna_touch_$round.txt]
+  puts "touch antennas, round $round: $nets nets"
+  if {$nets == 0} break
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10 -allow_congestion
+  detailed_route -output_drc $reports/touch_drc_$round.rpt -verbose 1
+}
+set nets [check_antennas -report_file $reports/antenna_touch_final.txt]
+puts "touch antennas at the end: $nets nets"
+
+write_db $build/touch.odb
+extract_corners touch
+timing_summary after
+violations after
+elapsed "touch extraction"

@@ -91,7 +91,9 @@ under `signoff`, the flow through global placement with its checks, the own chec
 (port structure, four-state reset simulation) and the early sign-off on the placed
 database. Other targets: `make test` (model, unit benches and bench only), `make
 synth`, `make place`, `make scan`, `make check-scan`, `make cts`, `make route`,
-`make eco`, `make gds`, `make views` (the hand-off views of a finished block, with
+`make eco` (repairs what the routed block's extraction shows and routes it again),
+`make touch` (a touch-up on the ECO's database that reroutes only the nets it changes),
+`make gds`, `make views` (the hand-off views of a finished block, with
 their check), `make vectors`, `make pause-edits` and `make pause-gds` (the
 refresh-pause revision as an ECO on the base's final database, under
 build/bicm_pause), and `make signoff`, which rebuilds the block
