@@ -135,3 +135,101 @@ proc extract_corners {prefix} {
     read_spef -corner $scene $::build/${prefix}_$scene.spef
   }
 }
+
+# ROUNDS ON A ROUTED DATABASE
+# The ECO and the touch-up change cells on a routed block and route again only what the
+# change reaches. Each cell's master, place and orientation, by name:
+proc snapshot {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    lassign [$inst getLocation] x y
+    dict set state [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+  }
+  return $state
+}
+
+# Legalises the cells that are new or resized since BEFORE with every other placed cell
+# locked, and gives the locked cells their status back. Returns the cells that could move.
+proc legalize_changed {before} {
+  set block [ord::get_db_block]
+  set free {}
+  set status [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      dict set status $name PLACED
+      $inst setPlacementStatus LOCKED
+    } else {
+      lappend free $inst
+    }
+  }
+  detailed_placement
+  dict for {name value} $status {
+    [$block findInst $name] setPlacementStatus $value
+  }
+  global_connect
+  return $free
+}
+
+# Every signal net on a cell that is new, resized or moved since BEFORE loses its wire, so
+# that the incremental global route and the detailed router route it again. Cells that
+# are gone are logged under LABEL. Returns the nets by name.
+proc unroute_changed {before label} {
+  set block [ord::get_db_block]
+  set touched [dict create]
+  set after [snapshot]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+  }
+  foreach name [dict keys $before] {
+    if {[$block findInst $name] eq "NULL"} { puts "$label: removed $name" }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  return $touched
+}
+
+# Antenna repair on routed wires: diodes where check_antennas finds a net, then the
+# router connects them, up to five rounds.
+proc fix_antennas {label} {
+  set_thread_count $::route_threads
+  for {set round 1} {$round <= 5} {incr round} {
+    set nets [check_antennas -report_file $::reports/antenna_${label}_$round.txt]
+    puts "$label antennas, round $round: $nets nets"
+    if {$nets == 0} return
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10 -allow_congestion
+    detailed_route -output_drc $::reports/${label}_drc_$round.rpt -verbose 1
+  }
+  set nets [check_antennas -report_file $::reports/antenna_${label}_final.txt]
+  puts "$label antennas after five rounds: $nets nets"
+}
+
+# Worst slack in ns of MIN_MAX paths at SCENE; the path object gives seconds.
+proc worst_slack {min_max scene} {
+  set path [lindex [find_timing_paths -path_delay $min_max -scenes $scene -group_path_count 1 -sort_by_slack] 0]
+  return [expr {[$path slack] * 1e9}]
+}
+
+proc timing_summary {stage label} {
+  puts [format "%s %s: setup ss %.3f ns, hold ss %.3f ns, hold ff %.3f ns" $stage $label \
+    [worst_slack max slow] [worst_slack min slow] [worst_slack min fast]]
+}
+
+# Counts the slew and capacitance violations, written to REPORTS/STAGE_electrical_LABEL.txt.
+proc electrical_violations {stage label} {
+  set file $::reports/${stage}_electrical_$label.txt
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set channel [open $file]
+  set count [regexp -all -line {VIOLATED} [read $channel]]
+  close $channel
+  puts "$stage $label: $count slew or capacitance violations"
+  return $file
+}

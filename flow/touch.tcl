@@ -16,41 +16,12 @@ pad_cells
 extraction_resistance
 foreach scene {slow fast} { read_spef -corner $scene $::build/eco_$scene.spef }
 
-proc violations {label} {
-  set file $::reports/touch_electrical_$label.txt
-  report_check_types -max_slew -max_capacitance -violators > $file
-  set count [regexp -all -line {VIOLATED} [read [set channel [open $file]]]]
-  close $channel
-  puts "touch $label: $count slew or capacitance violations"
-  return $file
-}
-
-proc worst {min_max scene} {
-  set path [lindex [find_timing_paths -path_delay $min_max -scenes $scene -group_path_count 1 -sort_by_slack] 0]
-  # the path object gives seconds
-  return [expr {[$path slack] * 1e9}]
-}
-
-proc timing_summary {label} {
-  puts [format "touch %s: setup ss %.3f ns, hold ss %.3f ns, hold ff %.3f ns" $label \
-    [worst max slow] [worst min slow] [worst min fast]]
-}
-
-violations before
-timing_summary before
+electrical_violations touch before
+timing_summary touch before
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 foreach {layer adjustment} $gr_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
 global_route -start_incremental
-
-proc snapshot {} {
-  set state [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    lassign [$inst getLocation] x y
-    dict set state [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
-  }
-  return $state
-}
 set before [snapshot]
 
 # Clock gates. The tree's balance sized some gate clones down to sdlclkp_1 or sdlclkp_2;
@@ -85,7 +56,7 @@ repair_design
 # (release-2: an a222oi_1, which has no larger size, with 0.43 to 0.53 ns at three of
 # its inputs; a buffer on the slowest alone left it at 0.75 ns): each of the driver's
 # inputs over 0.3 ns, and at least its slowest, gets a buffer of its own beside it.
-set limit_file [violations after_repair_design]
+set limit_file [electrical_violations touch after_repair_design]
 set split [dict create]
 set channel [open $limit_file]
 set section ""
@@ -169,58 +140,21 @@ set hold_margin 0.03
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 
-# Only new and resized cells move in legalisation; every other cell keeps its status after.
-set status [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    dict set status $name PLACED
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-dict for {name value} $status { [$block findInst $name] setPlacementStatus $value }
-global_connect
-
-set touched [dict create]
-set after [snapshot]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-  }
-}
-foreach name [dict keys $before] {
-  if {[$block findInst $name] eq "NULL"} { puts "touch: removed $name" }
-}
+# Only new and resized cells move in legalisation (common.tcl); the nets on them are
+# routed again.
+legalize_changed $before
+set touched [unroute_changed $before touch]
 puts "touch: [dict size $touched] nets to route again"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
 global_route -end_incremental -congestion_report_file $reports/congestion_touch.rpt
 elapsed "touch repair"
 
 set_thread_count $route_threads
 detailed_route -output_drc $reports/touch_drc.rpt -verbose 1
 elapsed "touch detailed route"
-# Antennas on the rerouted nets: diodes where check_antennas finds a net, then the
-# router connects them, up to five rounds.
-for {set round 1} {$round <= 5} {incr round} {
-  set nets [check_antennas -report_file $reports/antenna_touch_$round.txt]
-  puts "touch antennas, round $round: $nets nets"
-  if {$nets == 0} break
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10 -allow_congestion
-  detailed_route -output_drc $reports/touch_drc_$round.rpt -verbose 1
-}
-set nets [check_antennas -report_file $reports/antenna_touch_final.txt]
-puts "touch antennas at the end: $nets nets"
+fix_antennas touch
 
 write_db $build/touch.odb
 extract_corners touch
-timing_summary after
-violations after
+timing_summary touch after
+electrical_violations touch after
 elapsed "touch extraction"
