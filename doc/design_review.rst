@@ -407,7 +407,9 @@ placement parasitics, with the tree's own clock-wire figures (0.12 ohm/um,
        the worst 168.7 ps (signoff-5), against 235 pins up to 528 ps on route-5.
        They are now held to 0.18 ns, with cell drivers and clusters at clkbuf_8 or
        larger: 4 pins over, up to 174.2 ps, all behind one gate clone that the
-       balance sized down to sdlclkp_2 (signoff-6 on release-2; open).
+       balance sized down to sdlclkp_2 (signoff-6 on release-2). The touch-up
+       stage after the ECO sets such a gate to sdlclkp_4: 0 pins over, worst
+       133.7 ps (signoff-10 on release-3).
      - sign-off clocks item (slew at tt); check-clocks holds every clock-network
        pin to the SDC's 0.75 ns only
    * - C5

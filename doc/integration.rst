@@ -7,11 +7,11 @@ from two related clocks, ``clk_core`` at 12.152 ns and ``clk_cfg`` at twice that
 and every port is registered at a flip-flop inside. The chip places it as a hard
 macro from the views that ``make views`` writes.
 
-Figures below name their run. release-2 is the release run, one ``make signoff``
-from a clean checkout of 4aa9713, which built both revisions and ran the project's
-own checks; its clock figures come from the project's clock check. signoff-6 and
-signoff-pause-3 are the sign-off runs of its two layouts, and views-3 and
-views-pause-2 are the hand-off views that it wrote.
+Figures below name their run. release-3 is the release run, one ``make signoff``
+from a clean checkout of 53787e6, which built both revisions and ran the project's
+own checks; its clock figures come from the project's clock check. signoff-10 and
+signoff-pause-6 are the sign-off runs of its two layouts, and views-4 and
+views-pause-3 are the hand-off views that it wrote.
 
 Views
 -----
@@ -121,19 +121,19 @@ the block's mean insertion delay.
      - ``clk_core`` mean arrival (ns)
      - ``clk_cfg`` mean arrival (ns)
    * - ss
-     - 2.754
-     - 2.754
+     - 2.753
+     - 2.740
    * - tt
-     - 1.564
-     - 1.548
+     - 1.563
+     - 1.539
    * - ff
      - 1.036
-     - 1.017
+     - 1.013
 
-These are from views-3 (release-2), mean arrivals at the registers counted from an
+These are from views-4 (release-3), mean arrivals at the registers counted from an
 ideal edge at the pin.
 
-The project's clock check on release-2 measures every sink, clock gates included,
+The project's clock check on release-3 measures every sink, clock gates included,
 before derates and with the SDC's driver at the pin. The limits are 3.5 ns of
 insertion and 0.7 ns of skew. Insertion is met at every corner, and skew at tt and
 ff; at ss the skew misses (signoff/pending).
@@ -147,30 +147,30 @@ ff; at ss the skew misses (signoff/pending).
      - Skew (ns)
    * - ``clk_core``
      - ss
-     - 2.310 to 3.265
-     - 0.955
+     - 2.310 to 3.246
+     - 0.936
    * - ``clk_core``
      - tt
-     - 1.313 to 1.852
-     - 0.539
+     - 1.313 to 1.840
+     - 0.527
    * - ``clk_core``
      - ff
-     - 0.870 to 1.214
-     - 0.344
+     - 0.870 to 1.208
+     - 0.338
    * - ``clk_cfg``
      - ss
-     - 2.307 to 3.078
+     - 2.292 to 3.064
      - 0.771
    * - ``clk_cfg``
      - tt
-     - 1.318 to 1.717
+     - 1.309 to 1.708
      - 0.399
    * - ``clk_cfg``
      - ff
-     - 0.876 to 1.122
+     - 0.872 to 1.118
      - 0.246
 
-Over both clocks together the skew is 0.958 ns at ss, 0.539 ns at tt and 0.344 ns at
+Over both clocks together the skew is 0.954 ns at ss, 0.531 ns at tt and 0.338 ns at
 ff. The earliest sinks are clock gates' own pins, one stage ahead of their flops, and
 the latest core sink is a flop of ``u_ldpc``.
 
@@ -185,22 +185,22 @@ after the pin.
 .. list-table::
    :header-rows: 1
 
-   * - Corner (views-3)
+   * - Corner (views-4)
      - Clock-to-output (ns)
      - Setup (ns)
      - Hold (ns)
    * - ss
-     - 3.796 to 7.103
-     - -2.325 to 0.541
-     - 0.848 to 2.404
+     - 3.782 to 7.103
+     - -2.324 to 0.541
+     - 0.847 to 2.402
    * - tt
-     - 2.080 to 3.836
-     - -1.368 to 0.002
-     - 0.522 to 1.397
+     - 2.071 to 3.836
+     - -1.367 to 0.002
+     - 0.514 to 1.396
    * - ff
-     - 1.370 to 2.483
+     - 1.366 to 2.483
      - -0.917 to -0.109
-     - 0.304 to 0.931
+     - 0.299 to 0.930
 
 The AXI4-Lite ports are timed against ``clk_cfg`` and the rest against ``clk_core``,
 except that the scan chains that start or end on ``clk_cfg`` flops give ``scan_in[7]``,
@@ -289,7 +289,7 @@ straight onto each SRAM's met4 ring.
      - 58
      - 36.48
 
-signoff-6 found 190.0 mW at tt on the workload and a static IR drop of 0.088%
+signoff-10 found 190.0 mW at tt on the workload and a static IR drop of 0.088%
 (1.58 mV on VSS, 1.56 mV on VDD), with the supply fed at every met5 strap. The chip can reach the straps only at the two edges,
 so the drop there will be larger and this figure is a lower bound. The specification's limit is 2.5%
 per rail, and the chip's own drop adds to the block's.
@@ -304,7 +304,7 @@ therefore estimates:
 
 * every timing path through a macro, at every corner, among them the cell drain's
   read leg, now registered at each bank's pins
-* the SRAMs' share of the 190.0 mW at tt (signoff-6), and with it the IR drop
+* the SRAMs' share of the 190.0 mW at tt (signoff-10), and with it the IR drop
 * the load of the SRAM clock pins on the tree at ss and ff, and so the clock figures
   at those pins
 
@@ -317,13 +317,10 @@ Open items
 The block is not signed off. Every item that fails stands in signoff/pending with
 its figure. These matter at the chip:
 
-* Skew at ss by the project's clock check is 0.958 ns over both clocks against 0.7 ns
-  (release-2). Port skew at the registers passes at every corner (0.327 ns core and
-  0.256 ns cfg at ss, signoff-6).
-* 4 register clock pins exceed 150 ps of slew at tt (up to 174.2 ps), and 38 pins
-  exceed the SDC's 0.75 ns at ss inside the block (signoff-6; the same in
-  signoff-pause-3). Timing passes at every corner with them.
+* Skew at ss by the project's clock check is 0.954 ns over both clocks against 0.7 ns
+  (release-3). Port skew at the registers passes at every corner (0.327 ns core and
+  0.256 ns cfg at ss, signoff-10), and so does clock-pin slew at tt (133.7 ps).
 * The pause revision's worst hold is its pause input at ff, +0.035 ns (e_pause to
-  ``pause_pin_reg``, signoff-pause-3), behind five spare cells of delay.
+  ``pause_pin_reg``, signoff-pause-6), behind five spare cells of delay.
 * The models were read by OpenSTA and Yosys only, and the abstract has not been
   through a chip-level router.

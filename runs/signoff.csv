@@ -1,30 +1,30 @@
 name,figure,value
 bicm,bench_fec_frame_cycles,3064
-bicm,cell_area_um2,586998
+bicm,cell_area_um2,587258
 bicm,core_area_um2,7.58184e+06
 bicm,die_area_um2,7.69837e+06
 bicm,excepted_endpoints,22
 bicm,exceptions,7
-bicm,hold_slack_ns,0.04061
+bicm,hold_slack_ns,0.06543
 bicm,max_delays_ns,6
 bicm,period_ns,12.152
-bicm,power_mw,190.024
-bicm,setup_slack_ns,0.156899
+bicm,power_mw,190.014
+bicm,setup_slack_ns,0.158481
 bicm,synth_cells,31906
 bicm,timed_endpoints,44983
-bicm,wire_length_um,4.12095e+06
+bicm,wire_length_um,4.1153e+06
 bicm_pause,bench_fec_frame_cycles,3064
 bicm_pause,bench_pause_fec_frame_cycles,3992
-bicm_pause,cell_area_um2,587003
+bicm_pause,cell_area_um2,587266
 bicm_pause,core_area_um2,7.58184e+06
 bicm_pause,die_area_um2,7.69837e+06
 bicm_pause,excepted_endpoints,22
 bicm_pause,exceptions,7
-bicm_pause,hold_slack_ns,0.035169
+bicm_pause,hold_slack_ns,0.035102
 bicm_pause,max_delays_ns,6
 bicm_pause,period_ns,12.152
-bicm_pause,power_mw,190.03
-bicm_pause,setup_slack_ns,0.156417
+bicm_pause,power_mw,190.02
+bicm_pause,setup_slack_ns,0.157986
 bicm_pause,synth_cells,32062
 bicm_pause,timed_endpoints,44986
-bicm_pause,wire_length_um,4.12451e+06
+bicm_pause,wire_length_um,4.11888e+06
