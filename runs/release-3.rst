@@ -108,10 +108,12 @@ middle of the block (x 900 to 1,500 um, y 2,100 to 2,700 um), where u_sched and 
 are. The late end is 456 sinks over 3.0 ns, most of them in the band at y 1,500 to
 1,800 um (154 at x 2,100 to 2,400 um, 112 at x 300 to 600 um). Any window of 0.7 ns
 leaves at least 366 sinks outside. Without the gate pins the spread is 0.80 ns (flops
-and SRAMs). Meeting 0.7 ns therefore needs the gated branches balanced so that each
-gate's pin comes no more than 0.7 ns before the latest flop (their flops follow them),
-and the late band brought in; both are changes to the tree stage, which this run did
-not make.
+and SRAMs). Meeting 0.7 ns therefore needs each gate's pin no more than 0.7 ns before
+the latest sink. Since a gate's flops follow its pin by the gate's own delay (0.15 to
+0.3 ns), the gated flops must then lie within about 0.4 to 0.55 ns of the latest
+sink, and the ungated flops with them: a tighter balance of every leaf than the
+0.52 ns that 98% of the flops span now, with the late band brought in. Both are
+changes to the tree stage, which this run did not make.
 
 Weaknesses seen
 ---------------
