@@ -12,6 +12,11 @@ then ran on the same build in the same clone, one run for each configuration:
 bicm_pause.toml (signoff-pause-7), each with its own output folder, since signoff
 refuses ``--release`` together with ``--record`` (release-2).
 
+A first start of the same command from a clean clone of 44d9c17 (release-3a) was
+stopped by hand in placement, about ten minutes in, once signoff-9 had shown that the
+pending slew rows no longer held and would fail both sign-off runs; their removal is
+the only change from 44d9c17 to 53787e6, and the run began again from an empty build.
+
 53787e6 differs from release-2's 4aa9713 in the touch-up stage after the ECO
 (flow/touch.tcl, make touch), a comment in flow/cts.tcl, the pending rows and the
 documents. The stages up to the ECO equal release-2's: scan.odb, cts.odb, route.odb

@@ -40,6 +40,7 @@ touch-1,2026-12-26,trial by hand: touch-up on release-2's ECO database (split of
 touch-2,2026-12-26,trial by hand: touch-up on release-2's ECO database (flow/touch.tcl of 44d9c17),0.158,,0.031,,0,,flow's read after: 0 slew or capacitance violations (38 before); 83 nets rerouted; about 5 min
 signoff-9,2026-12-26,sign-off --only slack clocks electrical (touch-2 finished; scratch clone of 44d9c17),0.158,,0.065,,,,slack and clocks and electrical pass but for their stale pending slew rows; clock-pin slew at tt 133.7 ps; rows removed in 53787e6
 refac-1,2026-12-26,trial by hand: eco.tcl and touch.tcl with shared procedures in common.tcl on release-2's route.odb,0.158,,0.031,,0,,eco.odb byte for byte release-2's; touch.odb byte for byte touch-2's; SPEF equal but the date
+release-3a,2026-12-26,make signoff --record from a clean checkout (44d9c17),,,,,,,stopped by hand in placement: signoff-9 showed the pending slew rows stale; restarted as release-3 at 53787e6
 release-3,2026-12-26,make signoff --record from a clean checkout (53787e6) to GDS with own checks and sign-off and views of both revisions,0.158,,0.031,0,0,587258,09:48 to 12:25; make exits 2 on check-clocks at ss alone (0.954 ns both revisions); flow's figures after finishing
 signoff-10,2026-12-26,sign-off --record inside make signoff (release-3 layout; 53787e6),0.158,,0.065,0,0,587258,SIGNOFF OPEN: 28 passed; open rtl (tool rows); slew and clock-pin slew pass (133.7 ps at tt); 46652 placed cells
 signoff-pause-6,2026-12-26,sign-off --record inside make signoff (release-3 pause layout; 53787e6),0.158,,0.035,0,0,587266,SIGNOFF OPEN: 29 passed; open rtl (tool rows); frozen 1 added 0 moved
