@@ -295,8 +295,8 @@ check-xsim: $(CHECK_NETLIST) $(XSIM_SRAM)
 
 # SIDE-BY-SIDE RUN
 # The bench drives the RTL and a gate netlist from the same pins and zero start state, and
-# the two are compared on every core cycle: outputs, the registers and macro pins in
-# tests/lockstep/watch.txt, and the recoded LDPC state machines through their encodings.
+# the two are compared on every core cycle: outputs, and the registers and macro pins in
+# tests/lockstep/watch.txt.
 # The netlist is not a prerequisite, so that naming final.v never starts the flow.
 LOCKSTEP_NETLIST ?= $(BUILD_DIR)/synth.v
 LOCKSTEP_DIR ?= $(CHECKS_DIR)/lockstep
@@ -330,10 +330,11 @@ check-lockstep: $(UNITS_DIR)/$(SRAM).v
 # Next states of the registers and values of the macro pins in tests/rtlcheck/points.txt,
 # proved equal between the RTL as written and a netlist by SAT, with every flop behind a
 # point paired by name, by a pair line for a register that synthesis merged or renamed,
-# or by a constant line. This stands in for the sign-off rtl check on these points.
+# or by a constant line. RTLCHECK_FSM names state machines that synthesis recoded to
+# one-hot, none since synthesis keeps the written encodings.
 RTLCHECK_NETLIST ?= $(BUILD_DIR)/final.v
 RTLCHECK_DIR ?= $(CHECKS_DIR)/rtlcheck
-RTLCHECK_FSM ?= u_ldpc.phase u_ldpc.frame_q
+RTLCHECK_FSM ?=
 
 .PHONY: check-rtl-cones
 check-rtl-cones:
@@ -425,7 +426,8 @@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(FLOW_DIR)/gds.py
 	$(call run,gds,klayout -zz -r $(FLOW_DIR)/gds.py)
 
-# Insertion delay and skew on every clock sink, at each corner of the functional mode.
+# Clock gating checks, and insertion delay and skew over the sequential sinks, at each corner of
+# the functional mode.
 CLOCK_MAX_INSERTION ?= 3.5
 CLOCK_MAX_SKEW ?= 0.7
 CLOCKS_ODB ?= $(BUILD_DIR)/final.odb

@@ -317,12 +317,19 @@ seen to fail once on a bad input, as stated.
   and without fillers (R15), macro order, orientation and gaps, channels, keep-outs,
   pin sides and layers, routing layers and scan flops. It failed on a placement with
   ``u_par_e`` turned to R0 (place-3).
-* ``make check-clocks`` (scripts/check_clocks.tcl): insertion delay and skew of
-  every sink of both clocks (flops, clock gates, the SRAMs' clk0 and clk1), per
-  clock and over both, at ss, tt and ff before derates, and the slew of every clock
-  network pin against the SDC's limit (R12). On the tree of place-4 it failed with
-  limits of 2.6 ns and 0.5 ns (insertion 2.652 ns, skew 0.643 ns), and with the slew
-  limit tightened to 0.2 ns (147 clock pins over it).
+* ``make check-clocks`` (scripts/check_clocks.tcl): insertion delay and skew over
+  the sequential sinks of both clocks (flop and latch clock pins, the SRAMs' clk0 and
+  clk1), per clock and over both, at ss, tt and ff before derates, the slew of every
+  clock network pin against the SDC's limit (R12), the setup and hold checks of every
+  clock gate's enable with the SDC's derates, and a count of the sinks found against
+  STA's register clock pins. Clock gates' own pins are reported, not judged. On the
+  tree of place-4 it failed with limits of 2.6 ns and 0.5 ns (insertion 2.652 ns,
+  skew 0.643 ns), and with the slew limit tightened to 0.2 ns (147 clock pins over
+  it). On release-3's database it failed its gating setup check with an SDC that
+  derates late data by 1.5 (-3.113 ns at ss), failed both gating checks at every
+  corner with the gates' CLK to GATE arcs disabled (no checks found), and failed its
+  sink count on a database with an and2 put into one flop's clock (1 missed, 2
+  extra).
 * ``make pause-edits`` (scripts/eco_cones.py with ``--edits``): the pause ECO's edit
   list (``eco/pause_edits.txt``) applied to the base's synthesized netlist computes
   the pause netlist's function at every register, macro and output port, with the
@@ -331,6 +338,10 @@ seen to fail once on a bad input, as stated.
   flow/eco_pause.tcl checks again on the routed database. It failed on a list
   without the move of ``_29591_/C_N`` (29 enables of ``second_op`` differ), which
   256 unbiased patterns had passed, and on a list that kept ``_29591_/B`` unnamed.
+  On the netlist that keeps the RTL's registers (rtlcheck-2) the list was derived
+  again. It failed without the move of ``_29842_/C_N`` (that reader not in the edit
+  list), and with the pin kept instead of moved (31 inputs differ, the enables of
+  ``second_op`` among them).
 * ``make check-views`` (scripts/check_views.py), run at the end of ``make views``: the
   hand-off views against the database and each other. Ports of both netlists, the
   abstract and the three timing models agree, the abstract's size is the die, each
@@ -346,14 +357,15 @@ seen to fail once on a bad input, as stated.
   constant in tests/rtlcheck/points.txt, the next state in the RTL as written equals
   the netlist's when the flops behind it agree, and each listed macro pin's value too.
   Flops pair by name or by a pair line for a register that synthesis merged or renamed,
-  and the two LDPC state machines take Yosys's one-hot recoding on the RTL side. It
-  stands in for the sign-off rtl check on the points that check leaves open
-  (rtlcheck-1). It failed on a synth.v copy with ``u_bil.read1_done[1]``'s D
+  and state machines named in RTLCHECK_FSM take Yosys's one-hot recoding on the RTL
+  side (none since rtlcheck-2, as synthesis keeps the RTL's registers and encodings).
+  It stood in for the sign-off rtl check on the points that check left open
+  (rtlcheck-1), and stays as a check of its own. It failed on a synth.v copy with ``u_bil.read1_done[1]``'s D
   pin moved.
 * ``make check-lockstep`` (tests/lockstep, Verilator): the workload drives the RTL and
   a gate netlist side by side from one zero start state, and all outputs but scan_out,
-  the registers and macro pins in tests/lockstep/watch.txt and the LDPC state machines
-  (through their encodings) are compared on every core cycle. It failed on the same
+  the registers and macro pins in tests/lockstep/watch.txt (the LDPC state machines
+  among them) are compared on every core cycle. It failed on the same
   broken copy from cycle 266.
 
 On the final netlist and database of route-4 (``make signoff``'s own part, run by

@@ -13,16 +13,17 @@
 # (the net on that pin) or port:NAME (an input port, after its port buffer where it has one).
 
 # PAUSE REGISTER
-# The spare flop beside the pin. Its reset is the core reset's nearest leaf, that of the
-# cell interleaver's bank flags about 800 um west, since no reset net runs near the pin.
-# A spare buf_8 of the cell writer's group, about 200 um from that leaf, drives the branch,
-# which hung on the leaf itself took the leaf's driver over the slew limit at ss
-# (signoff-pause-2: 26 pins of that net up to 0.91 ns).
-spare spare_writer_15 sky130_fd_sc_hd__buf_8 A=pin:u_cil.bank_freed_reg/RESET_B X=pause_reset
+# The spare flop beside the pin. No reset net runs near the pin, so its reset branches off
+# the cell writer's leaf of the core reset (second_pending's), about 860 um west, through
+# the writer group's spare buf_8. The drain's leaf, about 450 um west, is nearer but has no
+# spare beside it, and the flop hung on it directly took it to the 0.75 ns slew limit at ss
+# in the placement estimate. Hung on the bank flags' leaf directly, the branch took that
+# leaf over the limit at ss in signoff-pause-2 (26 pins up to 0.91 ns).
+spare spare_writer_15 sky130_fd_sc_hd__buf_8 A=pin:u_cil.u_writer.second_pending_reg/RESET_B X=pause_reset
 # The pin's data path takes five spares as a delay, for hold at ff against the flop's
-# clock, which arrives 0.13 ns after that of the reference register at the pins. Three
-# (signoff-pause-2) left -0.005 ns at ff with sign-off's port driver and derates; the
-# fourth and fifth are a NOR2 and a NAND2 with both inputs on one net, an inverter pair.
+# clock leaf. Three left -0.005 ns at ff with sign-off's port driver and derates
+# (signoff-pause-2, eco-pause-2 layout). The fourth and fifth are a NOR2 and a NAND2 with
+# both inputs on one net, an inverter pair.
 spare spare_pause_14 sky130_fd_sc_hd__buf_4 A=port:e_pause X=pause_delay_1
 spare spare_pause_4 sky130_fd_sc_hd__inv_2 A=net:pause_delay_1 Y=pause_delay_2
 spare spare_pause_5 sky130_fd_sc_hd__inv_2 A=net:pause_delay_2 Y=pause_delay_3
@@ -32,7 +33,8 @@ spare spare_pause_flop_0 sky130_fd_sc_hd__sdfrtp_1 CLK=port:clk_core D=net:pause
 rename spare_pause_flop_0 pause_pin_reg
 
 # REPEATERS TO BOTH UNITS
-# The first sits beside the flop, which alone would take 1.35 ns into the 300 um to the next.
+# The first sits beside the flop, which alone would reach a slew of 0.96 ns at ss on the
+# 310 um to the next in the placement estimate. The line's repeaters are 310 to 345 um apart.
 spare spare_pause_15 sky130_fd_sc_hd__buf_8 A=net:pause_pin X=pause_repeat_0
 spare spare_path_1 sky130_fd_sc_hd__buf_8 A=net:pause_repeat_0 X=pause_repeat_1
 spare spare_path_2 sky130_fd_sc_hd__buf_8 A=net:pause_repeat_1 X=pause_repeat_2
@@ -43,27 +45,26 @@ spare spare_path_4 sky130_fd_sc_hd__buf_8 A=net:pause_repeat_3 X=pause_repeat_4
 # cell_hold, the inverse of the pause revision's cell_advance, replaces second_pending
 # wherever the base reads second_pending as the inverse of cell_advance.
 spare spare_writer_3 sky130_fd_sc_hd__or2_2 A=pin:u_cil.u_writer.second_pending_reg/Q B=net:pause_repeat_2 X=u_cil.u_writer.cell_hold
-move _29264_/A net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
-move _28597_/A net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
-move _29498_/A net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
-move _29495_/S net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
-move _29494_/S net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
-move _29493_/S net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
+move _29730_/A net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
+move _28969_/A net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
+move _29819_/A net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
+move _29821_/S net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
+move _29826_/S net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
+move _29839_/S net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
 
 # second_pending in its own role: the operation select, issue_valid and its own set
-keep u_cil.u_writer.second_pending_reg/Q _27755_/S _27757_/S _27759_/S _28360_/B1 _28361_/A2 _28373_/A _28374_/A2
-keep u_cil.u_writer.second_pending_reg/Q _28364_/S _28365_/S _28366_/S _28367_/S _28369_/S _28370_/S _28371_/S
-keep u_cil.u_writer.second_pending_reg/Q _28372_/S _28375_/S _28376_/S _28377_/S _28378_/S _28379_/S _28380_/S
-keep u_cil.u_writer.second_pending_reg/Q _28382_/S _28383_/S _28384_/S _28385_/S _28386_/S _28387_/S _28388_/S
-keep u_cil.u_writer.second_pending_reg/Q _28389_/S _29428_/A _29503_/B1 _29504_/A1 _29591_/B
-keep u_cil.u_writer.second_pending_reg/Q u_cil.u_writer.issued_op[27]_reg/D
+keep u_cil.u_writer.second_pending_reg/Q _28673_/S _28675_/S _28677_/S _28868_/B1 _28869_/A2 _28881_/A _28882_/A2
+keep u_cil.u_writer.second_pending_reg/Q _28872_/S _28873_/S _28874_/S _28876_/S _28877_/S _28878_/S _28879_/S
+keep u_cil.u_writer.second_pending_reg/Q _28880_/S _28883_/S _28884_/S _28885_/S _28886_/S _28887_/S _28889_/S
+keep u_cil.u_writer.second_pending_reg/Q _28890_/S _28891_/S _28892_/S _28893_/S _28894_/S _28895_/S _28896_/S
+keep u_cil.u_writer.second_pending_reg/Q _28897_/S _28898_/S _29801_/A _29842_/B _29843_/A _29886_/B1 _29887_/A1
 
 # stage4_valid where it enters issue_valid and the set of second_pending
 spare spare_writer_4 sky130_fd_sc_hd__inv_2 A=net:pause_repeat_2 Y=u_cil.u_writer.pause_n
 spare spare_writer_2 sky130_fd_sc_hd__and2_2 A=pin:u_cil.u_writer.stage4_valid_reg/Q B=net:u_cil.u_writer.pause_n X=u_cil.u_writer.stage4_issue
-move _29428_/B net:u_cil.u_writer.stage4_issue u_cil.u_writer.stage4_valid_reg/Q
-move _29591_/C_N net:u_cil.u_writer.stage4_issue u_cil.u_writer.stage4_valid_reg/Q
-keep u_cil.u_writer.stage4_valid_reg/Q _29493_/A1
+move _29801_/B net:u_cil.u_writer.stage4_issue u_cil.u_writer.stage4_valid_reg/Q
+move _29842_/C_N net:u_cil.u_writer.stage4_issue u_cil.u_writer.stage4_valid_reg/Q
+keep u_cil.u_writer.stage4_valid_reg/Q _29839_/A1
 
 # PARITY ACCUMULATOR
 spare spare_entry_3 sky130_fd_sc_hd__or2_2 A=pin:u_ldpc.window_count[0]_reg/Q B=pin:u_ldpc.window_count[1]_reg/Q X=u_ldpc.window_low

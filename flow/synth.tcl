@@ -24,10 +24,43 @@ foreach module [split [string trim [read [open $out/synth_modules.txt]]] "\n"] {
   }
 }
 
+# REGISTER NAMES
+# Each register is cut into single-bit flops and named after the bit it holds, in the
+# module that writes it, so that flattening cannot give a flop the name of a port it drives.
+# Enables and resets are folded in first, since opt_dff gives new names to the flops it
+# rebuilds.
+opt -keepdc
+simplemap {t:$*dff*}
+yosys rename -wire -suffix _reg {t:$_*DFF*}
+
 # GENERIC SYNTHESIS
+# The steps of Yosys's synth script, less its FSM pass, which would recode the LDPC state
+# machines to one-hot. Every opt runs with -keepdc, so that a flop keeps its unknown start
+# value. opt_merge then never folds two registers into one, and opt_dff never ties a
+# register without reset to the one value it is ever written.
 # Carry chains map to a Kogge-Stone prefix tree, since a ripple carry costs about 0.9 ns a
 # bit at the slow corner.
-synth -top $top -flatten -noabc -extra-map +/choices/kogge-stone.v
+yosys proc
+flatten
+opt_expr -keepdc
+opt_clean
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -fast -keepdc
+check
 opt_clean -purge
 
 # CLOCK GATES
@@ -37,8 +70,9 @@ if {$::env(CLOCK_GATES)} {
 }
 
 # FLOPS
-# Flops are named after the register bit they hold before mapping, so that later checks
-# and scan stitching can find them by name.
+# Flops made after flattening (memories mapped to flops, enables found late) are named
+# after the net they drive.
+tee -q -o $out/synth_unnamed_flops.txt select -list {t:$_*DFF*} {n:$*} %i
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
 dfflibmap -liberty $liberty {*}$dont_use

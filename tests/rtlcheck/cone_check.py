@@ -48,9 +48,10 @@ def read_points(path):
 
 # SUPPORT OF EACH TARGET
 # The flops that the target's next state, or the pin's value, reads in each design.
-def supports(miter, targets, folder):
+def supports(miter, targets, every, folder):
     script = [f"read_rtlil {miter}"]
     for index, (kind, gold, gate) in enumerate(targets):
+        gate = every.get(gate, gate) if kind == "register" else gate
         for side, name in (("gold", gold), ("gate", gate))[:1 if kind == "constant" else 2]:
             stem = f"{folder}/support_{index}_{side}"
             script.append(f"select -set start w:{side}.{pattern(name)}")
@@ -98,7 +99,7 @@ def main():
     miter, points, folder = sys.argv[1:4]
     targets, pairs, constants = read_points(points)
     every = gate_flops(miter)
-    found = supports(miter, targets, folder)
+    found = supports(miter, targets, every, folder)
     table = aliases(miter, {(side, name) for (index, side), names in found.items() for name in names}, folder)
     listed = {rtl: every.get(net, net) for rtl, net in pairs}
 
