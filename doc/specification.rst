@@ -444,8 +444,10 @@ here an RTL change needs a reason from a report, a review or a failing test.
 Clock tree
 ----------
 
-Both clocks have the same tree, built by script from their west-edge pins, and every
-flop, latch and SRAM clock pin of either clock sees the same six drivers from its pin:
+Both clocks have the same tree, built by script from their west-edge pins. Every
+flop, latch and SRAM clock pin of either clock sees the same six drivers from its pin,
+and between the cluster and the leaf driver up to three pads where the leaf would
+otherwise come early:
 
 .. list-table::
    :header-rows: 1
@@ -461,19 +463,23 @@ flop, latch and SRAM clock pin of either clock sees the same six drivers from it
    * - centre
      - clkbuf_16
      - core centre
-     - the quadrant drivers of its quadrant, one net of about 1.4 mm
+     - the quadrant drivers of its quadrant
    * - quadrant
      - clkbuf_16
      - quadrant centre
-     - the cell drivers of one cell of a 4x4 grid, one net of about 0.7 mm
-   * - cell
-     - clkbuf_2 to clkbuf_16
-     - cell centre
-     - up to 6 cluster buffers in the cell
+     - the region drivers in one cell of a 4x4 grid
+   * - region
+     - clkbuf_8 or clkbuf_16
+     - cell centre, or the mouth of a macro channel
+     - up to 6 cluster buffers of its region
    * - cluster
-     - clkbuf_2 to clkbuf_16
+     - clkbuf_8 or clkbuf_16
      - centre of its leaf drivers
-     - up to 8 leaf drivers within 250 um
+     - up to 8 leaf drivers of one region within 250 um
+   * - pad
+     - clkbuf_1 to clkbuf_8
+     - beside its leaf driver
+     - one leaf driver or one more pad
    * - leaf
      - clkbuf_2 to clkbuf_16, or sdlclkp_1 to sdlclkp_4
      - centre of its sinks
@@ -481,45 +487,79 @@ flop, latch and SRAM clock pin of either clock sees the same six drivers from it
        within 150 um, or one SRAM clock pin
 
 A clock gate is itself a leaf driver, so gated and free flops are at the same depth,
-and the gate's own clock pin sees five drivers, one stage ahead of its flops. A gate
-whose flops exceed the count or the span is cloned, each copy at the centre of its
-share. Each SRAM's ``clk0`` and ``clk1`` have a leaf buffer of their own
-beside the pin. Above the cell drivers every net runs from one centre to one point.
-A centre that falls on a macro moves to its edge (the east quadrant centres and the
-cell centres in both macro columns), so the nets of a level differ by up to about
-0.2 mm, and most of the load difference lies in the lower three stages. The cell
-drivers, clusters and leaf drivers are sized in place, one level at a time from the
-top, so that the mean arrival at ss of the pins that each drives, on placement
-parasitics and with the SDC's derates, lands nearest the 75th percentile of the
-earliest arrivals that the drivers of its level can reach. Cell drivers and clusters
-take clkbuf_8 or clkbuf_16 only: in route-6 the balance slowed some clusters by sizing
-them down to clkbuf_4, and those leaves arrived up to 0.5 ns later extracted than
-estimated. Leaf drivers and gates take any size. The slew is held to 0.18 ns at ss at
-the pins that clusters and leaf drivers drive, which include the clock gates' own
-pins (route-6 held 0.22 ns, which read up to 168.7 ps at tt against sign-off's 150),
-and to 0.5 ns above them. Clock wires are estimated at 0.17 fF/um and at the
-resistance of met3 and met4 in sign-off's extraction rules at the maximum corner,
-0.232 ohm/um. The tree keeps its stage count through this. The scan lockup latch
-hangs on a leaf of the clock that launches into it. The spare flops, placed
-before the tree, are leaf sinks like any other.
+and the gate's own clock pin comes one stage ahead of its flops. A gate whose flops
+exceed the count or the span is cloned, each copy at the centre of its share. Each
+SRAM's ``clk0`` and ``clk1`` have a leaf buffer of their own beside the pin. The scan
+lockup latch hangs on a leaf of the clock that launches into it. The spare flops,
+placed before the tree, are leaf sinks like any other.
 
-Each tree is balanced to its own target and not to the other's, so the difference
-between them shows in the hold checks of the paths between the clocks, which hold
-repair covers. No useful skew is used.
+The leaves fall into regions. Each channel between two macros of a column, with the
+strips beside the macros that open into it, is one region, and its driver stands at
+the channel's mouth on the column's inner side. The open core between the columns is
+cut into the cells of a 4x4 grid. A cluster takes leaves of one region only, so no
+clock net below the quadrant drivers crosses a macro. In release-3 the cell drivers
+stood at grid cell centres, moved to a macro's edge where the centre fell on one, and
+fed the channel leaves across the macros. The router took those nets round the
+macros, and the 456 sinks of the channels at y 1,500 to 1,800 um came up to 0.28 ns
+later extracted than estimated, against 0.05 to 0.1 ns earlier elsewhere.
+
+The tree is balanced on the parasitics of a global route of the whole design, with
+the routing stage's layers and the extraction's resistance at the maximum corner, so
+that a net that must go round a macro is timed with its detour. On release-3's tree
+the difference between that estimate and the extracted arrival has a standard
+deviation of 0.079 ns over the sequential sinks (0.096 ns for the placement estimate),
+and its mean in each 300 um square lies within -0.13 to +0.16 ns of the overall
+shift (-0.18 to +0.28 ns). The estimate is 0.513 ns late on average, since the
+estimate's capacitance (0.258 fF/um on met3) is that of a signal net among others. The region drivers, clusters and leaf drivers are
+sized in place, one level at a time from the top, so that the mean arrival at ss of
+the pins that each drives lands nearest the 75th percentile of the earliest arrivals
+that the drivers of its level can reach. Region drivers and clusters take clkbuf_8 or
+clkbuf_16 only: in route-6 the balance slowed some clusters by sizing them down to
+clkbuf_4, and those leaves arrived up to 0.5 ns later extracted than estimated. The
+slew is held to 0.18 ns at ss at the pins that clusters and leaf drivers drive, which
+include the clock gates' own pins (route-6 held 0.22 ns, which read up to 168.7 ps at
+tt against sign-off's 150), and to 0.5 ns above them. Where no size holds it, the
+size of least slew is taken.
+
+Sizing cannot make up the difference in length between the branches to the channel
+mouths and those to the grid cells, so the leaves are then padded. The target is the
+97th percentile of the leaves' mean arrivals over both clocks. Every leaf whose
+sinks arrive more than 0.1 ns before it gets a pad in front, in up to four rounds
+with a legalization and a new global route after each. Each round's pads are sized
+from clkbuf_1 to clkbuf_8 so that their leaves land nearest the target, with the
+slew held at the leaf's input, before the next round looks again. A last pass sizes
+the pad next to each padded leaf once more, since a pad sized in an early round
+cannot undo the overshoot of one added after it.
+
+The levels of each tree are sized to its own target, and the pads then bring the leaves
+of both trees to one target, since the skew is judged over both clocks together. What
+difference remains shows in the hold checks of the paths between the clocks, which
+hold repair covers. No useful skew is used.
 
 The clock nets have no wide rule. With double width and spacing the router left 9 to
 12 trunk nets open at a cell pin (route-4 and route-5), which also cut their
 extraction short, so the clock figures of those runs are incomplete.
 
-The specification's limits are 3.5 ns of insertion delay and 0.7 ns of skew at ss
-before derate, over flops, clock gates and SRAM clock pins of both clocks, and
-``make check-clocks`` judges them on the routed layout. The tree aims at 3.3 ns and
-0.5 ns at ss on placement parasitics, which leaves room for extraction. The script
-does not check these aims, and the clock check's estimate on a placed database uses
-the LEF's met3 figures rather than the tree's, so its figures there are not
-comparable. Sign-off holds the slew at every register clock pin to 150 ps at tt. The
-port registers must lie within sign-off's bar of their clock's mean arrival at every
-corner: 0.5 ns for core and 0.73 ns (3% of the period) for cfg.
+The specification's limits are 3.5 ns of insertion delay and 0.7 ns of skew before
+derate on both clocks, at every corner, of which ss binds. Both are taken over the
+sequential sinks, which are the flop and latch clock pins and the SRAMs' ``clk0``
+and ``clk1``, for each clock and for both clocks together, because cfg is core
+divided by two. The insertion delay is that of the latest sink. A clock gate's
+``CLK`` pin is a node of the tree and not a sink. Its enable is timed by the gate's
+own setup and hold checks, which sign-off times in both modes at the slow and fast
+corners. ``make check-clocks`` judges the limits on the routed layout at ss, tt and
+ff of the functional mode, and also fails where a gate's enable has no check or a
+negative slack at that corner, or where the sinks that it finds below the clock pins
+are not exactly STA's register clock pins. Its report lists the gates' clock
+arrivals, which are not judged. The tree aims at a skew of 0.35 ns at ss on its
+global-route estimate, to leave room for the regional differences between estimate
+and extraction. No script checks this aim. On a placed database the clock check
+estimates with the same global route as the balance, so its skew there can be
+compared with the aim, but its insertion delay reads high (3.654 ns for release-3's
+tree, which extracted at 3.246 ns). Sign-off holds the slew at every register clock
+pin to 150 ps at tt. The port registers must lie within sign-off's bar of their
+clock's mean arrival at every corner: 0.5 ns for core and 0.73 ns (3% of the period)
+for cfg.
 
 Timing plan
 -----------
@@ -612,21 +652,25 @@ copy under ``build/bicm_pause``. ``make pause-cones`` compares the synthesized p
 revision with the base. With the pause register held low, every register, macro and
 port input computes the base's function on random patterns. The re-synthesized cones
 are no source of cells for the ECO, because synthesis re-derives whole cones around
-the new terms (195 differing gates against the 150 cells allowed), so the ECO gates
+the new terms (332 differing gates on the netlist that keeps the RTL's registers,
+against the 150 cells allowed), so the ECO gates
 the base at the points listed above instead.
 
 The ECO is a list of netlist edits, ``eco/pause_edits.txt``, made of spare cells only:
 
 * the spare flip-flop beside the pin becomes ``pause_pin_reg``. Its data comes from
   the pin's buffer through a buf_4 and two inverters, which keep hold at ff against
-  its clock leaf, and its reset from the nearest leaf of the core reset, about
-  800 um west;
+  its clock leaf, and its reset, through a spare buf_8, from the leaf of the core
+  reset at the cell writer's ``second_pending``, about 860 um west on the placement
+  of the netlist that keeps the RTL's registers. The nearer leaves (the drain's,
+  about 450 um) lie where no spare is, and hanging the branch on them took them to
+  0.62 to 0.75 ns of slew at ss on the placement estimate;
 * a buf_8 beside the flop and the four on the line carry the registered pause, with
   the cell writer's gates tapping after the second;
 * in the cell writer, ``cell_hold`` (``second_pending`` or pause, one or2) takes the
   place of ``second_pending`` at the six readers that use it as the inverse of
   ``cell_advance``, and ``stage4_valid`` and not pause (an inverter and an and2)
-  enters ``issue_valid`` and the set of ``second_pending``. The other 34 readers of
+  enters ``issue_valid`` and the set of ``second_pending``. The other 35 readers of
   ``second_pending`` keep it;
 * in the accumulator, four gates form ``window_issue`` from ``entry_advance`` and the
   window count, and every reader of ``entry_advance`` but the scan data pin moves to

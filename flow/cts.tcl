@@ -192,13 +192,13 @@ foreach {clock port} {core clk_core cfg clk_cfg} {
 elapsed "leaf drivers"
 
 # BRANCHES
-# Above the leaf drivers the tree is an H-tree over the core. Within each cell of a 4x4
-# grid, leaf drivers are grouped by count and span under cluster buffers, and the clusters
-# by count under cell drivers at the cell's centre. Each quadrant's centre holds one driver
-# for each of its non-empty cells, and the core's centre one driver for each non-empty
-# quadrant, fed by the root buffer at the clock pin. Every net above the cell drivers thus
-# runs from a centre to one point, of the same length at each level, and every sink of
-# both clocks sees root, quadrant, quadrant cell, cell, cluster and leaf drivers.
+# Above the leaf drivers the tree is an H-tree over the core. Leaf drivers are grouped by
+# region (a macro channel, or a cell of a 4x4 grid between the columns) and by count and
+# span under cluster buffers, and the clusters by count under region drivers. Each
+# quadrant's centre holds one driver for each 4x4 cell that holds region drivers, and the
+# core's centre one driver for each non-empty quadrant, fed by the root buffer at the clock
+# pin. Every sink of both clocks sees root, quadrant, quadrant cell, region, cluster and
+# leaf drivers, and the pads below.
 set grid_levels {2 4}
 set cluster_fanout 8
 set cluster_span 250.0
@@ -229,48 +229,96 @@ proc input_sink {name} {
   return [list $iterm {*}[pin_location $iterm]]
 }
 
+# MACRO CHANNELS
+# A leaf in a macro column, in the channel between two macros or beside one, is clustered
+# with the leaves of its channel only, and its region driver stands at the channel's mouth
+# on the column's inner side. A driver at a grid cell's centre fed such leaves across a
+# macro in release-3, and the routed detour came up to 0.28 ns later than its estimate.
+set column_boxes {west {} east {}}
+foreach box $macro_boxes {
+  dict lappend column_boxes [expr {[lindex $box 0] < $spine_x ? "west" : "east"}] $box
+}
+dict for {side boxes} $column_boxes {
+  dict set column_boxes $side [lsort -real -index 1 $boxes]
+}
+set mouth_gap [expr {$macro_halo + 8.0}]
+
+proc region_of {x y} {
+  global west_x1 east_x0 macro_halo column_boxes grid_levels
+  if {$x < $west_x1 + $macro_halo} {
+    set side west
+  } elseif {$x > $east_x0 - $macro_halo} {
+    set side east
+  } else {
+    return [list grid {*}[grid_cell $x $y [lindex $grid_levels end]]]
+  }
+  set channel 0
+  foreach box [dict get $column_boxes $side] {
+    lassign $box - y0 - y1
+    if {$y >= $y1} {
+      incr channel
+    } elseif {$y > $y0 && $y1 - $y < $y - $y0} {
+      incr channel
+    }
+  }
+  return [list $side $channel]
+}
+
+proc region_anchor {region members} {
+  global column_boxes west_x1 east_x0 mouth_gap core_y0 core_height grid_levels
+  lassign $region side index
+  if {$side eq "grid"} {
+    return [cell_centre $index [lindex $region 2] [lindex $grid_levels end]]
+  }
+  set boxes [dict get $column_boxes $side]
+  set low [expr {$index == 0 ? $core_y0 : [lindex $boxes $index-1 3]}]
+  set high [expr {$index == [llength $boxes] ? $core_y0 + $core_height : [lindex $boxes $index 1]}]
+  set y [lindex [centre $members] 1]
+  set y [expr {min(max($y, $low + $mouth_gap), $high - $mouth_gap)}]
+  set x [expr {$side eq "west" ? $west_x1 + $mouth_gap : $east_x0 - $mouth_gap}]
+  return [list $x $y]
+}
+
 foreach {clock port} {core clk_core cfg clk_cfg} {
   set offset [dict get $node_offset $clock]
 
-  # Clusters within the finest cells
-  set finest [lindex $grid_levels end]
-  set cells [dict create]
+  # Clusters within each region
+  set regions [dict create]
   foreach leaf $leaves($clock) {
-    dict lappend cells [grid_cell [lindex $leaf 1] [lindex $leaf 2] $finest] $leaf
+    dict lappend regions [region_of [lindex $leaf 1] [lindex $leaf 2]] $leaf
   }
   set children [dict create]
+  set anchors [dict create]
   set index 0
-  dict for {cell members} $cells {
+  dict for {region members} $regions {
+    dict set anchors $region [region_anchor $region $members]
     foreach group [split_local $members $cluster_fanout $cluster_span] {
       set name ${clock}_cluster_$index
       lassign [centre $group] x y
       move_sinks $group [clock_buffer $name $cluster_master [expr {$x + $offset}] $y NULL]
-      dict lappend children $cell [input_sink $name]
+      dict lappend children $region [input_sink $name]
       incr index
     }
   }
-  puts "$clock: $index cluster buffers in [dict size $cells] cells"
+  puts "$clock: $index cluster buffers in [dict size $regions] regions"
 
-  # Grid levels, finest first
-  foreach size [lreverse [lrange $grid_levels 0 end-1]] {
-    set parents [dict create]
-    dict for {cell members} $children {
-      lassign $cell column row
-      lassign [cell_centre $column $row $finest] x y
-      set part 0
-      foreach share [split_local $members $node_fanout Inf] {
-        set name ${clock}_node_${finest}_${column}_${row}_$part
-        move_sinks $share [clock_buffer $name $branch_master [expr {$x + $offset}] \
-          [expr {$y + $part * $row_height}] NULL]
-        dict lappend parents [list [expr {$column * $size / $finest}] [expr {$row * $size / $finest}]] \
-          [input_sink $name]
-        incr part
-      }
+  # Region drivers, grouped by the quadrant cell that they fall in
+  set size [lindex $grid_levels end-1]
+  set parents [dict create]
+  dict for {region members} $children {
+    lassign [dict get $anchors $region] x y
+    set part 0
+    foreach share [split_local $members $node_fanout Inf] {
+      set name ${clock}_node_[join $region _]_$part
+      move_sinks $share [clock_buffer $name $branch_master [expr {$x + $offset}] \
+        [expr {$y + $part * $row_height}] NULL]
+      dict lappend parents [grid_cell $x $y $size] [input_sink $name]
+      incr part
     }
-    puts "$clock: [dict size $children] nodes on the ${finest}x$finest grid"
-    set children $parents
-    set finest $size
   }
+  puts "$clock: [dict size $children] region drivers"
+  set children $parents
+  set finest $size
 
   # Quadrant cells and the drivers at the core's centre
   set port_net [[$block findBTerm $port] getNet]
@@ -301,13 +349,21 @@ foreach {clock port} {core clk_core cfg clk_cfg} {
 elapsed "clock tree"
 
 # BALANCE
-# Loads differ from cell to cell below the quadrant cells, so the cell drivers, clusters
-# and leaf drivers are resized in place, one level at a time from the top. The tree keeps
-# its cells and its stage count.
+# Loads differ from cell to cell below the quadrant cells, so the region drivers, clusters
+# and leaf drivers are resized in place, one level at a time from the top. Sizes are judged
+# on the global route's parasitics with the routing stage's layers and the extraction's
+# resistance, since the placement estimate runs straight across the macros and missed
+# release-3's channel leaves by up to 0.28 ns.
 set ::clock_tree_built 1
 read_constraints
-set_wire_rc -clock {*}$clock_wire_rc
-estimate_parasitics -placement
+extraction_resistance
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+foreach {layer adjustment} $gr_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50
+estimate_parasitics -global_routing
+elapsed "global route"
 # Leaves at 0.18 ns at ss: route-6's 0.22 read up to 168.7 ps at tt against 150 ps.
 set max_leaf_slew 0.18
 set max_branch_slew 0.5
@@ -340,11 +396,14 @@ proc worst_slew {pins} {
   return $worst
 }
 
-# Each entry: instance, its input pin, and the pins that its output drives. Resizing drops
+# Each entry: instance, its input pin, the pins whose mean arrival it sets, and optionally
+# other pins whose slew it holds instead (a pad holds the slew at its leaf's input, since
+# the leaf's own sinks are the leaf's to hold). Resizing drops
 # the estimated parasitics of the nets at the cell, so every entry is set to its n-th size
 # at once and estimated, for each n. Each entry then takes the size whose stage delay,
-# added to its present input arrival, lands nearest to the target within the slew limit.
-proc size_level {entries sizes_of quantile max_slew} {
+# added to its present input arrival, lands nearest to the target within the slew limit,
+# or the size of least slew where none is within it.
+proc size_level {entries sizes_of quantile max_slew {target {}}} {
   set inputs [lmap entry $entries { get_property [lindex $entry 1] arrival_max_rise }]
   set trials [dict create]
   foreach step {0 1 2 3} {
@@ -353,13 +412,14 @@ proc size_level {entries sizes_of quantile max_slew} {
       set sizes [dict get $sizes_of [[$inst getMaster] getName]]
       $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {min($step, [llength $sizes] - 1)}]]]
     }
-    estimate_parasitics -placement
+    estimate_parasitics -global_routing
     set index 0
     foreach entry $entries {
-      lassign $entry inst input pins
+      lassign $entry inst input pins slew_pins
+      if {![llength $slew_pins]} { set slew_pins $pins }
       set stage [expr {[mean_arrival $pins] - [get_property $input arrival_max_rise]}]
       dict lappend trials $index [list [[$inst getMaster] getName] \
-        [expr {[lindex $inputs $index] + $stage}] [worst_slew $pins]]
+        [expr {[lindex $inputs $index] + $stage}] [worst_slew $slew_pins]]
       incr index
     }
   }
@@ -370,20 +430,28 @@ proc size_level {entries sizes_of quantile max_slew} {
     if {$quickest >= 1e9} { set quickest [tcl::mathfunc::min {*}[lmap option $options { lindex $option 1 }]] }
     lappend fastest $quickest
   }
-  set sorted [lsort -real $fastest]
-  set target [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
+  if {$target eq ""} {
+    set sorted [lsort -real $fastest]
+    set target [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
+  }
   set index 0
+  set over 0
   foreach entry $entries {
     set best {}
     foreach option [dict get $trials $index] {
       lassign $option name arrival slew
-      set error [expr {abs($arrival - $target) + ($slew > $max_slew ? 10.0 : 0.0)}]
+      set error [expr {$slew > $max_slew ? 10.0 + $slew : abs($arrival - $target)}]
       if {$best eq "" || $error < [lindex $best 1]} { set best [list $name $error] }
     }
     [lindex $entry 0] swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    if {[lindex $best 1] >= 10.0} {
+      incr over
+      puts [format "over the slew limit: %s as %s" [[lindex $entry 0] getName] [lindex $best 0]]
+    }
     incr index
   }
-  estimate_parasitics -placement
+  if {$over} { puts "$over of [llength $entries] entries over the slew limit at every size" }
+  estimate_parasitics -global_routing
   return $target
 }
 
@@ -433,6 +501,98 @@ foreach clock {core cfg} {
   }
 }
 elapsed balance
+
+# LEAF PADS
+# The levels above the leaves differ in length, since the region drivers stand at the
+# channel mouths, so sizing alone leaves the leaves of short branches early. Every leaf
+# driver whose sinks arrive more than pad_window before the target gets a buffer in front
+# of it, in up to four rounds. Each round's pads are legalized, routed and sized to land
+# their leaf nearest the target, holding the slew at the leaf's input, before the next
+# round looks again. A last pass sizes the pad next to each padded leaf once more, since a
+# pad sized in an early round cannot undo the overshoot of one added after it. The target
+# is a high quantile of the leaves' arrivals over both clocks.
+set pad_window 0.10
+set pad_quantile 0.97
+set pad_master sky130_fd_sc_hd__clkbuf_2
+set pad_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set pad_sizes_of [dict create]
+foreach name $pad_sizes { dict set pad_sizes_of $name $pad_sizes }
+
+proc leaf_entries {} {
+  set found {}
+  foreach clock {core cfg} {
+    set level [list [driven [$::block findInst ${clock}_root]]]
+    while {[llength $level]} {
+      foreach entry $level {
+        set clock_loads 0
+        foreach pin [lindex $entry 2] {
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+          if {![[$inst getMaster] isBlock] && [string match *clk* [[$inst getMaster] getName]]} {
+            incr clock_loads
+          }
+        }
+        if {$clock_loads < [llength [lindex $entry 2]]} { lappend found $entry }
+      }
+      set level [children $level]
+    }
+  }
+  return $found
+}
+
+proc arrival_quantile {entries quantile} {
+  set sorted [lsort -real [lmap entry $entries { mean_arrival [lindex $entry 2] }]]
+  return [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
+}
+
+set leaves_all [leaf_entries]
+set target [arrival_quantile $leaves_all $pad_quantile]
+set pad_count 0
+set last_pads [dict create]
+foreach round {1 2 3 4} {
+  set round_pads {}
+  foreach entry $leaves_all {
+    if {[mean_arrival [lindex $entry 2]] >= $target - $pad_window} continue
+    set inst [lindex $entry 0]
+    set input [$inst findITerm [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]_pad_$round
+    if {[$block findInst $name] ne "NULL"} { error "pad name $name is taken" }
+    lassign [pin_location $input] x y
+    set net [clock_buffer $name $pad_master $x [expr {$y + $row_height}] [$input getNet]]
+    $input disconnect
+    $input connect $net
+    lappend round_pads [list [$block findInst $name] $inst $input]
+    dict set last_pads $inst [list [$block findInst $name] $input]
+  }
+  puts [format "pads round %d: %d of %d leaves early, target %.3f ns" $round [llength $round_pads] \
+    [llength $leaves_all] $target]
+  if {![llength $round_pads]} break
+  incr pad_count [llength $round_pads]
+  detailed_placement
+  global_route -congestion_iterations 50
+  estimate_parasitics -global_routing
+  set pad_entries {}
+  foreach pad $round_pads {
+    lassign $pad inst leaf input
+    set input_pin [get_pins [[$input getInst] getName]/[[$input getMTerm] getName]]
+    lappend pad_entries [list $inst [get_pins [$inst getName]/A] [lindex [driven $leaf] 2] [list $input_pin]]
+  }
+  size_level $pad_entries $pad_sizes_of $pad_quantile $max_leaf_slew $target
+  set leaves_all [leaf_entries]
+}
+set pad_entries {}
+dict for {leaf pad} $last_pads {
+  lassign $pad inst input
+  set input_pin [get_pins [[$input getInst] getName]/[[$input getMTerm] getName]]
+  lappend pad_entries [list $inst [get_pins [$inst getName]/A] [lindex [driven $leaf] 2] [list $input_pin]]
+}
+if {[llength $pad_entries]} {
+  size_level $pad_entries $pad_sizes_of $pad_quantile $max_leaf_slew $target
+  set leaves_all [leaf_entries]
+}
+set arrivals [lmap entry $leaves_all { mean_arrival [lindex $entry 2] }]
+puts [format "pads: %d, leaves %.3f to %.3f ns, target %.3f" $pad_count \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
+elapsed pads
 
 # LEGALIZATION
 detailed_placement
