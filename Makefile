@@ -247,10 +247,11 @@ $(UNITS_DIR)/ldpc/ldpc_hold_tb: $(UNITS_DIR)/ldpc.sha1
 .PHONY: own-checks check-ports check-xsim
 CHECK_NETLIST ?= $(BUILD_DIR)/synth.v
 CHECKS_DIR ?= $(BUILD_DIR)/checks
-# Outputs that are constant in the synthesized netlist: the top pipe bit (32 pipes), the low
-# response bits (only OKAY and SLVERR are answered) and the scan outputs, which stay tied
-# until the chains are stitched.
-CHECK_PORTS_TIED ?= w_req_pipe[5] s_axil_bresp[0] s_axil_rresp[0] scan_out[*]
+# Outputs that are constant in the synthesized netlist: the scan outputs, which stay tied
+# until the chains are stitched. The top pipe bit (32 pipes) and the low response bits
+# (only OKAY and SLVERR are answered) never leave their reset value, but synthesis keeps
+# their registers, so they come from flops like every other output.
+CHECK_PORTS_TIED ?= scan_out[*]
 CHECK_PORTS_LATCHES ?=
 XSIM_DEFINES ?=
 XSIM_TB := tests/xsim/reset_xsim_tb.sv
@@ -447,10 +448,9 @@ check-clocks: $(CLOCKS_ODB)
 # the folder must already hold the finished block.
 VIEWS_DIR ?= $(BUILD_DIR)
 HANDOFF_DIR ?= $(VIEWS_DIR)/handoff
-# Ports that the functional mode leaves without a timing arc in the models: constant
-# outputs, unread inputs and the test controls under case analysis. e_pause is unread in
-# the base revision only.
-VIEWS_UNTIMED ?= w_req_pipe[5] s_axil_bresp[0] s_axil_rresp[0] e_pause s_axil_awaddr[0] s_axil_awaddr[1] \
+# Ports that the functional mode leaves without a timing arc in the models: unread inputs
+# and the test controls under case analysis. e_pause is unread in the base revision only.
+VIEWS_UNTIMED ?= e_pause s_axil_awaddr[0] s_axil_awaddr[1] \
   s_axil_araddr[0] s_axil_araddr[1] s_axil_wdata[26] s_axil_wdata[27] s_axil_wdata[28] s_axil_wdata[29] \
   s_axil_wdata[30] s_axil_wdata[31] test_mode scan_en
 VIEWS_INPUTS := final.odb final.gds final_slow.spef final_fast.spef
@@ -491,7 +491,7 @@ check-views:
 # command. Takes hours; not part of CI.
 # The port, reset and scan checks read the final netlist, whose scan outputs are driven.
 FINAL_CHECKS = CHECK_NETLIST=$(BUILD_DIR)/final.v SCAN_NETLIST=$(BUILD_DIR)/final.v \
-  CHECKS_DIR=$(BUILD_DIR)/checks_final CHECK_PORTS_TIED='w_req_pipe[5] s_axil_bresp[0] s_axil_rresp[0]' \
+  CHECKS_DIR=$(BUILD_DIR)/checks_final CHECK_PORTS_TIED= \
   CHECK_PORTS_LATCHES='scan_lockup_*' XSIM_DEFINES=-DSCAN_STITCHED
 # Every check runs even when one before it fails; the target fails if any did. Three
 # branches run side by side once the base's GDS is built: the base's own checks, the
@@ -527,7 +527,7 @@ signoff-base: $(BUILD_DIR)/final.gds
 # and its views.
 PAUSE_CHECKS = CHECK_NETLIST=$(PAUSE_DIR)/final.v SCAN_NETLIST=$(PAUSE_DIR)/final.v \
   SCAN_CHAINS=$(PAUSE_DIR)/scan_chains.txt CHECKS_DIR=$(PAUSE_DIR)/checks_final \
-  CHECK_PORTS_TIED='w_req_pipe[5] s_axil_bresp[0] s_axil_rresp[0]' CHECK_PORTS_LATCHES='scan_lockup_*' \
+  CHECK_PORTS_TIED= CHECK_PORTS_LATCHES='scan_lockup_*' \
   XSIM_DEFINES=-DSCAN_STITCHED
 .PHONY: pause-signoff
 pause-signoff: pause-rtl pause-tb pause-synth pause-gds

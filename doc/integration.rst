@@ -205,10 +205,11 @@ after the pin.
 The AXI4-Lite ports are timed against ``clk_cfg`` and the rest against ``clk_core``,
 except that the scan chains that start or end on ``clk_cfg`` flops give ``scan_in[7]``,
 ``scan_out[6]`` and ``scan_out[7]`` arcs to ``clk_cfg``. The longest clock-to-output
-is ``scan_out[5]``. Ports without any arc are the constant outputs
-(``w_req_pipe[5]``, ``s_axil_bresp[0]``, ``s_axil_rresp[0]``), the unread inputs
-(``e_pause`` in the base revision, address bits 1 and 0, ``s_axil_wdata[31:26]``)
-and ``test_mode`` and ``scan_en``.
+is ``scan_out[5]``. Ports without any arc are the unread inputs (``e_pause`` in the
+base revision, address bits 1 and 0, ``s_axil_wdata[31:26]``) and ``test_mode`` and
+``scan_en``. ``w_req_pipe[5]``, ``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` never
+leave their reset value of 0, but since release-4 they come from their registers and
+have clock-to-output arcs like the other outputs.
 
 Resets and test controls
 ------------------------

@@ -140,10 +140,10 @@ Ports
      -
      - scan chain outputs
 
-Every output is driven straight from a flip-flop, apart from bits that never
-change: ``w_req_pipe[5]`` while ``NUM_PIPES`` is 32 or less, bit 0 of ``BRESP`` and
-``RRESP`` (only OKAY and SLVERR are answered) and ``scan_out`` until the scan chains
-are stitched. Data, address and destination
+Every output is driven straight from a flip-flop, apart from ``scan_out`` until the
+scan chains are stitched. Some bits never leave their reset value of 0:
+``w_req_pipe[5]`` while ``NUM_PIPES`` is 32 or less, and bit 0 of ``BRESP`` and
+``RRESP`` (only OKAY and SLVERR are answered). Data, address and destination
 inputs are registered at the pin. Handshake inputs (valids, readies and
 ``w_bb_tlast``) reach only the flip-flops of their own port's handshake, through a
 few gates, so that every transfer is seen in the cycle it happens and a source
