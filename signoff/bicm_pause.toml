@@ -57,11 +57,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement, and functional mode holds scan_en and test_mode low"
 
-[[allow]]
-what = "constant_output"
-names = ["w_req_pipe[5]", "s_axil_bresp[0]", "s_axil_rresp[0]"]
-reason = "pipe numbers stop at 31 with 32 pipes, and only OKAY and SLVERR responses are answered"
-
 # PORT ENVIRONMENT
 # Driver and load at every port as the interface document assumes them.
 [[timing.port]]
