@@ -496,3 +496,140 @@ Checked without a fault:
   into ``u_regs.s_axil_rdata[21]`` holds with 21.1 ns at ss.
 * After the stage's own repair no clock-gating check fails at ss, and the worst
   setup endpoints are scheduler data paths.
+
+Release 1.1
+-----------
+
+Release 1.0 left the rtl check open under rows that blamed the command, the clock
+check over its limit at ss, and the size row reading as met. The rows below give each
+finding and its fix. D1 to D4 come from the release-3 records. D5 to D16 come from a
+reading of the new skew definition and the tree's balancing step against the
+requirements, made before release-4 and apart from their writing, on flow/cts.tcl,
+scripts/check_clocks.tcl and the specification as they then stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The rtl rows blamed the command, but synthesis had merged registers, named
+       ``drain_owner`` after the SRAM port ``web0`` that it drives and recoded the
+       LDPC state machines, and the command pairs registers by name.
+     - serious
+     - Synthesis names every flop in the module that writes it before flattening,
+       merges and ties none (``-keepdc``) and keeps the written encodings. The rtl
+       check passes on synth.v (rtlcheck-2), and the rows are gone.
+     - sign-off rtl (release-4)
+   * - D2
+     - The skew limit counted clock gates' CLK pins as sinks. They are nodes of the
+       tree, and come a gate delay ahead of their flops. Over the sequential sinks
+       release-3 spreads 0.801 ns at ss, over every sink 0.954 ns.
+     - serious
+     - Skew and insertion are judged over flop, latch and SRAM clock pins. The gate
+       enables are timed by their setup and hold checks, which check-clocks now
+       reports and fails on (release-3 at ss: setup 1.009 ns, hold 1.749 ns worst).
+       This alone closes nothing.
+     - ``make check-clocks``
+   * - D3
+     - 456 sinks at y 1,500 to 1,800 um came late in release-3. Their cell drivers
+       fed the parity channel and the u_bank2 to u_bank3 channel across a macro, and
+       the routed detour doubled wire and slew (cts-4).
+     - serious
+     - Leaves in a macro column cluster within their channel under a driver at its
+       mouth, and the tree is balanced on a global route.
+     - cts-4, release-4
+   * - D4
+     - The README's size row read as met at 46,652 placed cells against about
+       36,000.
+     - minor
+     - The README says it is over, and size-1 counts the repair buffers by step
+       and cause. Recovery is a job of its own.
+     - size-1
+   * - D5
+     - The new definition reverses C2, which counted gate pins, without a row of
+       its own, so it could read as a relaxed target.
+     - serious
+     - D2 is that row. The definition is the customary one, and the pending row
+       and the release record give both figures.
+     - signoff/pending, release-4
+   * - D6
+     - Pads added in later rounds form chains, but every pad was sized in one call
+       at the end, each against its leaf's sinks with the others at their own
+       trial size, so the sizes kept were never timed together.
+     - serious
+     - Each round's pads are sized before the next round looks, and a last pass
+       sizes the pad next to each padded leaf once more (cts-4d, cts-4e).
+     - stage log
+   * - D7
+     - A pad's slew was checked at its leaf's sinks only, not at the leaf's input,
+       and the fallback when no size met the limit was silent.
+     - minor
+     - A pad holds the slew at its leaf's input. Every entry over the limit at
+       every size is printed with its count.
+     - stage log
+   * - D8
+     - The gating checks in check-clocks repeat what sign-off times in both modes
+       at the slow and fast corners, and cover the functional mode only.
+     - note
+     - Kept, since they give the figures per corner that the release record needs.
+       The specification cites sign-off's timing of the enables.
+     - sign-off slack
+   * - D9
+     - Nothing compared the sinks that the clock walk finds with STA's register
+       clock pins, so a flop behind an unknown clock cell could be measured at the
+       wrong pin or missed.
+     - minor
+     - The check counts them against ``all_registers -clock_pins`` and fails on
+       any difference (1 missed and 2 extra on a database with an and2 in one
+       flop's clock).
+     - ``make check-clocks``
+   * - D10
+     - The aim of 0.35 ns on the estimate is not checked, and the figures behind it
+       were in no run record.
+     - minor
+     - cts-4 gives them. No script checks the aim.
+     - cts-4
+   * - D11
+     - Comments in flow/cts.tcl still described cell drivers at grid centres, nets
+       of one length and a fixed stage count, and the spec and script gave the
+       channel miss as 0.25 and 0.28 ns.
+     - minor
+     - Comments follow the new tree, and both say up to 0.28 ns.
+     - none
+   * - D12
+     - Pads add cells and clock power, and nothing counts them.
+     - minor
+     - The stage prints the pad count. release-4 records it with the cell count
+       and power.
+     - release-4
+   * - D13
+     - The stage's own hold repair times the clock on the placement estimate, not on
+       the global route that balanced it.
+     - note
+     - The routing stage repairs hold again on its global route.
+     - sign-off hold
+   * - D14
+     - Region drivers stand 18 um from the column's inner edge, inside the 30 um soft
+       blockage at each channel's mouth, and the pads of a round were placed on top
+       of each other.
+     - note
+     - The blockage holds global placement only. Each round's pads are legalized
+       before they are routed.
+     - stage log
+   * - D15
+     - Mapping a leaf's name to a pad's could give two pads one name.
+     - note
+     - The stage stops with an error naming the pad.
+     - none
+   * - D16
+     - The limits were stated at ss while the check judges ss, tt and ff, and
+       judging both clocks together rests on their edges being aligned at the pins.
+     - minor
+     - The specification says the limits hold at every corner and ss binds. The
+       integration note states the alignment that the SDC assumes.
+     - doc/integration.rst

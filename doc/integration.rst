@@ -133,46 +133,67 @@ the block's mean insertion delay.
 These are from views-4 (release-3), mean arrivals at the registers counted from an
 ideal edge at the pin.
 
-The project's clock check on release-3 measures every sink, clock gates included,
-before derates and with the SDC's driver at the pin. The limits are 3.5 ns of
-insertion and 0.7 ns of skew. Insertion is met at every corner, and skew at tt and
-ff; at ss the skew misses (signoff/pending).
+The project's clock check measures insertion and skew over the sequential sinks (flop
+and latch clock pins, the SRAMs' ``clk0`` and ``clk1``), before derates and with the
+SDC's driver at the pin. A clock gate's own pin is a node of the tree, and its enable
+is timed by the gate's setup and hold checks. The limits are 3.5 ns of insertion and
+0.7 ns of skew, per clock and over both clocks, since the SDC times ``clk_cfg`` as
+``clk_core`` divided by two with their edges aligned at the pins. The figures below
+are release-3's, measured with the check as it now stands. Insertion is met at every
+corner, and skew at tt and ff; at ss the skew misses (signoff/pending).
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Insertion, first to last sink (ns)
+     - Sequential sinks, first to last (ns)
      - Skew (ns)
+     - Gate pins (ns)
+     - Gate enables, worst setup and hold slack (ns)
    * - ``clk_core``
      - ss
-     - 2.310 to 3.246
-     - 0.936
+     - 2.445 to 3.246
+     - 0.801
+     - 2.310 to 2.599
+     - 1.009, 1.749
    * - ``clk_core``
      - tt
-     - 1.313 to 1.840
-     - 0.527
+     - 1.374 to 1.840
+     - 0.466
+     - 1.313 to 1.471
+     - 6.475, 0.848
    * - ``clk_core``
      - ff
-     - 0.870 to 1.208
-     - 0.338
+     - 0.904 to 1.208
+     - 0.305
+     - 0.870 to 0.973
+     - 8.534, 0.495
    * - ``clk_cfg``
      - ss
-     - 2.292 to 3.064
-     - 0.771
+     - 2.558 to 3.064
+     - 0.506
+     - 2.292 to 2.613
+     - 16.902, 1.771
    * - ``clk_cfg``
      - tt
-     - 1.309 to 1.708
-     - 0.399
+     - 1.451 to 1.708
+     - 0.257
+     - 1.309 to 1.486
+     - 20.388, 0.875
    * - ``clk_cfg``
      - ff
-     - 0.872 to 1.118
-     - 0.246
+     - 0.965 to 1.118
+     - 0.154
+     - 0.872 to 0.979
+     - 21.701, 0.531
 
-Over both clocks together the skew is 0.954 ns at ss, 0.531 ns at tt and 0.338 ns at
-ff. The earliest sinks are clock gates' own pins, one stage ahead of their flops, and
-the latest core sink is a flop of ``u_ldpc``.
+Over both clocks together the skew is 0.801 ns at ss, 0.466 ns at tt and 0.305 ns at
+ff. The earliest sequential sink at ss is ``u_cil.u_bank5``'s ``clk0`` and the latest
+a flop of ``u_ldpc`` in the parity channel. Counted with the gate pins as sinks, as
+release 1.0 first measured, the skew at ss is 0.954 ns. release-4's tree held
+0.540 ns at ss on its routed database, but the ECO's reroute took it to 1.092 ns
+(runs/release-4.rst), so these hand-off figures stay release-3's.
 
 Port timing
 -----------

@@ -390,3 +390,12 @@ Known weaknesses
   was written, but no committed test covers r above 3.
 * The unit benches force RTL nets; they do not show that a netlist change gates
   the same nets.
+* The ECO stage routes the whole block again and nothing in it looks at the clock
+  tree afterwards. In release-4 that reroute tripled one region driver's net and took
+  the skew at ss from 0.540 to 1.092 ns, which only make check-clocks at the end
+  showed.
+* The touch-up's report parser skips slew lines that it cannot read without saying
+  so, so only sign-off's own check catches a net that it missed.
+* The tree stage's global-route estimate and the clock check on a placed database
+  read insertion about 0.4 ns above extraction (3.654 against 3.246 ns on release-3's
+  tree), so the insertion limit cannot be judged before routing.

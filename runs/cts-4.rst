@@ -121,6 +121,13 @@ Trials on release-3's placement
      - 0.351 ns
      - 3.768 ns
      - not routed
+   * - cts-4f
+     - cts-4e with each round's pads legalized before they are routed (release-4's
+       stage, 91a28cd)
+     - 1,630
+     - 0.356 ns
+     - 3.798 ns
+     - not routed
 
 cts-4b was routed by flow/route.tcl alone and checked with ``make check-clocks``'s
 script on the routed database: 0.519 ns over the sequential sinks of both clocks at
@@ -140,7 +147,19 @@ padded leaf again (0.351 ns). Its stage line puts every leaf within 3.673 to
 that, under leaves with one pad (``core_leaf_656`` behind a clkbuf_1 among them).
 The pads of a round stood on top of each other and of other cells until the
 legalization after the stage, so the global route that sized them saw them in other
-places. The stage now legalizes each round's pads before routing them (release-4).
+places. cts-4f legalizes each round's pads before routing them, as the stage now
+does. The early tail is gone (1 sink below 3.45 ns, against 170), but a fourth round
+and more pads (1,630) came with it, and the late end moved out by 0.03 ns, so the
+spread stayed at 0.356 ns (0.273 ns from the 1st to the 99th percentile).
+
+On the new netlist
+------------------
+
+trial-1 built a copy of the working tree with 4445cf4's synthesis and cts-4d's tree
+stage at eight threads, and was stopped after routing. Extracted at ss, its
+8,687 sequential sinks spread 0.526 ns (2.867 to 3.393 ns), cfg alone 0.378 ns, and
+the gating checks hold with 0.903 ns of setup and 1.697 ns of hold. At tt the spread
+is 0.295 ns and the worst register clock pin has 136 ps of slew.
 
 OpenROAD's tree builder
 -----------------------

@@ -48,3 +48,15 @@ views-4,2026-12-26,hand-off views (release-3 layout),,,,,,,written by make signo
 views-pause-3,2026-12-26,hand-off views (release-3 pause layout),,,,,,,written by make signoff; check-views passes
 signoff-11,2026-12-26,sign-off --release (release-3 layout; 53787e6),0.158,,0.065,0,0,587258,FAIL: 29 passed incl. record; failed rtl alone (the tool rows)
 signoff-pause-7,2026-12-26,sign-off --release (release-3 pause layout; 53787e6),0.158,,0.035,0,0,587266,FAIL: 30 passed incl. frozen goals record; failed rtl alone (the tool rows)
+rtlcheck-2,2026-12-26,sign-off rtl check alone on the synthesized netlist that keeps the RTL's registers (4445cf4's synthesis),,,,,,364304,PASS 6 of 6 items; 8698 registers and 590 macro inputs proved; 32314 cells and 8658 flops; scratch files table and netlist-only database
+cts-4a,2026-12-26,tree stage on release-3's placement: channel regions and balance on a global route without pads,,,,,,,stopped after the levels: leaves 2.963 to 3.864 ns at ss with derates on the global-route estimate
+cts-4b,2026-12-26,tree stage on release-3's placement with leaf pads sized once at the end; route stage alone,-0.19,,0.04,,,,1670 pads; skew 0.304 ns on the global-route estimate; routed and extracted 0.519 ns over the sequential sinks at ss and 3.326 ns insertion; tt 0.279 ns; ff 0.170 ns
+cts-4c,2026-12-26,tree stage on release-3's placement with pads at the region drivers as well,,,,,,,64 region pads and 1454 leaf pads; leaves 3.838 to 4.149 ns with derates; dropped
+cts-4d,2026-12-26,tree stage on release-3's placement; each round's pads sized before the next,-0.01,,0.04,,,,1504 pads; 0.406 ns and 3.823 ns on the global-route estimate
+cts-4e,2026-12-26,tree stage on release-3's placement; fourth round and a last pass over the pads,0.01,,0.04,,,,1504 pads; 0.351 ns and 3.768 ns on the global-route estimate; 170 sinks about 0.1 ns early after legalization
+cts-4f,2026-12-26,tree stage on release-3's placement as committed in 91a28cd (pads legalized each round),,,,,,,1630 pads; 0.356 ns and 3.798 ns on the global-route estimate
+trial-1,2026-12-26,working tree between 4445cf4 and 91a28cd (cts-4d's tree stage) from synthesis to routing at eight threads,,,,,,,stopped after routing; placement 0.14 ns setup with ideal clocks; routed and extracted 0.526 ns over the sequential sinks at ss; insertion 3.393 ns; tt 0.295 ns and 136 ps worst register clock-pin slew
+release-4,2026-12-26,make signoff --record from a clean checkout (fbcc7f2) to GDS with own checks and the base's sign-off and views,-0.258,,0.030,0,0,612500,16:03 to 18:18; make fails on check-ports and check-views (stale lists) and check-clocks (1.092 ns at ss after the ECO; 0.540 ns on the routed database) and check-floorplan (46.6%); the pause ECO stopped at DPL-0033; 1719 clock pads; 49668 placed cells
+signoff-12,2026-12-26,sign-off --record inside make signoff (release-4 layout; fbcc7f2),-0.258,,0.030,0,0,612500,SIGNOFF FAIL: 25 passed; rtl passes (8698 registers; 590 macro inputs); failed structure (stale constant-output allow) slack clocks (core port skew 0.830 ns at ss) electrical (28 slew pins at ss)
+signoff-13,2026-12-26,sign-off --only structure on release-4's layout with 16fae93's configuration,,,,,,,PASS 7 of 7; check-ports and check-views at 2744f66 pass on the same layout
+eco-5,2026-12-26,ECO stage on release-4's route database keeping the clock nets' wires (scratch),,,,,,,detailed routing stopped at once with DRT-1231 (no access point beside u_cil.u_bank0.din0[13])

@@ -1,18 +1,18 @@
 name,figure,value
 bicm,bench_fec_frame_cycles,3064
-bicm,cell_area_um2,587258
+bicm,cell_area_um2,612500
 bicm,core_area_um2,7.58184e+06
 bicm,die_area_um2,7.69837e+06
-bicm,excepted_endpoints,22
+bicm,excepted_endpoints,28
 bicm,exceptions,7
-bicm,hold_slack_ns,0.06543
+bicm,hold_slack_ns,0.030246
 bicm,max_delays_ns,6
 bicm,period_ns,12.152
-bicm,power_mw,190.014
-bicm,setup_slack_ns,0.158481
-bicm,synth_cells,31906
-bicm,timed_endpoints,44983
-bicm,wire_length_um,4.1153e+06
+bicm,power_mw,196.682
+bicm,setup_slack_ns,-0.258153
+bicm,synth_cells,32314
+bicm,timed_endpoints,45550
+bicm,wire_length_um,4.13869e+06
 bicm_pause,bench_fec_frame_cycles,3064
 bicm_pause,bench_pause_fec_frame_cycles,3992
 bicm_pause,cell_area_um2,587266
