@@ -139,7 +139,7 @@ them, and the check ran on a copy of the database with those 1,824 names mended.
 Over the 0.304 ns of its estimate, extraction added 0.215 ns, so the specification
 aims at 0.35 ns on the estimate.
 
-cts-4d sized every round's pads before the next, as a reading of the step asked, and
+cts-4d sized every round's pads before the next, as design review D6 asks, and
 spread further (0.406 ns): a pad sized alone in an early round overshoots once a
 later pad lands behind it. cts-4e adds a last pass that sizes the pad next to each
 padded leaf again (0.351 ns). Its stage line puts every leaf within 3.673 to
