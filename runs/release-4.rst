@@ -88,7 +88,11 @@ What failed
    * - pause ECO
      - stopped at the filler check (DPL-0033, padding of ``_22077__1`` and
        ``_22082__6``)
-     - not traced; the pause revision has no sign-off in this run
+     - the base's ECO stage put diode ``ANTENNA_3618`` into the two-site gap
+       between these two conb_1 cells, which the padding keeps free. The base's
+       finishing stage checks placement without the padding, so only the pause
+       ECO, which sets it, sees this. The pause revision has no sign-off in this
+       run
 
 The ECO undoes the tree
 -----------------------
@@ -120,5 +124,8 @@ Not done
 
 * The release bars, as above.
 * The pause revision's sign-off and views.
+* The padding check on the base: loaded with the padding set, release-4's route
+  database passes check_placement and its ECO, touch-up and final databases fail on
+  the same two tie cells.
 * A rerun of make signoff from 16fae93, which would clear the three configuration
   failures but not the ECO's damage.

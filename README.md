@@ -68,7 +68,8 @@ signoff/pending with its figure and the attempts behind it:
   (runs/cts-4.rst, runs/release-4.rst).
 - Setup, slew and core port skew at ss in release-4, all after the same reroute.
 - Utilization in release-4 (46.6%), with the tree's 1,719 pads.
-- The pause ECO on release-4's base, stopped at its filler check.
+- The pause ECO on release-4's base, stopped at its filler check: the base's ECO
+  stage put a diode into the padding between two tie cells.
 - The 64-QAM bank rate, as above.
 
 ## Documents
