@@ -539,6 +539,15 @@ proc leaf_entries {} {
   return $found
 }
 
+# Each pad is sized against its leaf's sinks and holds the slew at the leaf's input.
+proc pad_entries {pads} {
+  lmap pad $pads {
+    lassign $pad inst leaf input
+    set input_pin [get_pins [[$input getInst] getName]/[[$input getMTerm] getName]]
+    list $inst [get_pins [$inst getName]/A] [lindex [driven $leaf] 2] [list $input_pin]
+  }
+}
+
 proc arrival_quantile {entries quantile} {
   set sorted [lsort -real [lmap entry $entries { mean_arrival [lindex $entry 2] }]]
   return [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
@@ -561,7 +570,7 @@ foreach round {1 2 3 4} {
     $input disconnect
     $input connect $net
     lappend round_pads [list [$block findInst $name] $inst $input]
-    dict set last_pads $inst [list [$block findInst $name] $input]
+    dict set last_pads $inst [lindex $round_pads end]
   }
   puts [format "pads round %d: %d of %d leaves early, target %.3f ns" $round [llength $round_pads] \
     [llength $leaves_all] $target]
@@ -570,23 +579,11 @@ foreach round {1 2 3 4} {
   detailed_placement
   global_route -congestion_iterations 50
   estimate_parasitics -global_routing
-  set pad_entries {}
-  foreach pad $round_pads {
-    lassign $pad inst leaf input
-    set input_pin [get_pins [[$input getInst] getName]/[[$input getMTerm] getName]]
-    lappend pad_entries [list $inst [get_pins [$inst getName]/A] [lindex [driven $leaf] 2] [list $input_pin]]
-  }
-  size_level $pad_entries $pad_sizes_of $pad_quantile $max_leaf_slew $target
+  size_level [pad_entries $round_pads] $pad_sizes_of $pad_quantile $max_leaf_slew $target
   set leaves_all [leaf_entries]
 }
-set pad_entries {}
-dict for {leaf pad} $last_pads {
-  lassign $pad inst input
-  set input_pin [get_pins [[$input getInst] getName]/[[$input getMTerm] getName]]
-  lappend pad_entries [list $inst [get_pins [$inst getName]/A] [lindex [driven $leaf] 2] [list $input_pin]]
-}
-if {[llength $pad_entries]} {
-  size_level $pad_entries $pad_sizes_of $pad_quantile $max_leaf_slew $target
+if {[dict size $last_pads]} {
+  size_level [pad_entries [dict values $last_pads]] $pad_sizes_of $pad_quantile $max_leaf_slew $target
   set leaves_all [leaf_entries]
 }
 set arrivals [lmap entry $leaves_all { mean_arrival [lindex $entry 2] }]
