@@ -152,6 +152,22 @@ does. The early tail is gone (1 sink below 3.45 ns, against 170), but a fourth r
 and more pads (1,630) came with it, and the late end moved out by 0.03 ns, so the
 spread stayed at 0.356 ns (0.273 ns from the 1st to the 99th percentile).
 
+The check over the sequential sinks
+-----------------------------------
+
+clocks-1 ran the clock check on a copy of release-3's final database, at ss with the
+script as committed in 4445cf4, at tt and ff with the same script before its sink
+count was added. Over flop, latch and SRAM clock pins release-3's tree spreads 0.801 ns
+at ss (core 0.801 ns, cfg 0.506 ns), 0.466 ns at tt and 0.305 ns at ff, with 3.246 ns
+of insertion, and its 8,525 sinks are exactly STA's register clock pins. The gate
+enables hold with 1.009 ns of setup and 1.749 ns of hold at ss. The same database read
+0.954 ns with the gate pins counted as sinks, so the definition alone closes nothing::
+
+   FAIL func ss core: skew 0.801 ns over 7342 sequential sinks, limit 0.70
+   ok   func ss cfg: skew 0.506 ns over 1183 sequential sinks, limit 0.70
+   FAIL func ss both clocks: skew 0.801 ns over 8525 sequential sinks, limit 0.70
+   ok   func ss: 8525 sequential sinks found, 8525 register clock pins in STA, 0 missed (), 0 extra ()
+
 On the new netlist
 ------------------
 

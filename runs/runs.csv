@@ -60,3 +60,5 @@ release-4,2026-12-26,make signoff --record from a clean checkout (fbcc7f2) to GD
 signoff-12,2026-12-26,sign-off --record inside make signoff (release-4 layout; fbcc7f2),-0.258,,0.030,0,0,612500,SIGNOFF FAIL: 25 passed; rtl passes (8698 registers; 590 macro inputs); failed structure (stale constant-output allow) slack clocks (core port skew 0.830 ns at ss) electrical (28 slew pins at ss)
 signoff-13,2026-12-26,sign-off --only structure on release-4's layout with 16fae93's configuration,,,,,,,PASS 7 of 7; check-ports and check-views at 2744f66 pass on the same layout
 eco-5,2026-12-26,ECO stage on release-4's route database keeping the clock nets' wires (scratch),,,,,,,detailed routing stopped at once with DRT-1231 (no access point beside u_cil.u_bank0.din0[13])
+size-1,2026-12-26,cell count of release-3's databases by stage and repair step (read only),,,,,,,46652 placed cells: 29939 synthesized; 8476 placement repair buffers; 3058 repair_design; 222 hold; 3146 diodes; 1497 clock cells; 10% slew margin costs about 1420 buffers
+clocks-1,2026-12-26,clock check of 4445cf4 (sequential sinks; gating checks) on a copy of release-3's final database (tt and ff before the sink count was added),,,,,,,ss FAIL: 0.801 ns over both clocks (core 0.801; cfg 0.506); insertion 3.246 ns; tt 0.466 ns and ff 0.305 ns pass; gating setup 1.009 ns and hold 1.749 ns worst at ss; 8525 sinks equal STA's register clock pins

@@ -42,7 +42,7 @@ signoff/pending with its figure.
 | About 36,000 placed cells, 32 pipes (16 to 40 accepted) | over: 46,652 placed cells (29,939 synthesized logic, 11,581 repair buffers and clones, 3,146 antenna diodes, 1,497 clock cells, 222 hold buffers, 199 port buffers, 67 spares, 1 lockup latch; runs/size-1.rst), 32 pipes | over: 49,668 placed cells, with 1,719 clock pads and 8,658 flops | 46,655 (3 diodes added; 19 spares reused) |
 | Outline 1.3 to 1 from 44% starting utilization | core 2,415.46 x 3,138.88 um fixed; 46.3% | 46.6% against 44 +- 2.5 (open) | unchanged (frozen) |
 | Full scan in eight chains | 8 chains, 8,504 flops, 1 lockup latch; shift simulation passes | 8 chains, 8,666 flops; passes | passes |
-| Insertion 3.5 ns, skew 0.7 ns over the sequential sinks of both clocks (own clock check) | insertion 3.246 ns at ss; skew 0.801 ns at ss (open); 0.954 ns with the gate pins counted as sinks, as release 1.0 measured; tt and ff pass | insertion 3.977 ns and skew 1.092 ns at ss after the ECO (open), 3.404 ns and 0.540 ns on the routed database before it; tt and ff pass | 0.954 ns with the gate pins (open); tt and ff pass |
+| Insertion 3.5 ns, skew 0.7 ns over the sequential sinks of both clocks (own clock check) | insertion 3.246 ns at ss; skew 0.801 ns at ss (open; clocks-1, the check of 4445cf4 on release-3's final database); 0.954 ns with the gate pins counted as sinks, as release-3's own run measured; tt and ff pass | insertion 3.977 ns and skew 1.092 ns at ss after the ECO (open; release-4's make signoff), 3.404 ns and 0.540 ns on release-4's route database with the same script; tt and ff pass | 0.954 ns with the gate pins (open); tt and ff pass |
 | Clock-pin slew 150 ps at tt; port registers within 0.5 ns (core) and 0.73 ns (cfg) of the mean | 133.7 ps, 0 of 8,505 pins over; port skew 0.327 ns core, 0.256 ns cfg at ss | 137.9 ps, 0 of 8,667 pins over; port skew 0.830 ns core at ss (open), 0.181 ns cfg | the same tree: 133.7 ps; 0.327 ns, 0.256 ns |
 | Slew 0.75 ns (SDC) and capacitance | 0 pins over at every corner (worst 0.694 ns at ss, an SRAM address pin); capacitance and fanout pass | 28 pins over at ss, worst 1.689 ns (open) | the same as the base |
 | Static IR drop 2.5% per rail | 0.088% (1.58 mV), fed over every met5 strap, so a lower bound; 190.0 mW at tt on the workload, SRAMs from their typical view (an estimate) | 0.088%; 196.7 mW (an estimate) | the same |
