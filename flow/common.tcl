@@ -197,6 +197,72 @@ proc unroute_changed {before label} {
   return $touched
 }
 
+# ANTENNA DIODES
+# repair_antennas puts each diode on the nearest sites beside its gate that no fixed,
+# firm or locked cell covers, and then legalises the other cells around the diodes. It
+# does not see the sites that set_placement_padding keeps free beside another cell, so
+# release-4's ECO put a diode into the two-site gap between two tie cells, which the
+# pause ECO's placement check then refused (DPL-0033). Here each free site in a padded
+# cell's padding holds a locked fill_1 while the command runs. The other cells stay free
+# to make room beside the gates: with every cell locked (trial eco-6), the same 101 nets
+# stayed over the ratio, at the same ratios, after each round. Each cell that the
+# legalisation moves is named in the log, and the nets on it lose their wires, so that
+# the router connects them again.
+proc repair_antennas_padded {args} {
+  set block [ord::get_db_block]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set core [$block getCoreArea]
+  set fill [[ord::get_db] findMaster sky130_fd_sc_hd__fill_1]
+  set padded [dict create]
+  foreach {master sites} $::padded_cells { dict set padded $master $sites }
+  set occupied [dict create]
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} { lappend placed [list $inst [$inst getLocation]] }
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} {
+      dict set occupied "$x [$box yMin]" 1
+    }
+  }
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $padded [[$inst getMaster] getName]] || ![$inst isPlaced]} continue
+    lassign [dict get $padded [[$inst getMaster] getName]] left right
+    set box [$inst getBBox]
+    set sites {}
+    for {set i 1} {$i <= $left} {incr i} { lappend sites [expr {[$box xMin] - $i * $site_width}] }
+    for {set i 0} {$i < $right} {incr i} { lappend sites [expr {[$box xMax] + $i * $site_width}] }
+    foreach x $sites {
+      if {$x < [$core xMin] || $x + $site_width > [$core xMax]} continue
+      if {[dict exists $occupied "$x [$box yMin]"]} continue
+      set keep [odb::dbInst_create $block $fill PADDING_KEEP_[llength $kept]]
+      $keep setOrient [$inst getOrient]
+      $keep setLocation $x [$box yMin]
+      $keep setPlacementStatus LOCKED
+      dict set occupied "$x [$box yMin]" 1
+      lappend kept $keep
+    }
+  }
+  repair_antennas {*}$args
+  foreach keep $kept { odb::dbInst_destroy $keep }
+  set moved 0
+  foreach item $placed {
+    lassign $item inst location
+    if {[$inst getLocation] eq $location} continue
+    incr moved
+    puts "antennas: [$inst getName] moved from $location to [$inst getLocation]"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "antennas: [llength $kept] padding sites held, $moved cells moved"
+}
+
 # Antenna repair on routed wires: diodes where check_antennas finds a net, then the
 # router connects them, up to five rounds.
 proc fix_antennas {label} {
@@ -205,7 +271,7 @@ proc fix_antennas {label} {
     set nets [check_antennas -report_file $::reports/antenna_${label}_$round.txt]
     puts "$label antennas, round $round: $nets nets"
     if {$nets == 0} return
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10 -allow_congestion
+    repair_antennas_padded sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10 -allow_congestion
     detailed_route -output_drc $::reports/${label}_drc_$round.rpt -verbose 1
   }
   set nets [check_antennas -report_file $::reports/antenna_${label}_final.txt]

@@ -8,17 +8,24 @@ file mkdir $reports
 pad_cells
 
 # ECO ON THE ROUTED DATABASE
-# Timing is read on extracted parasitics, ss with the maximum and ff with the minimum
-# rules, as the finishing stage reads it. Misses left by routing are repaired here by
-# script: resized and new cells are legalised with every other cell locked, and the
-# block is routed again on the guides of an incremental global route.
+# Timing is read on the routing stage's extracted parasitics, ss with the maximum and ff
+# with the minimum rules, as the finishing stage reads them. The routing stage extracts
+# after it has written its database, since extraction rewrites the wires in memory and
+# drops the router's patches. Release-4's ECO extracted in its own session and then
+# destroyed every wire and routed the block again; that reroute took the clock tree's
+# routes with it and tripled the net of one region driver (0.187 to 0.621 pF, skew 0.540
+# to 1.092 ns at ss). The trial eco-5 kept the clock wires after such an extraction, and
+# the router stopped on non-orthogonal wires (DRT-1010) and pins without access points
+# (DRT-1231). The trial eco-6 read the routing stage's parasitics instead and routed
+# with every untouched wire kept (skew 0.541 ns at ss after the ECO).
+# Misses left by routing are repaired here by script: resized and new cells are
+# legalised with every other cell locked, and only the nets on them are routed again.
 # Nets that the repair splits lose their extracted parasitics and are estimated, with the
 # extraction's resistance (common.tcl).
 extraction_resistance
-extract_corners eco
+foreach scene {slow fast} { read_spef -corner $scene $::build/route_$scene.spef }
 timing_summary eco before
 electrical_violations eco before
-elapsed extraction
 
 set hold_margin 0.03
 # The global router starts from the routed nets, so that only the nets changed below are
@@ -33,6 +40,8 @@ set before [snapshot]
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+timing_summary eco repaired
+electrical_violations eco repaired
 # Only new and resized cells move in legalisation (common.tcl); the nets on them are
 # routed again.
 set moved [legalize_changed $before]
@@ -41,18 +50,9 @@ puts "eco: [llength $moved] new or resized cells, [dict size $touched] nets to r
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 elapsed "eco repair"
 
-# The router found no access point at pins beside new cells on nets that were not
-# touched (DRT-1231), so every signal wire goes, and the router works from the guides of
-# the incremental global route. Extraction has dropped the router's patches anyway.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-
 # DETAILED ROUTE AND ANTENNAS
-# The global router's reroute of the nets that take diodes may overflow a few edges,
-# which the detailed router clears: without -allow_congestion the command stopped with
-# GRT-0232 after 719 diodes (route-7), at 14.6% usage and no overflow after routing.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+# The router routes the nets without wires and keeps the others unless a violation
+# reaches them. Antennas are repaired on the routed wires.
 set_thread_count $route_threads
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 elapsed "eco detailed route"

@@ -323,7 +323,7 @@ for {set round 1} {$round <= 5} {incr round} {
   set antenna_nets [check_antennas -report_file $reports/antenna_eco_pause_$round.txt]
   puts "eco_pause antennas, round $round: $antenna_nets nets"
   if {$antenna_nets == 0} break
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
+  repair_antennas_padded sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
   detailed_route -output_drc $reports/eco_pause_drc_$round.rpt -verbose 1
 }
 elapsed antennas

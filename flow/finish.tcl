@@ -8,6 +8,8 @@ file mkdir $reports
 # FILL
 # Plain fillers only: decap cells carry metal that can come too close to routed wires.
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+# The placement is checked with the tie cells' padding, as the pause ECO checks it.
+pad_cells
 check_placement -verbose
 connect_supplies
 elapsed fill

@@ -63,10 +63,13 @@ elapsed "repair"
 # those routes detour: the 112 nets over the slew limit after route-6's extraction carried
 # 0.46 fF per um of their span, against 0.21 for a sample of other long nets. Repair runs
 # again on this global route, which has the detours, with a margin, and a last global
-# route takes the new repeaters.
+# route takes the new repeaters. The margin is 10%: at 20% this round resized 944 cells
+# and added 369 buffers in release-4 (0.3% of the design's area, when the core is over
+# its utilization), and the ECO now repairs what extraction shows on the routed wires
+# without routing the block again.
 report_check_types -max_slew -max_capacitance -violators > $reports/route_electrical_repair.txt
 puts "route: [regexp -all -line {VIOLATED} [read [open $reports/route_electrical_repair.txt]]] slew or capacitance violations after the first round"
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_repair2.rpt -verbose
 estimate_parasitics -global_routing
@@ -79,7 +82,11 @@ elapsed "second repair"
 write_db $build/groute.odb
 
 # ANTENNAS
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# Diodes where the global routes break the ratio, without margin: release-4's margin of 30%
+# put in 2,692 diodes (0.09% of the core) and still left 100 nets for the ECO to repair
+# on the routed wires, where the ratio is known. On release-4's global route, margin 0
+# gave 1,250 diodes and 30 gave 2,707 (eco-6). The tie cells' padding stays free (common.tcl).
+repair_antennas_padded sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 0
 check_antennas -report_file $reports/antenna_groute.txt
 elapsed antennas
 
@@ -90,3 +97,9 @@ detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 elapsed "detailed route"
 check_antennas -report_file $reports/antenna_route.txt
 write_db $build/route.odb
+
+# Parasitics for the ECO, written as route_slow.spef and route_fast.spef once the
+# database is written: extraction rewrites the wires in memory.
+extract_corners route
+timing_summary route extracted
+electrical_violations route extracted
