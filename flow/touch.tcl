@@ -49,10 +49,16 @@ puts "touch: $upsized clock gates to sdlclkp_4"
 repair_design
 
 # What repair_design leaves. It splits a net by its Steiner estimate, which sees the
-# pins' span and not the detour, so a long net whose driver is already its largest
-# buffer stays over the limit: such a net (loads 200 um or more from the driver) gets one
-# buffer halfway from its driver to its far loads (those beyond half the farthest load's
-# distance), which then drives them. On a short net the driver's own edge is too slow
+# pins' span and not the detour, and the nets that this stage's own edits create have no
+# estimate at all (EST-0027: wire load models), so a long net stays over the limit. Such
+# a net (loads 200 um or more from the driver) gets a buf_16 halfway from its driver to
+# its far loads (those beyond half the farthest load's distance), and a driver that is a
+# buffer goes to buf_16. Far loads that are more than one pin (a register and the
+# diodes on its input, as a rule) get a buf_8 of their own at their centre, which the
+# halfway buffer drives: in trial eco-6b a buf_8 halfway drove a flop and 11 diodes 466 um
+# away at 0.82 ns. On eco-6b's ECO database, with these changes, 1 pin of 19 stayed over
+# the limit, by under 0.005 ns, against 12 pins with one buf_8 (trials eco-6c to eco-6e,
+# runs/eco-6.rst). On a short net the driver's own edge is too slow
 # (release-2: an a222oi_1, which has no larger size, with 0.43 to 0.53 ns at three of
 # its inputs; a buffer on the slowest alone left it at 0.75 ns): each of the driver's
 # inputs over 0.3 ns, and at least its slowest, gets a buffer of its own beside it.
@@ -125,13 +131,33 @@ foreach name [dict keys $split] {
       set sy [expr {$sy + $y}]
     }
   }
+  set driver_inst [$driver getInst]
+  if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf)_(1|2|4|6|8|12)$} [[$driver_inst getMaster] getName]]} {
+    puts "touch: $name: driver [$driver_inst getName] [[$driver_inst getMaster] getName] to buf_16"
+    $driver_inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+  }
   set n [llength $far]
-  set mx [expr {($dx + $sx / $n) / 2.0 / 1000.0}]
-  set my [expr {($dy + $sy / $n) / 2.0 / 1000.0}]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $far -location [list $mx $my] \
-    -buffer_name touch_split_$count -net_name touch_split_net_$count
-  puts [format "touch: %s split at (%.1f, %.1f) um, %d of %d loads %.0f um away or less" \
-    $name $mx $my $n [llength $loads] [expr {$far_distance / 1000.0}]]
+  set cx [expr {$sx / $n / 1000.0}]
+  set cy [expr {$sy / $n / 1000.0}]
+  set mx [expr {($dx / 1000.0 + $cx) / 2.0}]
+  set my [expr {($dy / 1000.0 + $cy) / 2.0}]
+  if {$n == 1} {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins $far -location [list $mx $my] \
+      -buffer_name touch_split_$count -net_name touch_split_net_$count
+    puts [format "touch: %s split at (%.1f, %.1f) um, 1 of %d loads %.0f um away or less" \
+      $name $mx $my [llength $loads] [expr {$far_distance / 1000.0}]]
+  } else {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $far -location [list $cx $cy] \
+      -buffer_name touch_local_$count -net_name touch_local_net_$count
+    # insert_buffer appends a number to the name it is given, so the new buffer is found
+    # as the driver of the loads' new net.
+    set local_driver [get_pins -of_objects [get_nets -of_objects [lindex $far 0]] -filter "direction==output"]
+    set local_input [get_pins [get_full_name [get_cells -of_objects $local_driver]]/A]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins $local_input \
+      -location [list $mx $my] -buffer_name touch_split_$count -net_name touch_split_net_$count
+    puts [format "touch: %s split at (%.1f, %.1f) um, %d of %d loads %.0f um away or less driven from (%.1f, %.1f) um" \
+      $name $mx $my $n [llength $loads] [expr {$far_distance / 1000.0}] $cx $cy]
+  }
   incr count
 }
 puts "touch: $count nets split or buffered"
