@@ -329,7 +329,15 @@ for {set round 1} {$round <= 5} {incr round} {
 elapsed antennas
 
 # FILL
+# Fillers go in without the padding: filler_placement leaves padded sites empty, and an
+# empty site beside a tie cell cuts its n-well off from every tap (in release-5's first
+# pass this revision failed LVS with VDD in 10 pieces, at tie cells' VPB pins). The
+# placement is checked with the padding, as the base's finishing stage checks it.
+foreach {master sites} $padded_cells {
+  set_placement_padding -masters $master -left 0 -right 0
+}
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+pad_cells
 check_placement -verbose
 global_connect
 
