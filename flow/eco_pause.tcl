@@ -329,15 +329,51 @@ for {set round 1} {$round <= 5} {incr round} {
 elapsed antennas
 
 # FILL
-# Fillers go in without the padding: filler_placement leaves padded sites empty, and an
-# empty site beside a tie cell cuts its n-well off from every tap (in release-5's first
-# pass this revision failed LVS with VDD in 10 pieces, at tie cells' VPB pins). The
-# placement is checked with the padding, as the base's finishing stage checks it.
-foreach {master sites} $padded_cells {
-  set_placement_padding -masters $master -left 0 -right 0
-}
+# filler_placement leaves the padded sites beside the tie cells empty, and an empty site
+# cuts a tie cell's n-well off from every tap (in release-5's first pass this revision
+# failed LVS with VDD in 10 pieces, at tie cells' VPB pins; setting the padding to zero
+# before filler_placement did not change that in the second). Each padded site still
+# free after filler_placement gets a fill_1, as the base's finishing stage leaves them.
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-pad_cells
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} { dict set occupied "$x [$box yMin]" 1 }
+}
+set rows_at [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows_at [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set fill_one [[ord::get_db] findMaster sky130_fd_sc_hd__fill_1]
+set pad_fills 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set index [lsearch -exact $padded_cells $master]
+  if {$index < 0 || $index % 2 != 0 || ![$inst isPlaced]} continue
+  lassign [lindex $padded_cells [expr {$index + 1}]] left right
+  set box [$inst getBBox]
+  set sites {}
+  for {set i 1} {$i <= $left} {incr i} { lappend sites [expr {[$box xMin] - $i * $site_width}] }
+  for {set i 0} {$i < $right} {incr i} { lappend sites [expr {[$box xMax] + $i * $site_width}] }
+  foreach x $sites {
+    if {[dict exists $occupied "$x [$box yMin]"] || ![dict exists $rows_at [$box yMin]]} continue
+    set in_row 0
+    foreach span [dict get $rows_at [$box yMin]] {
+      if {$x >= [lindex $span 0] && $x + $site_width <= [lindex $span 1]} { set in_row 1 }
+    }
+    if {!$in_row} continue
+    set fill [odb::dbInst_create $block $fill_one FILLER_PADDING_$pad_fills]
+    $fill setOrient [$inst getOrient]
+    $fill setLocation $x [$box yMin]
+    $fill setPlacementStatus PLACED
+    dict set occupied "$x [$box yMin]" 1
+    incr pad_fills
+  }
+}
+puts "eco_pause: $pad_fills fill_1 cells in the tie cells' padding"
 check_placement -verbose
 global_connect
 
