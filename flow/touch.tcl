@@ -8,9 +8,9 @@ file mkdir $reports
 pad_cells
 
 # TOUCH-UP ON THE ECO'S ROUTED DATABASE
-# The ECO routes every signal wire again, and some of them detour more than their global
-# routes did: release-2 ended with 38 pins over the slew limit at ss, on nets whose wire
-# extracted at two to three times the span of their pins. This stage reads the ECO's
+# Routed nets detour more than their global routes did: release-2 ended with 38 pins
+# over the slew limit at ss, on nets whose wire extracted at two to three times the span
+# of their pins, after an ECO that routed every signal wire again. This stage reads the ECO's
 # extracted parasitics, repairs only what they show, and reroutes only the nets whose
 # pins change, so that the other wires keep the routes that were extracted.
 extraction_resistance
