@@ -505,7 +505,8 @@ check over its limit at ss, and the size row reading as met. The rows below give
 finding and its fix. D1 to D4 come from the release-3 records. D5 to D16 come from a
 reading of the new skew definition and the tree's balancing step against the
 requirements, made before release-4 and apart from their writing, on flow/cts.tcl,
-scripts/check_clocks.tcl and the specification as they then stood.
+scripts/check_clocks.tcl and the specification as they then stood. D17 to D20 come from
+release-4's record and the trials after it (runs/eco-6.rst).
 
 .. list-table::
    :header-rows: 1
@@ -633,3 +634,46 @@ scripts/check_clocks.tcl and the specification as they then stood.
      - The specification says the limits hold at every corner and ss binds. The
        integration note states the alignment that the SDC assumes.
      - doc/integration.rst
+   * - D17
+     - The ECO stage extracted in its own session, destroyed every wire and routed
+       the block again; in release-4 that reroute tripled one region driver's clock
+       net and took the skew at ss from 0.540 to 1.092 ns, setup to -0.258 ns and
+       slew to 28 pins over.
+     - serious
+     - The routing stage extracts after writing its database; the ECO reads those
+       parasitics and routes again only the nets on new, resized or moved cells
+       (eco-6: 0.541 ns after the ECO on release-4's routed database).
+     - ``make check-clocks``, sign-off clocks (release-5)
+   * - D18
+     - repair_antennas placed a diode in the two free sites between two tie cells,
+       which the padding keeps free, and the base's finishing stage checked
+       placement without the padding, so only the pause ECO found it (DPL-0033).
+     - serious
+     - Every antenna repair holds the free padding sites with locked fill cells
+       while it runs, and the finishing stage checks placement with the padding.
+       The repair's legalisation still moves other cells, clock leaves among them
+       (13 in release-5's routing stage, before detailed routing, and one pad in
+       its ECO, whose nets were routed again). The pause ECO's filler_placement
+       then left the padded sites empty, which cut the tie cells' n-wells off from
+       the taps (LVS in release-5's first pass: VDD in 10 pieces); it now puts a
+       fill_1 in each such site.
+     - finishing stage, pause ECO, sign-off LVS (release-5)
+   * - D19
+     - Release-4's core stood at 46.6% against 44 +- 2.5: its 1,719 pads, 162 kept
+       flops, 2,692 diodes from a 30% antenna margin and a 20% second repair margin.
+     - minor
+     - The routing stage repairs antennas on the global route without margin and
+       its second round with a 10% margin; the ECO repairs what remains on the
+       routed wires (eco-6b: 46.45%).
+     - check-floorplan (release-5)
+   * - D20
+     - The ECO and the touch-up time the nets that their own edits create with no
+       wire (EST-0027, wire load models), so a split that the touch-up judged at
+       0.34 ns extracted at 0.66 ns (eco-6: setup -0.080 ns), and one buf_8 halfway
+       left a flop and its 11 diodes at 0.82 ns (eco-6b).
+     - serious
+     - The touch-up drives a long net's far loads from their centre, puts a buf_16
+       halfway and sizes a buffer driver to buf_16 (eco-6c to eco-6e). The missing
+       estimate stays: giving one under the extracted parasitics let repair_timing
+       undo slew repairs or time its trial moves on the estimate (eco-6t).
+     - sign-off slack and electrical (release-5)

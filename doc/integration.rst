@@ -7,11 +7,13 @@ from two related clocks, ``clk_core`` at 12.152 ns and ``clk_cfg`` at twice that
 and every port is registered at a flip-flop inside. The chip places it as a hard
 macro from the views that ``make views`` writes.
 
-Figures below name their run. release-3 is the release run, one ``make signoff``
-from a clean checkout of 53787e6, which built both revisions and ran the project's
-own checks; its clock figures come from the project's clock check. signoff-10 and
-signoff-pause-6 are the sign-off runs of its two layouts, and views-4 and
-views-pause-3 are the hand-off views that it wrote.
+Figures below name their run. release-5 is the release run of release 1.1, one
+``make signoff`` from a clean checkout in three passes (runs/release-5.rst), which
+built both revisions and ran the project's own checks; its clock figures come from
+the project's clock check. signoff-15 is the base's sign-off in its second pass and
+views-5 the base's hand-off views. release-3 (53787e6, release 1.0), with its sign-off
+runs signoff-10 and signoff-pause-6 and views views-4 and views-pause-3, is named where
+a figure was not measured again.
 
 Views
 -----
@@ -121,17 +123,18 @@ the block's mean insertion delay.
      - ``clk_core`` mean arrival (ns)
      - ``clk_cfg`` mean arrival (ns)
    * - ss
-     - 2.753
-     - 2.740
+     - 2.974
+     - 3.068
    * - tt
-     - 1.563
-     - 1.539
+     - 1.683
+     - 1.710
    * - ff
-     - 1.036
-     - 1.013
+     - 1.116
+     - 1.123
 
-These are from views-4 (release-3), mean arrivals at the registers counted from an
-ideal edge at the pin.
+These are from views-5 (release-5's second pass), mean arrivals at the registers
+counted from an ideal edge at the pin, as the view script logs them. Release-3's
+views-4 gave 2.753 and 2.740 ns at ss.
 
 The project's clock check measures insertion and skew over the sequential sinks (flop
 and latch clock pins, the SRAMs' ``clk0`` and ``clk1``), before derates and with the
@@ -139,8 +142,8 @@ SDC's driver at the pin. A clock gate's own pin is a node of the tree, and its e
 is timed by the gate's setup and hold checks. The limits are 3.5 ns of insertion and
 0.7 ns of skew, per clock and over both clocks, since the SDC times ``clk_cfg`` as
 ``clk_core`` divided by two with their edges aligned at the pins. The figures below
-are release-3's, measured with the check as it now stands. Insertion is met at every
-corner, and skew at tt and ff; at ss the skew misses (signoff/pending).
+are release-5's (make signoff from a clean checkout, runs/release-5.rst). Insertion
+and skew are met at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -153,47 +156,47 @@ corner, and skew at tt and ff; at ss the skew misses (signoff/pending).
      - Gate enables, worst setup and hold slack (ns)
    * - ``clk_core``
      - ss
-     - 2.445 to 3.246
-     - 0.801
-     - 2.310 to 2.599
-     - 1.009, 1.749
+     - 2.859 to 3.323
+     - 0.464
+     - 2.476 to 2.971
+     - 0.959, 1.777
    * - ``clk_core``
      - tt
-     - 1.374 to 1.840
-     - 0.466
-     - 1.313 to 1.471
-     - 6.475, 0.848
+     - 1.601 to 1.881
+     - 0.280
+     - 1.407 to 1.680
+     - 6.415, 0.868
    * - ``clk_core``
      - ff
-     - 0.904 to 1.208
-     - 0.305
-     - 0.870 to 0.973
-     - 8.534, 0.495
+     - 1.053 to 1.243
+     - 0.190
+     - 0.932 to 1.107
+     - 8.495, 0.513
    * - ``clk_cfg``
      - ss
-     - 2.558 to 3.064
-     - 0.506
-     - 2.292 to 2.613
-     - 16.902, 1.771
+     - 2.945 to 3.317
+     - 0.372
+     - 2.605 to 2.968
+     - 16.740, 1.713
    * - ``clk_cfg``
      - tt
-     - 1.451 to 1.708
-     - 0.257
-     - 1.309 to 1.486
-     - 20.388, 0.875
+     - 1.662 to 1.838
+     - 0.176
+     - 1.477 to 1.670
+     - 20.240, 0.839
    * - ``clk_cfg``
      - ff
-     - 0.965 to 1.118
-     - 0.154
-     - 0.872 to 0.979
-     - 21.701, 0.531
+     - 1.096 to 1.201
+     - 0.105
+     - 0.972 to 1.097
+     - 21.607, 0.514
 
-Over both clocks together the skew is 0.801 ns at ss, 0.466 ns at tt and 0.305 ns at
-ff. The earliest sequential sink at ss is ``u_cil.u_bank5``'s ``clk0`` and the latest
-a flop of ``u_ldpc`` in the parity channel. Counted with the gate pins as sinks, as
-release 1.0 first measured, the skew at ss is 0.954 ns. release-4's tree held
-0.540 ns at ss on its routed database, but the ECO's reroute took it to 1.092 ns
-(runs/release-4.rst), so these hand-off figures stay release-3's.
+Over both clocks together the skew is 0.464 ns at ss, 0.280 ns at tt and 0.190 ns at
+ff, and the worst clock network slew at ss is 0.464 ns with no pin over the SDC's
+limit. The earliest sequential sink at ss is ``u_ldpc.prior_data_o[10]`` and the
+latest a ``constellation`` flop of scheduler pipe 2. Release-3 (release 1.0) spread
+0.801 ns over the same sinks at ss; release-4's ECO took its tree from 0.540 to
+1.092 ns (runs/release-4.rst).
 
 Port timing
 -----------
@@ -206,7 +209,7 @@ after the pin.
 .. list-table::
    :header-rows: 1
 
-   * - Corner (views-4)
+   * - Corner (views-4, release-3; not read again from views-5)
      - Clock-to-output (ns)
      - Setup (ns)
      - Hold (ns)
@@ -311,8 +314,9 @@ straight onto each SRAM's met4 ring.
      - 58
      - 36.48
 
-signoff-10 found 190.0 mW at tt on the workload and a static IR drop of 0.088%
-(1.58 mV on VSS, 1.56 mV on VDD), with the supply fed at every met5 strap. The chip can reach the straps only at the two edges,
+signoff-15 (release-5) found 196.1 mW at tt on the workload, 28.9 mW of it in the
+clock, and a static IR drop of 0.088% (1.58 mV on VSS, 1.56 mV on VDD), with the
+supply fed at every met5 strap; release-3 (signoff-10) found 190.0 mW. The chip can reach the straps only at the two edges,
 so the drop there will be larger and this figure is a lower bound. The specification's limit is 2.5%
 per rail, and the chip's own drop adds to the block's.
 
@@ -326,7 +330,7 @@ therefore estimates:
 
 * every timing path through a macro, at every corner, among them the cell drain's
   read leg, now registered at each bank's pins
-* the SRAMs' share of the 190.0 mW at tt (signoff-10), and with it the IR drop
+* the SRAMs' share of the 196.1 mW at tt (signoff-15), and with it the IR drop
 * the load of the SRAM clock pins on the tree at ss and ff, and so the clock figures
   at those pins
 
@@ -339,9 +343,13 @@ Open items
 The block is not signed off. Every item that fails stands in signoff/pending with
 its figure. These matter at the chip:
 
-* Skew at ss by the project's clock check is 0.954 ns over both clocks against 0.7 ns
-  (release-3). Port skew at the registers passes at every corner (0.327 ns core and
-  0.256 ns cfg at ss, signoff-10), and so does clock-pin slew at tt (133.7 ps).
+* The port arc ranges above are views-4's, from release-3's layout; release-5's
+  views (views-5, check-views passes) were not read into that table. Their mean
+  arrivals, in the clock table, are about 0.2 to 0.33 ns later at ss than views-4's,
+  so the port arcs move with them, and the chip's balance must follow views-5.
+* Port skew at the registers passes at every corner (0.180 ns core and 0.206 ns cfg at
+  ss, signoff-15), and so does clock-pin slew at tt (142.9 ps, 0 of 8,667 pins over
+  150 ps).
 * The pause revision's worst hold is its pause input at ff, +0.035 ns (e_pause to
   ``pause_pin_reg``, signoff-pause-6), behind five spare cells of delay.
 * The models were read by OpenSTA and Yosys only, and the abstract has not been

@@ -390,10 +390,21 @@ Known weaknesses
   was written, but no committed test covers r above 3.
 * The unit benches force RTL nets; they do not show that a netlist change gates
   the same nets.
-* The ECO stage routes the whole block again and nothing in it looks at the clock
-  tree afterwards. In release-4 that reroute tripled one region driver's net and took
+* Nothing in the ECO and touch-up stages looks at the clock tree afterwards. Until
+  8257efe the ECO routed the whole block again, and in release-4 that reroute took
   the skew at ss from 0.540 to 1.092 ns, which only make check-clocks at the end
-  showed.
+  showed. The ECO now routes only the nets on changed cells, but antenna repair
+  still moves cells, clock leaves and pads among them (13 leaves before detailed
+  routing and one pad in the ECO in release-5), and only the final clock check sees
+  the effect.
+* The ECO and the touch-up time the nets that their own edits create with no wire
+  (EST-0027, wire load models), and the touch-up's splits follow a fixed rule (a
+  buf_16 halfway, a buf_8 at the far loads). In trial eco-6 a split that its repair
+  judged at 0.34 ns extracted at 0.66 ns and cost 0.126 ns of setup; on eco-6b's
+  ECO database the rule left one pin at the slew limit (runs/eco-6.rst).
+* The pause ECO's own fix rounds depend on the base: in release-5's first pass its
+  fillers left the tie cells' padding empty and LVS found VDD in 10 pieces; only
+  sign-off's LVS showed it.
 * The touch-up's report parser skips slew lines that it cannot read without saying
   so, so only sign-off's own check catches a net that it missed.
 * The tree stage's global-route estimate and the clock check on a placed database

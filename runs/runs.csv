@@ -62,3 +62,18 @@ signoff-13,2026-12-26,sign-off --only structure on release-4's layout with 16fae
 eco-5,2026-12-26,ECO stage on release-4's route database keeping the clock nets' wires (scratch),,,,,,,detailed routing stopped at once with DRT-1231 (no access point beside u_cil.u_bank0.din0[13])
 size-1,2026-12-26,cell count of release-3's databases by stage and repair step (read only),,,,,,,46652 placed cells: 29939 synthesized; 8476 placement repair buffers; 3058 repair_design; 222 hold; 3146 diodes; 1497 clock cells; 10% slew margin costs about 1420 buffers
 clocks-1,2026-12-26,clock check of 4445cf4 (sequential sinks; gating checks) on a copy of release-3's final database (tt and ff before the sink count was added),,,,,,,ss FAIL: 0.801 ns over both clocks (core 0.801; cfg 0.506); insertion 3.246 ns; tt 0.466 ns and ff 0.305 ns pass; gating setup 1.009 ns and hold 1.749 ns worst at ss; 8525 sinks equal STA's register clock pins
+ant-1,2026-12-26,antenna repair on release-4's global route at ratio margins 30 15 and 0 (scratch; read only),,,,,,,diodes 2707 1857 and 1250; first-round violations 1429 1096 and 863
+eco-6,2026-12-26,ECO touch-up and finish on release-4's route database with the routing stage's parasitics read in and untouched wires kept (scratch; 8257efe's ECO),-0.080,,0.030,0,0,,ECO: 21 cells and 42 nets rerouted; +0.046 ns setup and 0.541 ns skew at ss after it (check-clocks script PASS); antennas 101 5 0 nets; touch-up split cost -0.080 ns; sign-off --only passed placement routing antenna parasitics clocks and electrical items
+eco-6b,2026-12-26,routing stage with antenna margin 0 and a 10% second-round margin on release-4's tree then eco-6's stages (scratch),0.031,,0.049,0,0,,route.odb 46.44% with 1290 diodes; final 46.45%; 0.473 ns skew at ss; sign-off --only: 12 slew pins at ss on one touch-up split net (0.82 ns)
+eco-6c,2026-12-26,touch-up on eco-6b's ECO database with far loads driven from their centre (scratch),0.074,,0.049,,,,3 slew pins left in the flow's report (0.77 and 0.76 ns)
+eco-6d,2026-12-26,as eco-6c with buf_16 halfway (scratch),0.074,,0.049,,,,1 slew pin left (0.76 ns)
+eco-6e,2026-12-26,as eco-6d with buffer drivers of split nets to buf_16 (scratch; 57cdca6's touch-up),0.074,,0.049,,,,1 slew pin left at the limit (0.75 ns; report slack -0.00)
+eco-6t,2026-12-26,touch-up on eco-6's ECO database with placement estimates under the extracted parasitics (scratch; stopped before routing),,,,,,,with 1x estimates repair_timing removed repair_design's buffer; with 2x slow-corner estimates it reported -1.056 ns; not taken
+release-5,2026-12-26,make signoff --record from a clean checkout in three passes (8257efe fast-forwarded to 57cdca6 before the touch-up; then 9494a55 and 255af25 after the GDS) with own checks and sign-off and views of both revisions,0.031,,0.040,0,0,600368,pass 1 21:29 to 23:41 (GDS at about 23:02); pass 2 23:41 to 00:12; pass 3 00:13 to 01:12 with SIGNOFF PASS on both revisions and every own check passing; 47362 placed cells; 46.45% utilization; 1719 clock pads; 1602 diodes; own clock check 0.464 ns at ss and 3.323 ns insertion
+signoff-14,2026-12-26,sign-off --record inside make signoff pass 1 (release-5 layout; 57cdca6),0.031,,0.040,0,0,600368,SIGNOFF FAIL: 26 passed; slack clocks and electrical failed only on pending rows that nothing failed under
+signoff-15,2026-12-27,sign-off --record inside make signoff pass 2 (release-5 layout; 9494a55),0.031,,0.040,0,0,600368,SIGNOFF PASS: 29 passed; port skew 0.180 ns core at ss; clock-pin slew 142.9 ps at tt; 196.1 mW; IR 0.088%
+views-5,2026-12-27,hand-off views (release-5 layout) written by make signoff pass 2,,,,,,,check-views passes; core mean arrival 2.974 ns and cfg 3.068 ns at ss
+signoff-pause-9,2026-12-27,sign-off --record inside make signoff pass 3 (release-5 pause layout; 255af25),0.031,,0.040,0,0,600373,SIGNOFF PASS: 30 passed incl. frozen and goals (1 cell added; 0 moved); the base's sign-off in the same pass also passed (29)
+views-pause-4,2026-12-27,hand-off views (release-5 pause layout) written by make signoff pass 3,,,,,,,check-views passes
+signoff-16,2026-12-27,sign-off --release (release-5 layout; 255af25 with pass 2's record),0.031,,0.040,0,0,600368,SIGNOFF PASS: 30 passed incl. record (16 of 16 figures within 2%)
+signoff-pause-10,2026-12-27,sign-off --release (release-5 pause layout; 255af25 with pass 3's record),0.031,,0.040,0,0,600373,SIGNOFF PASS: 31 passed incl. frozen goals and record
