@@ -157,6 +157,21 @@ bank rate, which no sign-off check judges.
 
 CI (``bash .ci/run`` with an empty HOME) passed from a fresh clone of 255af25.
 
+The verdict lines, as the runs printed them::
+
+   pass 1  SIGNOFF FAIL bicm (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+   pass 1  FAIL  lvs          9 of 10 items passed, 926 s       (bicm_pause)
+           fail opens: 1 opens: VDD is in 10 pieces, the smallest with u_ldpc.u_par_e.u_macro_109/VPB (141.91, 2082.16)
+   pass 2  SIGNOFF PASS bicm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   pass 3  SIGNOFF PASS bicm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   pass 3  SIGNOFF PASS bicm_pause: 30 passed; not applicable: rebuilt, levels, faults, record
+   --release  SIGNOFF PASS bicm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   --release  SIGNOFF PASS bicm_pause: 31 passed; not applicable: rebuilt, levels, faults
+   pass 3  check_clocks func ss: PASS   (base and pause; tt and ff likewise)
+   pass 3  ok   utilization 46.5 % (target 44 +- 2.5, 498489 filler cells not counted)
+   pass 3  RTLCHECK PASS: 41 points proved
+   pass 3  LOCKSTEP PASS: 26 signals equal in 102692 cycles
+
 Not done
 --------
 

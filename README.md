@@ -31,15 +31,15 @@ and the pause ECO fills it; the routing stage repairs antennas without margin an
 second round with 10% (46.45% utilization); and the touch-up drives a long net's far
 loads from their centre (runs/eco-6.rst). The cell count is still over the plan.
 
-| Target (specification) | release-5 base, signoff-15 | release-5 pause revision, signoff-pause-9 | Release 1.0 base: release-3 (53787e6), signoff-10 |
+| Target (specification) | Release 1.1 base: release-5 (layout of 57cdca6), signoff-15 (9494a55) and own checks of pass 3 (255af25) | Release 1.1 pause revision: release-5 pass 3 (255af25), signoff-pause-9 | Release 1.0 base: release-3 (53787e6), signoff-10 |
 |---|---|---|---|
 | 82.29 MHz (12.152 ns), setup at ss 1.60 V 100 C | +0.031 ns | +0.031 ns | +0.158 ns |
 | Hold at every corner, 50 ps uncertainty | +0.216 ns ss, +0.104 ns tt, +0.040 ns ff | +0.216 ns ss, +0.104 ns tt, +0.040 ns ff | +0.353 ns ss, +0.132 ns tt, +0.065 ns ff |
 | One FEC frame per 4,000 cycles at 64- and 256-QAM | 3,064 cycles (bench workload) | 3,064 cycles with pause low; 3,992 with 930 paused cycles in every 4,000 | 3,064 cycles |
 | About 36,000 placed cells, 32 pipes (16 to 40 accepted) | over: 47,362 placed cells, with 8,658 flops, 1,719 clock pads and 1,602 antenna diodes (release-3's 46,652 by cause: runs/size-1.rst), 32 pipes | 47,364 placed cells; 19 spares used, and sign-off counts 1 cell added | over: 46,652 |
-| Outline 1.3 to 1 from 44% starting utilization | core 2,415.46 x 3,138.88 um fixed; 46.45% against 44 +- 2.5 | unchanged outline; 46.5% (frozen) | 46.3% |
+| Outline 1.3 to 1 from 44% starting utilization | core 2,415.46 x 3,138.88 um fixed; 46.45% against 44 +- 2.5 (check-floorplan in release-5) | unchanged outline; 46.5% (frozen) | 46.3% |
 | Full scan in eight chains | 8 chains, 8,666 flops, 1 lockup latch; shift simulation passes | 8 chains, 8,666 flops; passes | 8 chains, 8,504 flops; passes |
-| Insertion 3.5 ns, skew 0.7 ns over the sequential sinks of both clocks (own clock check) | insertion 3.323 ns, skew 0.464 ns at ss; 0.280 ns tt, 0.190 ns ff | the base's tree (frozen): passes at ss, tt and ff | skew 0.801 ns at ss (clocks-1; open) |
+| Insertion 3.5 ns, skew 0.7 ns over the sequential sinks of both clocks (own clock check) | insertion 3.323 ns, skew 0.464 ns at ss; 0.280 ns tt, 0.190 ns ff (make check-clocks in release-5) | the base's tree (frozen): passes at ss, tt and ff | skew 0.801 ns at ss (clocks-1; open) |
 | Clock-pin slew 150 ps at tt; port registers within 0.5 ns (core) and 0.73 ns (cfg) of the mean | 142.9 ps, 0 of 8,667 pins over; port skew 0.180 ns core, 0.206 ns cfg at ss | 142.9 ps; 0.180 ns, 0.206 ns | 133.7 ps; 0.327 ns, 0.256 ns |
 | Slew 0.75 ns (SDC) and capacitance | 0 pins over at every corner (worst 0.744 ns at ss, an SRAM write-mask pin); capacitance and fanout pass | as the base | 0 pins over (worst 0.694 ns at ss) |
 | Static IR drop 2.5% per rail | 0.088% (1.58 mV), fed over every met5 strap, so a lower bound; 196.1 mW at tt on the workload, SRAMs from their typical view (an estimate) | 0.088%; 196.2 mW (an estimate) | 0.088%; 190.0 mW |
