@@ -351,9 +351,8 @@ set fill_one [[ord::get_db] findMaster sky130_fd_sc_hd__fill_1]
 set pad_fills 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  set index [lsearch -exact $padded_cells $master]
-  if {$index < 0 || $index % 2 != 0 || ![$inst isPlaced]} continue
-  lassign [lindex $padded_cells [expr {$index + 1}]] left right
+  if {![dict exists $padded_cells $master] || ![$inst isPlaced]} continue
+  lassign [dict get $padded_cells $master] left right
   set box [$inst getBBox]
   set sites {}
   for {set i 1} {$i <= $left} {incr i} { lappend sites [expr {[$box xMin] - $i * $site_width}] }

@@ -141,23 +141,21 @@ foreach name [dict keys $split] {
   set cy [expr {$sy / $n / 1000.0}]
   set mx [expr {($dx / 1000.0 + $cx) / 2.0}]
   set my [expr {($dy / 1000.0 + $cy) / 2.0}]
-  if {$n == 1} {
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins $far -location [list $mx $my] \
-      -buffer_name touch_split_$count -net_name touch_split_net_$count
-    puts [format "touch: %s split at (%.1f, %.1f) um, 1 of %d loads %.0f um away or less" \
-      $name $mx $my [llength $loads] [expr {$far_distance / 1000.0}]]
-  } else {
+  set halfway_loads $far
+  set local_note ""
+  if {$n > 1} {
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $far -location [list $cx $cy] \
       -buffer_name touch_local_$count -net_name touch_local_net_$count
     # insert_buffer appends a number to the name it is given, so the new buffer is found
     # as the driver of the loads' new net.
     set local_driver [get_pins -of_objects [get_nets -of_objects [lindex $far 0]] -filter "direction==output"]
-    set local_input [get_pins [get_full_name [get_cells -of_objects $local_driver]]/A]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins $local_input \
-      -location [list $mx $my] -buffer_name touch_split_$count -net_name touch_split_net_$count
-    puts [format "touch: %s split at (%.1f, %.1f) um, %d of %d loads %.0f um away or less driven from (%.1f, %.1f) um" \
-      $name $mx $my $n [llength $loads] [expr {$far_distance / 1000.0}] $cx $cy]
+    set halfway_loads [get_pins [get_full_name [get_cells -of_objects $local_driver]]/A]
+    set local_note [format " driven from (%.1f, %.1f) um" $cx $cy]
   }
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins $halfway_loads -location [list $mx $my] \
+    -buffer_name touch_split_$count -net_name touch_split_net_$count
+  puts [format "touch: %s split at (%.1f, %.1f) um, %d of %d loads %.0f um away or less%s" \
+    $name $mx $my $n [llength $loads] [expr {$far_distance / 1000.0}] $local_note]
   incr count
 }
 puts "touch: $count nets split or buffered"
