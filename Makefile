@@ -75,11 +75,11 @@ place: $(BUILD_DIR)/place.odb
 report: $(REPORTS_DIR)/report.stamp
 
 # VIEWS
-# Run-time copy of the SRAM Liberty without its 0.04 ns slew limit on address and mask
-# pins, which no cell meets; the SDC's own limit holds there.
+# Run-time copy of the SRAM Liberty with 0.75 ns in place of its 0.04 ns slew limit on
+# address and mask pins, which no cell meets.
 $(SRAM_LIB_RUN): $(SRAM_LIB)
 	@mkdir -p $(@D)
-	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	sed 's/max_transition *: *0\.04 *;/max_transition : 0.75 ;/' $< > $@
 
 # SYNTHESIS
 $(BUILD_DIR)/synth.sha1: FORCE

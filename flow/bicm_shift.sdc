@@ -30,9 +30,12 @@ set_case_analysis 1 [get_ports {rst_core_n rst_cfg_n}]
 # ENVIRONMENT
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+# Data pins are held to 1.5 ns, the slow corner's own limit on most cells: at 0.75 ns the
+# placement put in about 3,900 more buffers (size-2). Clock pins keep 0.75 ns.
+set_max_transition 1.5 [current_design]
+set_max_transition -clock_path 0.75 [all_clocks]
 # The SRAM Liberty limits address and mask slew to 0.04 ns, which no cell meets. The flow
-# reads a copy without that limit, and this limit holds on every pin instead.
-set_max_transition 0.75 [current_design]
+# reads a copy that holds those pins to 0.75 ns instead.
 
 # CORE: SCAN (south)
 set core_clock [at_mean_arrival core]
