@@ -408,14 +408,14 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sha1
 
 # Scripted ECO on the routed database: repairs what extraction shows, or copies it.
 $(BUILD_DIR)/eco.sha1: $(BUILD_DIR)/route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/route.odb $(COMMON_TCL) $(FLOW_DIR)/eco.tcl $(SDC_FUNC),$(THREADS))
+	$(call stamp,$(BUILD_DIR)/route.odb $(COMMON_TCL) $(FLOW_DIR)/reroute.tcl $(FLOW_DIR)/eco.tcl $(SDC_FUNC),$(THREADS))
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sha1
 	$(call run,eco,$(OPENROAD) $(FLOW_DIR)/eco.tcl)
 
 # Touch-up on the ECO's routed database: repairs what its extraction shows and reroutes
 # only the nets whose pins change.
 $(BUILD_DIR)/touch.sha1: $(BUILD_DIR)/eco.odb FORCE
-	$(call stamp,$(BUILD_DIR)/eco.odb $(COMMON_TCL) $(FLOW_DIR)/touch.tcl $(SDC_FUNC),$(THREADS))
+	$(call stamp,$(BUILD_DIR)/eco.odb $(COMMON_TCL) $(FLOW_DIR)/reroute.tcl $(FLOW_DIR)/touch.tcl $(SDC_FUNC),$(THREADS))
 $(BUILD_DIR)/touch.odb: $(BUILD_DIR)/touch.sha1
 	$(call run,touch,$(OPENROAD) $(FLOW_DIR)/touch.tcl)
 
@@ -595,7 +595,7 @@ pause-gds: $(PAUSE_DIR)/final.gds
 # would name the base stages' own targets.
 ifneq ($(BUILD_DIR),$(PAUSE_DIR))
 $(PAUSE_DIR)/final.sha1: $(BUILD_DIR)/final.odb FORCE
-	$(call stamp,$(BUILD_DIR)/final.odb $(PAUSE_EDITS) $(COMMON_TCL) $(FLOW_DIR)/eco_pause.tcl $(SDC_FUNC),$(THREADS))
+	$(call stamp,$(BUILD_DIR)/final.odb $(PAUSE_EDITS) $(COMMON_TCL) $(FLOW_DIR)/reroute.tcl $(FLOW_DIR)/eco_pause.tcl $(SDC_FUNC),$(THREADS))
 
 $(PAUSE_DIR)/final.odb $(PAUSE_DIR)/final.def $(PAUSE_DIR)/final.v $(PAUSE_DIR)/final.gds: private LOGS_DIR = $(PAUSE_DIR)/logs
 $(PAUSE_DIR)/final.odb $(PAUSE_DIR)/final.def $(PAUSE_DIR)/final.v: $(PAUSE_DIR)/final.sha1

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/reroute.tcl
 set ::clock_tree_built 1
 load_checkpoint route
 set_dont_use $::env(DONT_USE_CELLS)
@@ -54,7 +55,7 @@ elapsed "eco repair"
 # The router routes the nets without wires and keeps the others unless a violation
 # reaches them. Antennas are repaired on the routed wires.
 set_thread_count $route_threads
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+detailed_route_changed $reports/eco_drc.rpt
 elapsed "eco detailed route"
 fix_antennas eco
 

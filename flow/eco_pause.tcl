@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/reroute.tcl
 set ::clock_tree_built 1
 read_libraries
 read_db $::env(BASE_ODB)
@@ -316,7 +317,7 @@ elapsed "global route"
 # puts diodes on the base's nets, and in a trial on route.odb they left a moved pin
 # without an access point (DRT-1231).
 set_thread_count $route_threads
-detailed_route -output_drc $reports/eco_pause_drc.rpt -verbose 1
+detailed_route_changed $reports/eco_pause_drc.rpt
 elapsed "detailed route"
 
 for {set round 1} {$round <= 5} {incr round} {

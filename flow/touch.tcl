@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/reroute.tcl
 set ::clock_tree_built 1
 load_checkpoint eco
 set_dont_use $::env(DONT_USE_CELLS)
@@ -173,7 +174,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_touch.
 elapsed "touch repair"
 
 set_thread_count $route_threads
-detailed_route -output_drc $reports/touch_drc.rpt -verbose 1
+detailed_route_changed $reports/touch_drc.rpt
 elapsed "touch detailed route"
 fix_antennas touch
 
