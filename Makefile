@@ -75,11 +75,12 @@ place: $(BUILD_DIR)/place.odb
 report: $(REPORTS_DIR)/report.stamp
 
 # VIEWS
-# Run-time copy of the SRAM Liberty with 0.75 ns in place of its 0.04 ns slew limit on
-# address and mask pins, which no cell meets.
+# Run-time copy of the SRAM Liberty that holds every input pin to 0.75 ns, in place of
+# the 0.04 ns limit on address and mask pins, which no cell meets, and of the SDC's 1.5 ns,
+# since the view's tables end at 0.04 ns.
 $(SRAM_LIB_RUN): $(SRAM_LIB)
 	@mkdir -p $(@D)
-	sed 's/max_transition *: *0\.04 *;/max_transition : 0.75 ;/' $< > $@
+	sed -e '/max_transition *: *0\.04 *;/d' -e '/direction *: *input *;/a\        max_transition : 0.75 ;' $< > $@
 
 # SYNTHESIS
 $(BUILD_DIR)/synth.sha1: FORCE
@@ -408,14 +409,14 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sha1
 
 # Scripted ECO on the routed database: repairs what extraction shows, or copies it.
 $(BUILD_DIR)/eco.sha1: $(BUILD_DIR)/route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/route.odb $(COMMON_TCL) $(FLOW_DIR)/reroute.tcl $(FLOW_DIR)/eco.tcl $(SDC_FUNC),$(THREADS))
+	$(call stamp,$(BUILD_DIR)/route.odb $(COMMON_TCL) $(FLOW_DIR)/reroute.tcl $(FLOW_DIR)/route_probe.tcl $(FLOW_DIR)/eco.tcl $(SDC_FUNC),$(THREADS))
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sha1
 	$(call run,eco,$(OPENROAD) $(FLOW_DIR)/eco.tcl)
 
 # Touch-up on the ECO's routed database: repairs what its extraction shows and reroutes
 # only the nets whose pins change.
 $(BUILD_DIR)/touch.sha1: $(BUILD_DIR)/eco.odb FORCE
-	$(call stamp,$(BUILD_DIR)/eco.odb $(COMMON_TCL) $(FLOW_DIR)/reroute.tcl $(FLOW_DIR)/touch.tcl $(SDC_FUNC),$(THREADS))
+	$(call stamp,$(BUILD_DIR)/eco.odb $(COMMON_TCL) $(FLOW_DIR)/reroute.tcl $(FLOW_DIR)/route_probe.tcl $(FLOW_DIR)/touch.tcl $(SDC_FUNC),$(THREADS))
 $(BUILD_DIR)/touch.odb: $(BUILD_DIR)/touch.sha1
 	$(call run,touch,$(OPENROAD) $(FLOW_DIR)/touch.tcl)
 
@@ -595,7 +596,7 @@ pause-gds: $(PAUSE_DIR)/final.gds
 # would name the base stages' own targets.
 ifneq ($(BUILD_DIR),$(PAUSE_DIR))
 $(PAUSE_DIR)/final.sha1: $(BUILD_DIR)/final.odb FORCE
-	$(call stamp,$(BUILD_DIR)/final.odb $(PAUSE_EDITS) $(COMMON_TCL) $(FLOW_DIR)/reroute.tcl $(FLOW_DIR)/eco_pause.tcl $(SDC_FUNC),$(THREADS))
+	$(call stamp,$(BUILD_DIR)/final.odb $(PAUSE_EDITS) $(COMMON_TCL) $(FLOW_DIR)/reroute.tcl $(FLOW_DIR)/route_probe.tcl $(FLOW_DIR)/eco_pause.tcl $(SDC_FUNC),$(THREADS))
 
 $(PAUSE_DIR)/final.odb $(PAUSE_DIR)/final.def $(PAUSE_DIR)/final.v $(PAUSE_DIR)/final.gds: private LOGS_DIR = $(PAUSE_DIR)/logs
 $(PAUSE_DIR)/final.odb $(PAUSE_DIR)/final.def $(PAUSE_DIR)/final.v: $(PAUSE_DIR)/final.sha1

@@ -55,7 +55,7 @@ elapsed "eco repair"
 # The router routes the nets without wires and keeps the others unless a violation
 # reaches them. Antennas are repaired on the routed wires.
 set_thread_count $route_threads
-detailed_route_changed $reports/eco_drc.rpt
+detailed_route_changed eco $reports/eco_drc.rpt
 elapsed "eco detailed route"
 fix_antennas eco
 

@@ -317,7 +317,7 @@ elapsed "global route"
 # puts diodes on the base's nets, and in a trial on route.odb they left a moved pin
 # without an access point (DRT-1231).
 set_thread_count $route_threads
-detailed_route_changed $reports/eco_pause_drc.rpt
+detailed_route_changed eco_pause $reports/eco_pause_drc.rpt
 elapsed "detailed route"
 
 for {set round 1} {$round <= 5} {incr round} {

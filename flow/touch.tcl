@@ -174,7 +174,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_touch.
 elapsed "touch repair"
 
 set_thread_count $route_threads
-detailed_route_changed $reports/touch_drc.rpt
+detailed_route_changed touch $reports/touch_drc.rpt
 elapsed "touch detailed route"
 fix_antennas touch
 
