@@ -209,27 +209,27 @@ after the pin.
 .. list-table::
    :header-rows: 1
 
-   * - Corner (views-4, release-3; not read again from views-5)
+   * - Corner (views-5, release-5)
      - Clock-to-output (ns)
      - Setup (ns)
      - Hold (ns)
    * - ss
-     - 3.782 to 7.103
-     - -2.324 to 0.541
-     - 0.847 to 2.402
+     - 4.058 to 7.659
+     - -2.562 to 0.656
+     - 1.143 to 2.642
    * - tt
-     - 2.071 to 3.836
-     - -1.367 to 0.002
-     - 0.514 to 1.396
+     - 2.211 to 4.159
+     - -1.467 to 0.049
+     - 0.570 to 1.505
    * - ff
-     - 1.366 to 2.483
-     - -0.917 to -0.109
-     - 0.299 to 0.930
+     - 1.452 to 2.694
+     - -0.983 to -0.091
+     - 0.334 to 1.002
 
 The AXI4-Lite ports are timed against ``clk_cfg`` and the rest against ``clk_core``,
 except that the scan chains that start or end on ``clk_cfg`` flops give ``scan_in[7]``,
 ``scan_out[6]`` and ``scan_out[7]`` arcs to ``clk_cfg``. The longest clock-to-output
-is ``scan_out[5]``. Ports without any arc are the unread inputs (``e_pause`` in the
+is ``scan_out[2]``. Ports without any arc are the unread inputs (``e_pause`` in the
 base revision, address bits 1 and 0, ``s_axil_wdata[31:26]``) and ``test_mode`` and
 ``scan_en``. ``w_req_pipe[5]``, ``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` never
 leave their reset value of 0, but since release-4 they come from their registers and
@@ -340,13 +340,12 @@ a flip-flop. They depend on the SRAM view only through the clock tree.
 Open items
 ----------
 
-The block is not signed off. Every item that fails stands in signoff/pending with
-its figure. These matter at the chip:
+Both revisions of release-5 are signed off. The one item left open, the 64-QAM bank
+rate, stands in signoff/pending with its figure. These matter at the chip:
 
-* The port arc ranges above are views-4's, from release-3's layout; release-5's
-  views (views-5, check-views passes) were not read into that table. Their mean
-  arrivals, in the clock table, are about 0.2 to 0.33 ns later at ss than views-4's,
-  so the port arcs move with them, and the chip's balance must follow views-5.
+* The port arc ranges above are views-5's. Against views-4 (release-3), clock-to-output
+  is 0.28 to 0.56 ns longer at ss and hold 0.24 to 0.30 ns longer, with the later mean
+  arrivals in the clock table.
 * Port skew at the registers passes at every corner (0.180 ns core and 0.206 ns cfg at
   ss, signoff-15), and so does clock-pin slew at tt (142.9 ps, 0 of 8,667 pins over
   150 ps).

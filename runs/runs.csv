@@ -77,3 +77,7 @@ signoff-pause-9,2026-12-27,sign-off --record inside make signoff pass 3 (release
 views-pause-4,2026-12-27,hand-off views (release-5 pause layout) written by make signoff pass 3,,,,,,,check-views passes
 signoff-16,2026-12-27,sign-off --release (release-5 layout; 255af25 with pass 2's record),0.031,,0.040,0,0,600368,SIGNOFF PASS: 30 passed incl. record (16 of 16 figures within 2%)
 signoff-pause-10,2026-12-27,sign-off --release (release-5 pause layout; 255af25 with pass 3's record),0.031,,0.040,0,0,600373,SIGNOFF PASS: 31 passed incl. frozen goals and record
+release-6,2026-12-27,make signoff --record from a clean checkout of 0353653 (release-5's flow) with own checks and sign-off and views of both revisions,0.043,,0.035,0,0,600642,02:41 to about 04:40; SIGNOFF FAIL on both revisions on slew at ss only (6 pins of one net at 1.151 ns against 0.75); every own check passed; 47378 placed cells; the tree stage oriented two repair buffers unlike release-5 and every later stage differed
+signoff-17,2026-12-27,sign-off --record inside make signoff (release-6 layout; 0353653),0.043,,0.035,0,0,600642,SIGNOFF FAIL: 28 passed; electrical failed on slew/func and slew/shift at ss (place25415/A 1.151 ns)
+signoff-pause-11,2026-12-27,sign-off --record inside make signoff (release-6 pause layout; 0353653),0.043,,0.035,0,0,600670,SIGNOFF FAIL: 29 passed; electrical failed on the base's 6 pins
+views-6,2026-12-27,hand-off views (release-6 layout) written by make signoff,,,,,,,check-views passes; not a release

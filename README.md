@@ -56,8 +56,9 @@ Still open or weak (doc/verification.rst lists each):
   that they create with no wire; the last pin in trial eco-6e sat at the slew limit.
   Antenna repair still moves cells, clock leaves among them, and nothing but the final
   clock check looks at the tree after the ECO.
-- The hand-off port arc ranges in doc/integration.rst are release-3's (views-4); the
-  clock figures there are release-5's.
+- A clean run of this flow does not repeat release-5: release-6 failed sign-off on
+  six pins over the slew limit, after its tree stage had oriented two buffers
+  differently (runs/release-6.rst).
 
 ## Documents
 
