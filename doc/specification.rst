@@ -566,6 +566,12 @@ Timing plan
 
 Setup is timed at ss_100C_1v60 and hold at ss and ff_n40C_1v95, with 0.36 ns of
 setup and 0.05 ns of hold uncertainty and 5% derates from the first synthesis.
+
+Slew is held to 1.5 ns on data pins, the slow corner's own limit on most sky130hd
+cells, and to 0.75 ns on the clock network. The SRAM view limits its address and mask
+pins to 0.04 ns, which no cell meets, and its tables end there, so the flow's copy of
+the view holds every SRAM input to 0.75 ns instead. With 0.75 ns on every pin the
+placement put in about 3,900 more buffers (runs/size-2.rst).
 Placed timing at the slow corner, with scan flops, clock gates, derates and
 uncertainty, must be within 5% of the period (0.61 ns) before routing starts. Long
 paths are fixed in the RTL by pipelining inside a unit, with every port kept

@@ -81,3 +81,5 @@ release-6,2026-12-27,make signoff --record from a clean checkout of 0353653 (rel
 signoff-17,2026-12-27,sign-off --record inside make signoff (release-6 layout; 0353653),0.043,,0.035,0,0,600642,SIGNOFF FAIL: 28 passed; electrical failed on slew/func and slew/shift at ss (place25415/A 1.151 ns)
 signoff-pause-11,2026-12-27,sign-off --record inside make signoff (release-6 pause layout; 0353653),0.043,,0.035,0,0,600670,SIGNOFF FAIL: 29 passed; electrical failed on the base's 6 pins
 views-6,2026-12-27,hand-off views (release-6 layout) written by make signoff,,,,,,,check-views passes; not a release
+size-2,2026-12-27,placement trial of the 1.5 ns data slew limit on release-5's floorplan (six threads),-0.38,-21.28,0.06,,,3409384,37332 cells after legalization against release-5's 41274; place* buffers 4226 against 8485; design area counts macros and taps
+release-7,2026-12-27,make signoff --record THREADS=7 from a clean checkout of 0a09ad8 then b272600; stopped in the ECO,0.231,,0.008,0,0,,route extracted: setup and hold ff as given and 26 slew or capacitance violations; 42905 cells at route (1767 diodes); the ECO stopped on DRT-1231 and its retry in the same session grew to 27574 violations
