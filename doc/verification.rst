@@ -407,6 +407,15 @@ Known weaknesses
   sign-off's LVS showed it.
 * The touch-up's report parser skips slew lines that it cannot read without saying
   so, so only sign-off's own check catches a net that it missed.
+* The flow does not repeat itself exactly, even at a fixed thread count. A clean run
+  of release-5's flow (release-6) oriented two repair buffers differently in the tree
+  stage, and every later stage differed; its touch-up left six pins of one net over
+  the slew limit, and only sign-off failed on them, since no stage stops on a
+  remaining violation (runs/release-6.rst). Each release run is one sample.
+* The detailed routes after an edit run once in a session of their own before they
+  run in the stage's session, so that a net with a pin the router cannot reach
+  (DRT-1231) can be routed again; the antenna rounds' detailed routes in the common
+  script have no such guard (runs/size-2.rst).
 * The tree stage's global-route estimate and the clock check on a placed database
   read insertion about 0.4 ns above extraction (3.654 against 3.246 ns on release-3's
   tree), so the insertion limit cannot be judged before routing.
