@@ -47,6 +47,28 @@ foreach inst [$block getInsts] {
 }
 puts "touch: $upsized clock gates to sdlclkp_4"
 
+# Cells kept from use. A repair that runs without the list can still place one: the scan
+# stage's did (load_slew17561, a probec_p_8 with its own met3 to met5 shapes, which cut
+# release-8's supply nets). A probe buffer goes to the plain buffer of its drive, which
+# has the same footprint and pin names, and its nets are routed again like those of any
+# resized cell; any other such cell stops the stage.
+set kept 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set matched 0
+  foreach pattern $::env(DONT_USE_CELLS) { if {[string match $pattern $master]} { set matched 1 } }
+  if {!$matched} continue
+  if {![regexp {^sky130_fd_sc_hd__probec?_p_([0-9]+)$} $master -> drive]} {
+    error "touch: [$inst getName] is $master, which is kept from use and has no replacement here"
+  }
+  set plain [[ord::get_db] findMaster sky130_fd_sc_hd__buf_$drive]
+  if {[$plain getWidth] != [[$inst getMaster] getWidth]} { error "touch: buf_$drive is not as wide as $master" }
+  puts "touch: [$inst getName] $master to buf_$drive"
+  $inst swapMaster $plain
+  incr kept
+}
+puts "touch: $kept cells kept from use replaced"
+
 repair_design
 
 # What repair_design leaves. It splits a net by its Steiner estimate, which sees the
