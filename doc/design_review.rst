@@ -677,3 +677,57 @@ release-4's record and the trials after it (runs/eco-6.rst).
        estimate stays: giving one under the extracted parasitics let repair_timing
        undo slew repairs or time its trial moves on the estimate (eco-6t).
      - sign-off slack and electrical (release-5)
+
+Release 1.2
+-----------
+
+Release 1.1 was over the planned size by a third, and a clean run of its flow did
+not repeat it. The rows below come from the records of size-2, release-6, release-7
+and release-8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D21
+     - The SDC held every pin to 0.75 ns, half the slow corner's own limit on most
+       cells, and the timing-driven placement's repair rounds put in 8,485 buffers,
+       most while the cells were far from their final places (size-1).
+     - serious
+     - Data pins are held to 1.5 ns and the clock network to 0.75 ns. The flow's
+       copy of the SRAM view holds every SRAM input to 0.75 ns, since the view's
+       tables end at 0.04 ns; with address and mask pins alone, release-7 had SRAM
+       data inputs at 1.64 ns. Placement then put in 4,396 buffers (release-8).
+     - sign-off electrical and size (release-8)
+   * - D22
+     - The ECO's detailed route stopped on a pin with no access point on a reset net
+       that it had not changed (DRT-1231), and a second try in the same session
+       started from the stopped run and grew to 27,574 violations (release-7).
+     - serious
+     - Each detailed route after an edit is tried first in a session of its own;
+       a net named by DRT-1231 is routed again, and the stage's own route follows a
+       try that completes, with the same wire length and vias (release-8's ECO).
+       The antenna rounds' routes have no such guard.
+     - stage logs
+   * - D23
+     - A clean run of release-5's flow (release-6) oriented two repair buffers
+       differently in the tree stage, routed differently from there on, and failed
+       sign-off on six pins over the slew limit that its touch-up left.
+     - serious
+     - None in the flow: the tool's choice was not traced. Every release run is one
+       sample, and make signoff fails on what sign-off finds.
+     - sign-off electrical
+   * - D24
+     - The scan stage's repair ran without the list of cells kept from use and put
+       in a probec_p_8, whose own met3 to met5 shapes were cut off from the grid
+       (release-8's first pass: sign-off grid and IR drop failed).
+     - serious
+     - The touch-up replaces a probe buffer by the plain buffer of its drive and
+       stops on any other such cell. The scan stage itself still runs its repair
+       without the list.
+     - touch-up log, sign-off grid (release-8)

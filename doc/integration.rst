@@ -7,13 +7,13 @@ from two related clocks, ``clk_core`` at 12.152 ns and ``clk_cfg`` at twice that
 and every port is registered at a flip-flop inside. The chip places it as a hard
 macro from the views that ``make views`` writes.
 
-Figures below name their run. release-5 is the release run of release 1.1, one
-``make signoff`` from a clean checkout in three passes (runs/release-5.rst), which
-built both revisions and ran the project's own checks; its clock figures come from
-the project's clock check. signoff-15 is the base's sign-off in its second pass and
-views-5 the base's hand-off views. release-3 (53787e6, release 1.0), with its sign-off
-runs signoff-10 and signoff-pause-6 and views views-4 and views-pause-3, is named where
-a figure was not measured again.
+Figures below name their run. release-8 is the release run of release 1.2, one
+``make signoff`` from a clean checkout in two passes (runs/release-8.rst), which built
+both revisions and ran the project's own checks; its clock figures come from the
+project's clock check. signoff-18 is the base's sign-off in its second pass and
+views-7 the base's hand-off views. release-5 (release 1.1), with signoff-15 and
+views-5, and release-3 (53787e6, release 1.0), with signoff-10, signoff-pause-6,
+views-4 and views-pause-3, are named where a figure was not measured again.
 
 Views
 -----
@@ -123,18 +123,18 @@ the block's mean insertion delay.
      - ``clk_core`` mean arrival (ns)
      - ``clk_cfg`` mean arrival (ns)
    * - ss
-     - 2.974
-     - 3.068
+     - 3.047
+     - 3.083
    * - tt
-     - 1.683
-     - 1.710
+     - 1.726
+     - 1.717
    * - ff
-     - 1.116
-     - 1.123
+     - 1.143
+     - 1.131
 
-These are from views-5 (release-5's second pass), mean arrivals at the registers
-counted from an ideal edge at the pin, as the view script logs them. Release-3's
-views-4 gave 2.753 and 2.740 ns at ss.
+These are from views-7 (release-8's second pass), mean arrivals at the registers
+counted from an ideal edge at the pin, as the view script logs them. Release-5's
+views-5 gave 2.974 and 3.068 ns at ss, and release-3's views-4 2.753 and 2.740 ns.
 
 The project's clock check measures insertion and skew over the sequential sinks (flop
 and latch clock pins, the SRAMs' ``clk0`` and ``clk1``), before derates and with the
@@ -142,7 +142,7 @@ SDC's driver at the pin. A clock gate's own pin is a node of the tree, and its e
 is timed by the gate's setup and hold checks. The limits are 3.5 ns of insertion and
 0.7 ns of skew, per clock and over both clocks, since the SDC times ``clk_cfg`` as
 ``clk_core`` divided by two with their edges aligned at the pins. The figures below
-are release-5's (make signoff from a clean checkout, runs/release-5.rst). Insertion
+are release-8's (make signoff from a clean checkout, runs/release-8.rst). Insertion
 and skew are met at every corner.
 
 .. list-table::
@@ -156,47 +156,47 @@ and skew are met at every corner.
      - Gate enables, worst setup and hold slack (ns)
    * - ``clk_core``
      - ss
-     - 2.859 to 3.323
-     - 0.464
-     - 2.476 to 2.971
-     - 0.959, 1.777
+     - 2.866 to 3.382
+     - 0.517
+     - 2.571 to 3.096
+     - 0.568, 2.033
    * - ``clk_core``
      - tt
-     - 1.601 to 1.881
-     - 0.280
-     - 1.407 to 1.680
-     - 6.415, 0.868
+     - 1.622 to 1.887
+     - 0.265
+     - 1.471 to 1.739
+     - 6.237, 0.987
    * - ``clk_core``
      - ff
-     - 1.053 to 1.243
-     - 0.190
-     - 0.932 to 1.107
-     - 8.495, 0.513
+     - 1.075 to 1.239
+     - 0.164
+     - 0.976 to 1.138
+     - 8.431, 0.585
    * - ``clk_cfg``
      - ss
-     - 2.945 to 3.317
-     - 0.372
-     - 2.605 to 2.968
-     - 16.740, 1.713
+     - 2.989 to 3.394
+     - 0.405
+     - 2.628 to 3.044
+     - 15.671, 1.565
    * - ``clk_cfg``
      - tt
-     - 1.662 to 1.838
-     - 0.176
-     - 1.477 to 1.670
-     - 20.240, 0.839
+     - 1.670 to 1.883
+     - 0.213
+     - 1.486 to 1.707
+     - 19.856, 0.756
    * - ``clk_cfg``
      - ff
-     - 1.096 to 1.201
-     - 0.105
-     - 0.972 to 1.097
-     - 21.607, 0.514
+     - 1.096 to 1.239
+     - 0.143
+     - 0.981 to 1.134
+     - 21.410, 0.461
 
-Over both clocks together the skew is 0.464 ns at ss, 0.280 ns at tt and 0.190 ns at
-ff, and the worst clock network slew at ss is 0.464 ns with no pin over the SDC's
-limit. The earliest sequential sink at ss is ``u_ldpc.prior_data_o[10]`` and the
-latest a ``constellation`` flop of scheduler pipe 2. Release-3 (release 1.0) spread
-0.801 ns over the same sinks at ss; release-4's ECO took its tree from 0.540 to
-1.092 ns (runs/release-4.rst).
+Over both clocks together the skew is 0.528 ns at ss, 0.265 ns at tt and 0.164 ns at
+ff, and the worst clock network slew at ss is 0.500 ns with no pin over the SDC's
+0.75 ns on clock paths. The earliest sequential sink at ss is ``u_bil.u_fb0``'s SRAM
+``clk0`` and the latest ``u_regs.g_context[27].u_context.enable``. Release-5 spread
+0.464 ns over the same sinks at ss and release-3 (release 1.0) 0.801 ns; release-4's
+ECO took its tree from 0.540 to 1.092 ns (runs/release-4.rst).
 
 Port timing
 -----------
@@ -209,27 +209,27 @@ after the pin.
 .. list-table::
    :header-rows: 1
 
-   * - Corner (views-5, release-5)
+   * - Corner (views-7, release-8)
      - Clock-to-output (ns)
      - Setup (ns)
      - Hold (ns)
    * - ss
-     - 4.058 to 7.659
-     - -2.562 to 0.656
-     - 1.143 to 2.642
+     - 4.086 to 6.302
+     - -2.380 to 0.693
+     - 0.914 to 2.465
    * - tt
-     - 2.211 to 4.159
-     - -1.467 to 0.049
-     - 0.570 to 1.505
+     - 2.232 to 3.460
+     - -1.365 to 0.113
+     - 0.443 to 1.405
    * - ff
-     - 1.452 to 2.694
-     - -0.983 to -0.091
-     - 0.334 to 1.002
+     - 1.468 to 2.267
+     - -0.923 to -0.058
+     - 0.260 to 0.945
 
 The AXI4-Lite ports are timed against ``clk_cfg`` and the rest against ``clk_core``,
 except that the scan chains that start or end on ``clk_cfg`` flops give ``scan_in[7]``,
 ``scan_out[6]`` and ``scan_out[7]`` arcs to ``clk_cfg``. The longest clock-to-output
-is ``scan_out[2]``. Ports without any arc are the unread inputs (``e_pause`` in the
+is ``scan_out[4]``. Ports without any arc are the unread inputs (``e_pause`` in the
 base revision, address bits 1 and 0, ``s_axil_wdata[31:26]``) and ``test_mode`` and
 ``scan_en``. ``w_req_pipe[5]``, ``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` never
 leave their reset value of 0, but since release-4 they come from their registers and
@@ -314,9 +314,10 @@ straight onto each SRAM's met4 ring.
      - 58
      - 36.48
 
-signoff-15 (release-5) found 196.1 mW at tt on the workload, 28.9 mW of it in the
+signoff-18 (release-8) found 195.2 mW at tt on the workload, 29.6 mW of it in the
 clock, and a static IR drop of 0.088% (1.58 mV on VSS, 1.56 mV on VDD), with the
-supply fed at every met5 strap; release-3 (signoff-10) found 190.0 mW. The chip can reach the straps only at the two edges,
+supply fed at every met5 strap; release-5 (signoff-15) found 196.1 mW and release-3
+(signoff-10) 190.0 mW. The chip can reach the straps only at the two edges,
 so the drop there will be larger and this figure is a lower bound. The specification's limit is 2.5%
 per rail, and the chip's own drop adds to the block's.
 
@@ -330,7 +331,7 @@ therefore estimates:
 
 * every timing path through a macro, at every corner, among them the cell drain's
   read leg, now registered at each bank's pins
-* the SRAMs' share of the 196.1 mW at tt (signoff-15), and with it the IR drop
+* the SRAMs' share of the 195.2 mW at tt (signoff-18), and with it the IR drop
 * the load of the SRAM clock pins on the tree at ss and ff, and so the clock figures
   at those pins
 
@@ -340,16 +341,17 @@ a flip-flop. They depend on the SRAM view only through the clock tree.
 Open items
 ----------
 
-Both revisions of release-5 are signed off. The one item left open, the 64-QAM bank
+Both revisions of release-8 are signed off. The one item left open, the 64-QAM bank
 rate, stands in signoff/pending with its figure. These matter at the chip:
 
-* The port arc ranges above are views-5's. Against views-4 (release-3), clock-to-output
-  is 0.28 to 0.56 ns longer at ss and hold 0.24 to 0.30 ns longer, with the later mean
-  arrivals in the clock table.
-* Port skew at the registers passes at every corner (0.180 ns core and 0.206 ns cfg at
-  ss, signoff-15), and so does clock-pin slew at tt (142.9 ps, 0 of 8,667 pins over
+* The port arc ranges above are views-7's. Against views-5 (release-5), the longest
+  clock-to-output at ss is 1.36 ns shorter (``scan_out[2]`` was 7.659 ns) and the
+  hold range 0.18 to 0.23 ns lower.
+* Port skew at the registers passes at every corner (0.237 ns core and 0.177 ns cfg at
+  ss, signoff-18), and so does clock-pin slew at tt (131.6 ps, 0 of 8,667 pins over
   150 ps).
-* The pause revision's worst hold is its pause input at ff, +0.035 ns (e_pause to
-  ``pause_pin_reg``, signoff-pause-6), behind five spare cells of delay.
+* The pause revision's worst hold at ff is +0.030 ns (``fs_strobe[3]``,
+  signoff-pause-12), as in the base. Its pause input, behind five spare cells of
+  delay, held with +0.035 ns at ff in signoff-pause-6 and was not read apart again.
 * The models were read by OpenSTA and Yosys only, and the abstract has not been
   through a chip-level router.

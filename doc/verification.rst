@@ -412,6 +412,10 @@ Known weaknesses
   stage, and every later stage differed; its touch-up left six pins of one net over
   the slew limit, and only sign-off failed on them, since no stage stops on a
   remaining violation (runs/release-6.rst). Each release run is one sample.
+* The scan stage's repair runs without the list of cells kept from use. In release-8
+  it placed a probe buffer, which only sign-off's grid check found; the touch-up now
+  replaces a probe buffer by the plain one of its drive and stops on any other such
+  cell (runs/release-8.rst).
 * The detailed routes after an edit run once in a session of their own before they
   run in the stage's session, so that a net with a pin the router cannot reach
   (DRT-1231) can be routed again; the antenna rounds' detailed routes in the common

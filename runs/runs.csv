@@ -83,3 +83,8 @@ signoff-pause-11,2026-12-27,sign-off --record inside make signoff (release-6 pau
 views-6,2026-12-27,hand-off views (release-6 layout) written by make signoff,,,,,,,check-views passes; not a release
 size-2,2026-12-27,placement trial of the 1.5 ns data slew limit on release-5's floorplan (six threads),-0.38,-21.28,0.06,,,3409384,37332 cells after legalization against release-5's 41274; place* buffers 4226 against 8485; design area counts macros and taps
 release-7,2026-12-27,make signoff --record THREADS=7 from a clean checkout of 0a09ad8 then b272600; stopped in the ECO,0.231,,0.008,0,0,,route extracted: setup and hold ff as given and 26 slew or capacitance violations; 42905 cells at route (1767 diodes); the ECO stopped on DRT-1231 and its retry in the same session grew to 27574 violations
+release-8,2026-12-27,make signoff --record THREADS=7 from a clean checkout in two passes (0df58e9; then 23e30fd from the touch-up) with own checks and sign-off and views of both revisions,0.278,,0.030,0,0,550534,pass 1 04:35 to 06:25 (GDS at about 06:18; sign-off grid failed on a probec_p_8 from the scan stage; stopped); pass 2 06:26 to 07:22 with SIGNOFF PASS on both revisions and every own check passing; 43766 placed cells; 45.79% utilization; 1973 clock pads; 2069 diodes; own clock check 0.528 ns at ss and 3.394 ns insertion
+signoff-18,2026-12-27,sign-off --record inside make signoff pass 2 (release-8 layout; 23e30fd),0.278,,0.030,0,0,550534,SIGNOFF PASS: 29 passed; port skew 0.237 ns core at ss; clock-pin slew 131.6 ps at tt; 195.2 mW; IR 0.088%
+signoff-pause-12,2026-12-27,sign-off --record inside make signoff pass 2 (release-8 pause layout; 23e30fd),0.278,,0.030,0,0,550539,SIGNOFF PASS: 30 passed incl. frozen and goals (1 cell added; 0 moved)
+views-7,2026-12-27,hand-off views (release-8 layout) written by make signoff pass 2,,,,,,,check-views passes; core mean arrival 3.047 ns and cfg 3.083 ns at ss
+views-pause-6,2026-12-27,hand-off views (release-8 pause layout) written by make signoff pass 2,,,,,,,check-views passes

@@ -4,61 +4,69 @@ bicm is the DVB-T2 BICM encoder of a four-multiplex exciter: BCH and LDPC coding
 16,200-bit FEC blocks at rates 1/3 to 3/4, bit interleaving, demultiplexing into cell
 words for QPSK to 256-QAM and cell interleaving into six output banks, for every pipe
 of the four multiplexes, with an earliest-deadline scheduler in front. It is one flat
-sky130hd block at 82.29 MHz with ten 512x32 SRAMs and 47,362 placed cells (release-5),
+sky130hd block at 82.29 MHz with ten 512x32 SRAMs and 43,766 placed cells (release-8),
 over the planned 36,000. It comes in two revisions: the base, which ignores the
 refresh pause, and ``bicm_pause``, a functional ECO on the base's routed database that
 holds the cell writer and the parity accumulator while ``e_pause`` is high.
 
-![Final layout, run release-5](runs/release-5-layout.png)
+![Final layout, run release-8](runs/release-8-layout.png)
 
-*Final layout of the base revision from the release run release-5 (make signoff from a
-clean checkout, runs/release-5.rst): SRAMs dark, fillers grey, each unit's cells in
-its own colour. runs/release-3-layout.png and runs/release-4-layout.png show the
+*Final layout of the base revision from the release run release-8 (make signoff from a
+clean checkout, runs/release-8.rst): SRAMs dark, fillers grey, each unit's cells in
+its own colour. runs/release-3-layout.png to runs/release-5-layout.png show the
 earlier runs'.*
 
-**Release 1.1 is release-5, and both revisions are signed off.** One `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout, in three passes in one build folder
-(runs/release-5.rst), gave SIGNOFF PASS for bicm (signoff-15, and again in the third
-pass) and for bicm_pause (signoff-pause-9), with every own check passing on both, and
-`signoff run --release` passed on both (signoff-16 for bicm, signoff-pause-10 for
-bicm_pause). The third pass ran 255af25's files; the pass records name the commits and
-what each pass reran. The one listed miss is the 64-QAM bank rate, in signoff/pending.
+**Release 1.2 is release-8, and both revisions are signed off.** One `make signoff
+SIGNOFF_ARGS=--record THREADS=7` from a clean checkout, in two passes in one build
+folder (runs/release-8.rst), gave SIGNOFF PASS for bicm (signoff-18) and bicm_pause
+(signoff-pause-12), with every own check passing on both and make exiting without a
+failure, and `signoff run --release` passed on both (signoff-19 for bicm,
+signoff-pause-13 for bicm_pause). The first pass (0df58e9) stopped at sign-off's grid
+check on a probe cell that the scan stage's repair had placed; the second (23e30fd)
+reran the touch-up, which now replaces such a cell, and everything after it. The one
+listed miss is the 64-QAM bank rate, in signoff/pending.
 
-Against release-4 (runs/release-4.rst), the ECO now routes only the nets on the cells
-it changes, so the clock tree keeps its routes (0.464 ns of skew over the sequential
-sinks at ss, 3.323 ns insertion); antenna repair keeps out of the tie cells' padding
-and the pause ECO fills it; the routing stage repairs antennas without margin and its
-second round with 10% (46.45% utilization); and the touch-up drives a long net's far
-loads from their centre (runs/eco-6.rst). The cell count is still over the plan.
+Against release-5 (release 1.1, runs/release-5.rst), data pins may slew to 1.5 ns,
+the slow corner's own limit, while the clock network and the SRAM inputs stay at
+0.75 ns. The placement's repair then puts in half the buffers, and the block has
+3,596 fewer cells, 0.66 points less utilization and 0.247 ns more setup slack at ss
+(runs/size-2.rst). A detailed route after an edit is tried first in a session of its
+own, so that a pin the router cannot reach (DRT-1231) gets its net routed again.
+A clean run of release-5's flow (release-6) did not repeat it and failed sign-off on
+six pins over the old 0.75 ns limit (runs/release-6.rst).
 
-| Target (specification) | Release 1.1 base: release-5 (layout of 57cdca6), signoff-15 (9494a55) and own checks of pass 3 (255af25) | Release 1.1 pause revision: release-5 pass 3 (255af25), signoff-pause-9 | Release 1.0 base: release-3 (53787e6), signoff-10 |
+| Target (specification) | Release 1.2 base: release-8 (0df58e9 to the ECO, 23e30fd from the touch-up), signoff-18 | Release 1.2 pause revision: release-8 (23e30fd), signoff-pause-12 | Release 1.1 base: release-5, signoff-15 |
 |---|---|---|---|
-| 82.29 MHz (12.152 ns), setup at ss 1.60 V 100 C | +0.031 ns | +0.031 ns | +0.158 ns |
-| Hold at every corner, 50 ps uncertainty | +0.216 ns ss, +0.104 ns tt, +0.040 ns ff | +0.216 ns ss, +0.104 ns tt, +0.040 ns ff | +0.353 ns ss, +0.132 ns tt, +0.065 ns ff |
+| 82.29 MHz (12.152 ns), setup at ss 1.60 V 100 C | +0.278 ns | +0.278 ns | +0.031 ns |
+| Hold at every corner, 50 ps uncertainty | +0.218 ns ss, +0.088 ns tt, +0.030 ns ff | +0.219 ns ss, +0.088 ns tt, +0.030 ns ff | +0.216 ns ss, +0.104 ns tt, +0.040 ns ff |
 | One FEC frame per 4,000 cycles at 64- and 256-QAM | 3,064 cycles (bench workload) | 3,064 cycles with pause low; 3,992 with 930 paused cycles in every 4,000 | 3,064 cycles |
-| About 36,000 placed cells, 32 pipes (16 to 40 accepted) | over: 47,362 placed cells, with 8,658 flops, 1,719 clock pads and 1,602 antenna diodes (release-3's 46,652 by cause: runs/size-1.rst), 32 pipes | 47,364 placed cells; 19 spares used, and sign-off counts 1 cell added | over: 46,652 |
-| Outline 1.3 to 1 from 44% starting utilization | core 2,415.46 x 3,138.88 um fixed; 46.45% against 44 +- 2.5 (check-floorplan in release-5) | unchanged outline; 46.5% (frozen) | 46.3% |
-| Full scan in eight chains | 8 chains, 8,666 flops, 1 lockup latch; shift simulation passes | 8 chains, 8,666 flops; passes | 8 chains, 8,504 flops; passes |
-| Insertion 3.5 ns, skew 0.7 ns over the sequential sinks of both clocks (own clock check) | insertion 3.323 ns, skew 0.464 ns at ss; 0.280 ns tt, 0.190 ns ff (make check-clocks in release-5) | the base's tree (frozen): passes at ss, tt and ff | skew 0.801 ns at ss (clocks-1; open) |
-| Clock-pin slew 150 ps at tt; port registers within 0.5 ns (core) and 0.73 ns (cfg) of the mean | 142.9 ps, 0 of 8,667 pins over; port skew 0.180 ns core, 0.206 ns cfg at ss | 142.9 ps; 0.180 ns, 0.206 ns | 133.7 ps; 0.327 ns, 0.256 ns |
-| Slew 0.75 ns (SDC) and capacitance | 0 pins over at every corner (worst 0.744 ns at ss, an SRAM write-mask pin); capacitance and fanout pass | as the base | 0 pins over (worst 0.694 ns at ss) |
-| Static IR drop 2.5% per rail | 0.088% (1.58 mV), fed over every met5 strap, so a lower bound; 196.1 mW at tt on the workload, SRAMs from their typical view (an estimate) | 0.088%; 196.2 mW (an estimate) | 0.088%; 190.0 mW |
+| About 36,000 placed cells, 32 pipes (16 to 40 accepted) | over: 43,766 placed cells, with 8,658 flops, 1,973 clock pads and 2,069 antenna diodes (runs/size-1.rst and runs/size-2.rst), 32 pipes | 43,768 placed cells; sign-off counts 1 cell added | over: 47,362 |
+| Outline 1.3 to 1 from 44% starting utilization | core 2,415.46 x 3,138.88 um fixed; 45.79% against 44 +- 2.5 (check-floorplan: 45.8%) | unchanged outline; 45.79% (frozen) | 46.45% |
+| Full scan in eight chains | 8 chains, 8,666 flops, 1 lockup latch; shift simulation passes | 8 chains, 8,666 flops; passes | 8 chains, 8,666 flops; passes |
+| Insertion 3.5 ns, skew 0.7 ns over the sequential sinks of both clocks (own clock check) | insertion 3.394 ns, skew 0.528 ns at ss; 0.265 ns tt, 0.164 ns ff (make check-clocks in release-8) | the base's tree (frozen): passes at ss, tt and ff | insertion 3.323 ns, skew 0.464 ns at ss |
+| Clock-pin slew 150 ps at tt; port registers within 0.5 ns (core) and 0.73 ns (cfg) of the mean | 131.6 ps, 0 of 8,667 pins over; port skew 0.237 ns core, 0.177 ns cfg at ss | 131.6 ps; 0.236 ns, 0.177 ns | 142.9 ps; 0.180 ns, 0.206 ns |
+| Slew (SDC: 1.5 ns on data pins, 0.75 ns on clock pins; SRAM inputs 0.75 ns in the flow) and capacitance | 0 pins over at every corner (worst 0.743 ns at ss, an SRAM write-mask pin); capacitance and fanout pass | as the base | 0 pins over 0.75 ns on every pin (worst 0.744 ns) |
+| Static IR drop 2.5% per rail | 0.088% (1.58 mV), fed over every met5 strap, so a lower bound; 195.2 mW at tt on the workload, SRAMs from their typical view (an estimate) | 0.088%; 195.2 mW (an estimate) | 0.088%; 196.1 mW |
 | Routing on met1 to met4, DRC and LVS | routing, DRC, LVS and antennas pass | pass | pass |
-| Equivalence with the RTL (sign-off rtl) | passes: 8,698 registers, 590 macro inputs, 99 outputs | passes: 8,699 registers, 590 macro inputs, 99 outputs | open: 1,574 registers unmatched, merged or renamed by synthesis |
+| Equivalence with the RTL (sign-off rtl) | passes: 8,698 registers, 590 macro inputs, 99 outputs | passes: 8,699 registers, 590 macro inputs, 99 outputs | passes |
 | ECO: at most 150 cells added, 400 moved | | 1 added, 0 moved (sign-off goals) | 1 added, 0 moved (pause revision) |
 | One cell per cycle into the banks | 0.8896 cells per cycle at 64-QAM (open, see the design review); 1.0000 at QPSK, 0.9998 at 16-QAM and 0.9994 at 256-QAM, where a block after a 64-QAM block loses 2 or 3 cycles (open); cell unit bench, ec2c1b2 | the base's writer, pause low | the same RTL |
 
 Still open or weak (doc/verification.rst lists each):
 
 - The 64-QAM bank rate, as above (signoff/pending).
-- Size: 47,362 placed cells against about 36,000.
+- Size: 43,766 placed cells against about 36,000. Repair buffers are still about a
+  sixth of the cells, and the longer unbuffered nets took 467 more antenna diodes
+  than release-5.
+- The scan stage's repair runs without the list of cells kept from use; the touch-up
+  replaces the probe buffer it placed in release-8 (doc/design_review.rst, D24).
+- The flow does not repeat itself exactly: a clean run of release-5's flow
+  (release-6) oriented two buffers differently in its tree stage and failed sign-off
+  on six pins over the old slew limit (runs/release-6.rst). Each release run is one
+  sample.
 - The touch-up's splits follow a fixed rule, and the ECO and touch-up time the nets
-  that they create with no wire; the last pin in trial eco-6e sat at the slew limit.
-  Antenna repair still moves cells, clock leaves among them, and nothing but the final
-  clock check looks at the tree after the ECO.
-- A clean run of this flow does not repeat release-5: release-6 failed sign-off on
-  six pins over the slew limit, after its tree stage had oriented two buffers
-  differently (runs/release-6.rst).
+  that they create with no wire. Antenna repair still moves cells, clock leaves among
+  them, and nothing but the final clock check looks at the tree after the ECO.
 
 ## Documents
 
@@ -97,7 +105,9 @@ side by side. Not in CI: release-3 took 2 h 37 min on eight threads, 1 h 40 min 
 to the base's GDS and the rest in the three branches with both sign-off runs; release-4
 took 2 h 14 min, 1 h 42 min of it to the GDS (its tree stage alone 15 min); release-5's
 first pass reached the base's GDS in 1 h 33 min, and a pass after the GDS (the pause
-ECO, both sign-off runs and the own checks) took about 35 to 55 minutes.
+ECO, both sign-off runs and the own checks) took about 35 to 55 minutes; release-8's first
+pass reached the base's GDS in about 1 h 43 min on seven threads, and its second pass,
+from the touch-up to the end, took 56 minutes.
 `make signoff SIGNOFF_ARGS=--record` writes the figures of both sign-off runs to
 runs/signoff.csv; the release bars then take runs of their own, `signoff run
 signoff/bicm.toml --release` and the same for bicm_pause.toml, since signoff refuses
