@@ -78,6 +78,15 @@ Sign-off
    SIGNOFF PASS bicm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS bicm_pause: 30 passed; not applicable: rebuilt, levels, faults, record
 
+The release bars then ran in the same checkout, ``signoff run signoff/bicm.toml
+--release`` and the same for bicm_pause.toml, each at seven threads::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS bicm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS bicm_pause: 31 passed; not applicable: rebuilt, levels, faults
+
+These are signoff-19 and signoff-pause-13.
+
 .. list-table::
    :header-rows: 1
 
