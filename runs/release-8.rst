@@ -83,6 +83,8 @@ The release bars then ran in the same checkout, ``signoff run signoff/bicm.toml
 
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS bicm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS bicm_pause: 31 passed; not applicable: rebuilt, levels, faults
 
 These are signoff-19 and signoff-pause-13.

@@ -89,4 +89,4 @@ signoff-pause-12,2026-12-27,sign-off --record inside make signoff pass 2 (releas
 views-7,2026-12-27,hand-off views (release-8 layout) written by make signoff pass 2,,,,,,,check-views passes; core mean arrival 3.047 ns and cfg 3.083 ns at ss
 views-pause-6,2026-12-27,hand-off views (release-8 pause layout) written by make signoff pass 2,,,,,,,check-views passes
 signoff-19,2026-12-27,sign-off --release (release-8 layout; 23e30fd with pass 2's record),0.278,,0.030,0,0,550534,SIGNOFF PASS: 30 passed incl. record (16 of 16 figures within 2%)
-signoff-pause-13,2026-12-27,sign-off --release (release-8 pause layout; 23e30fd with pass 2's record),0.278,,0.030,0,0,550539,SIGNOFF PASS: 31 passed incl. frozen goals and record
+signoff-pause-13,2026-12-27,sign-off --release (release-8 pause layout; 23e30fd with pass 2's record),0.278,,0.030,0,0,550539,SIGNOFF PASS: 31 passed incl. frozen goals and record (17 of 17 figures within 2%)
