@@ -35,7 +35,7 @@ own, so that a pin the router cannot reach (DRT-1231) gets its net routed again.
 A clean run of release-5's flow (release-6) did not repeat it and failed sign-off on
 six pins over the old 0.75 ns limit (runs/release-6.rst).
 
-| Target (specification) | Release 1.2 base: release-8 (0df58e9 to the ECO, 23e30fd from the touch-up), signoff-18 | Release 1.2 pause revision: release-8 (23e30fd), signoff-pause-12 | Release 1.1 base: release-5, signoff-15 |
+| Target (specification) | Release 1.2 base: release-8 (0df58e9 to the ECO, 23e30fd from the touch-up), signoff-18 | Release 1.2 pause revision: release-8 (23e30fd), signoff-pause-12 | Release 1.1 base: release-5 (layout of 57cdca6), signoff-15 (9494a55) |
 |---|---|---|---|
 | 82.29 MHz (12.152 ns), setup at ss 1.60 V 100 C | +0.278 ns | +0.278 ns | +0.031 ns |
 | Hold at every corner, 50 ps uncertainty | +0.218 ns ss, +0.088 ns tt, +0.030 ns ff | +0.219 ns ss, +0.088 ns tt, +0.030 ns ff | +0.216 ns ss, +0.104 ns tt, +0.040 ns ff |
