@@ -21,9 +21,14 @@ pad_cells
 # with every untouched wire kept (skew 0.541 ns at ss after the ECO).
 # Misses left by routing are repaired here by script: resized and new cells are
 # legalised with every other cell locked, and only the nets on them are routed again.
-# Nets that the repair splits lose their extracted parasitics and are estimated, with the
-# extraction's resistance (common.tcl).
+# Nets that the repair splits or creates lose their extracted parasitics and are
+# estimated, with the extraction's resistance (common.tcl). The resizer estimates a changed
+# net only once a placement estimate has been made in the session; release-9's ECO read
+# the parasitics alone, timed its new nets with no wire (EST-0027) and put a buf_1 on a
+# net that routed to 0.32 pF. So the block is estimated first, and the extracted
+# parasitics then replace the estimate on every net that they hold.
 extraction_resistance
+estimate_parasitics -placement
 foreach scene {slow fast} { read_spef -corner $scene $::build/route_$scene.spef }
 timing_summary eco before
 electrical_violations eco before

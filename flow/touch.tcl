@@ -16,7 +16,10 @@ pad_cells
 # of their pins, after an ECO that routed every signal wire again. This stage reads the ECO's
 # extracted parasitics, repairs only what they show, and reroutes only the nets whose
 # pins change, so that the other wires keep the routes that were extracted.
+# As in the ECO, the block is estimated before the extracted parasitics are read, so that
+# the nets that this stage changes are timed with an estimated wire and not without one.
 extraction_resistance
+estimate_parasitics -placement
 foreach scene {slow fast} { read_spef -corner $scene $::build/${source}_$scene.spef }
 
 electrical_violations touch before_$round
