@@ -585,10 +585,9 @@ pause-edits: pause-synth synth
 
 # The ECO on the base's final database, which it reads and leaves as it is. The revision's
 # database, DEF, netlist and SPEF go to PAUSE_DIR, and its GDS is streamed as the base's.
-# The GDS is streamed as the base's: KLayout reads the SRAM LEF's relative path from the
-# DEF's folder, finds none there and takes the SRAM by name from its GDS, which gds.py
-# then moves onto its DEF outline. With the LEF found, the reader places the SRAMs itself
-# and that move put all ten off their places (signoff-pause-1, gds/cells).
+# gds.py puts each SRAM on the corner that the DEF gives it, whether KLayout finds the
+# SRAM's LEF or not (signoff-pause-1's gds/cells failed when an earlier rule moved
+# SRAMs that the reader had already placed).
 pause-eco: $(PAUSE_DIR)/final.odb
 pause-gds: $(PAUSE_DIR)/final.gds
 
