@@ -737,7 +737,7 @@ Release 1.3 attempt
 
 release-9 was to be the single clean run of release 1.2's flow with the scan stage
 fixed. It failed sign-off, and its second pass stopped in the touch-up. The rows below
-come from runs/release-9.rst and runs/size-3.rst.
+come from runs/release-9.rst and runs/size-3.rst; D31 was found while D30 was fixed.
 
 .. list-table::
    :header-rows: 1
@@ -756,8 +756,13 @@ come from runs/release-9.rst and runs/size-3.rst.
      - serious
      - The touch-up runs up to three rounds of repair, route, antennas and
        extraction, each in a session of its own, and stops once its own extraction
-       is clean. The ECO still times its new nets without wire.
-     - sign-off electrical and slack; touch-up log
+       is clean. Both stages now make a placement estimate of the block before
+       they read the extracted parasitics (7b848a8), so that the resizer estimates
+       the nets that it creates or splits; on release-9's routing database the timing
+       before repair was unchanged and repair_design's new nets carried 0.22 to
+       0.23 pF of estimated wire. The estimate sees the pins' span, not the routed
+       detour.
+     - sign-off electrical and slack; touch-up log; ECO log (no EST-0027)
    * - D26
      - The touch-up looked up the nets to split by their STA names, which lack the
        escaped brackets of odb names, and skipped such nets without a message: two
@@ -797,7 +802,16 @@ come from runs/release-9.rst and runs/size-3.rst.
        does not find the SRAM's LEF, which holds only because the Makefile passes a
        relative path. Streamed with an absolute path, five SRAMs were moved off.
      - minor
-     - None yet. Sign-off's lvs compares every macro's place in the GDS with the
-       database and failed on it.
-     - sign-off lvs (size-3 trial)
+     - Each SRAM goes to the corner that its DEF line gives, matched by instance
+       name (04a78d8). On release-9's final DEF, the relative and the absolute path
+       both streamed a layout identical to release-9's GDS.
+     - sign-off lvs (size-3 trial); KLayout LayoutDiff of the two streams
+   * - D31
+     - Every check in flow/gds.py passed whatever it found: KLayout's script runner
+       ends with status 0 and prints nothing on sys.exit with a message. A DEF with
+       an unplaced SRAM wrote no GDS and the stage returned 0.
+     - serious
+     - The checks raise an exception, which ends the runner with status 1 and its
+       message (04a78d8); the unplaced-SRAM DEF now stops the stage.
+     - the unplaced-SRAM DEF, run by hand once
 

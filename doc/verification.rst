@@ -397,16 +397,18 @@ Known weaknesses
   still moves cells, clock leaves and pads among them (13 leaves before detailed
   routing and one pad in the ECO in release-5), and only the final clock check sees
   the effect.
-* The ECO and the touch-up time the nets that their own edits create with no wire
-  (EST-0027, wire load models), and the touch-up's splits follow a fixed rule (a
+* Until 7b848a8 the ECO and the touch-up timed the nets that their own edits create
+  with no wire (EST-0027, wire load models); they now make a placement estimate
+  before they read the extracted parasitics, so that such nets are estimated, but the
+  estimate follows the pins' span and not the routed detour. The touch-up's splits
+  follow a fixed rule (a
   buf_16 halfway, a buf_8 at the far loads). In trial eco-6 a split that its repair
   judged at 0.34 ns extracted at 0.66 ns and cost 0.126 ns of setup; on eco-6b's
   ECO database the rule left one pin at the slew limit (runs/eco-6.rst). In
   release-9 the ECO's new buffer and the touch-up's clkbuf_1 after it failed
   sign-off at 3.85 ns. The touch-up now repeats its round, up to three times and
-  each in a session of its own, until its own extraction is clean; the ECO is
-  unchanged, and a miss left after the third round still reaches sign-off
-  (runs/release-9.rst).
+  each in a session of its own, until its own extraction is clean, and a miss left
+  after the third round still reaches sign-off (runs/release-9.rst).
 * The pause ECO's own fix rounds depend on the base: in release-5's first pass its
   fillers left the tie cells' padding empty and LVS found VDD in 10 pieces; only
   sign-off's LVS showed it.
@@ -421,10 +423,12 @@ Known weaknesses
   kept from use, placed a probe buffer that only sign-off's grid check found. The
   scan stage now sets the list, and the touch-up still replaces a probe buffer by
   the plain one of its drive and stops on any other such cell (runs/release-8.rst).
-* flow/gds.py moves the SRAMs onto their outline on the assumption that KLayout does
-  not find the SRAM's LEF, which holds only because the Makefile passes a relative
-  path; with an absolute path five SRAMs were moved off, and only sign-off's lvs
-  showed it (runs/size-3.rst).
+* Until 04a78d8, flow/gds.py moved the SRAMs onto their outline on the assumption
+  that KLayout does not find the SRAM's LEF (with an absolute path five SRAMs were
+  moved off, and only sign-off's lvs showed it, runs/size-3.rst), and none of its
+  checks could stop the stage, since KLayout's runner returns 0 on sys.exit with a
+  message. Both are fixed; the GDS stage has no test of its own in make ci, and its
+  failing case (a DEF with an unplaced SRAM) was run by hand once.
 * The SRAM output buffers of 3b01175 have been through one trial to the touch-up and
   a sign-off run, not through a release run or the pause revision
   (runs/size-3.rst).
