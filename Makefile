@@ -245,7 +245,7 @@ $(UNITS_DIR)/ldpc/ldpc_hold_tb: $(UNITS_DIR)/ldpc.sha1
 # OWN CHECKS
 # Port structure and a four-state reset simulation, both on the synthesized netlist.
 # CHECK_NETLIST names another netlist, for example a scratch copy.
-.PHONY: own-checks check-ports check-xsim
+.PHONY: own-checks check-ports check-xsim check-slew-report
 CHECK_NETLIST ?= $(BUILD_DIR)/synth.v
 CHECKS_DIR ?= $(BUILD_DIR)/checks
 # Outputs that are constant in the synthesized netlist: the scan outputs, which stay tied
@@ -259,7 +259,15 @@ XSIM_TB := tests/xsim/reset_xsim_tb.sv
 XSIM_MODELS := $(SC_DIR)/verilog/primitives.v $(SC_DIR)/verilog/sky130_fd_sc_hd.v
 XSIM_SRAM := $(CHECKS_DIR)/$(SRAM)_xsim.v
 
-own-checks: check-ports check-xsim
+own-checks: check-ports check-xsim check-slew-report
+
+# The touch-up's reader of slew reports, on a good, a bad and an empty report.
+check-slew-report:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "check-slew-report: $(CHECKS_DIR)/slew_report_test.log"
+	@env CHECKS_DIR=$(CHECKS_DIR) $(OPENROAD) tests/flow/slew_report_test.tcl > $(CHECKS_DIR)/slew_report_test.log 2>&1 \
+	  || { cat $(CHECKS_DIR)/slew_report_test.log; echo "check-slew-report: FAIL"; exit 1; }
+	@grep -q '^slew_report_test: PASS' $(CHECKS_DIR)/slew_report_test.log || { echo "check-slew-report: FAIL, no pass line"; exit 1; }
 
 check-ports: $(CHECK_NETLIST)
 	@mkdir -p $(CHECKS_DIR)

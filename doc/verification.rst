@@ -308,6 +308,11 @@ seen to fail once on a bad input, as stated.
 * ``make check-xsim`` (tests/xsim/reset_xsim_tb.sv, Icarus with the kit's cell
   models, every flop starting unknown): no control output is unknown for 600 cycles
   after both resets. It failed on a netlist with one BVALID reset removed.
+* ``make check-slew-report`` (tests/flow/slew_report_test.tcl, run by OpenROAD's
+  Tcl): the touch-up's reader of slew reports returns the pins of the max slew
+  section in order, leaves the capacitance section out, and stops on a violation
+  line that it cannot read. It failed on a copy of the reader that skips such a line,
+  as the touch-up's own parser did until then.
 * ``make check-scan`` (tests/scan/scan_shift_tb.sv, Icarus): a walking one and a
   pseudo-random pattern pass through each of the eight chains of the stitched
   netlist, with the clocks aligned and with clk_cfg 10 ns late. It failed on a
@@ -412,8 +417,9 @@ Known weaknesses
 * The pause ECO's own fix rounds depend on the base: in release-5's first pass its
   fillers left the tie cells' padding empty and LVS found VDD in 10 pieces; only
   sign-off's LVS showed it.
-* The touch-up's report parser skips slew lines that it cannot read without saying
-  so, so only sign-off's own check catches a net that it missed.
+* Until the reader of slew reports moved to flow/reroute.tcl with its test, the
+  touch-up's parser skipped slew lines that it could not read without saying so; a
+  release run before that commit relied on sign-off's own check to catch such a net.
 * The flow does not repeat itself exactly, even at a fixed thread count. A clean run
   of release-5's flow (release-6) oriented two repair buffers differently in the tree
   stage, and every later stage differed; its touch-up left six pins of one net over

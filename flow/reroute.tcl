@@ -1,3 +1,25 @@
+# SLEW VIOLATIONS
+# Returns the pins of the max slew section of a report that electrical_violations
+# (common.tcl) wrote. A violation line that does not read as pin, limit, slew and slack
+# stops the caller, since skipping it would leave its net unrepaired without a word.
+# tests/flow/slew_report_test.tcl runs it on a good and a bad report.
+proc slew_violation_pins {file} {
+  set pins {}
+  set channel [open $file]
+  set section ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^max (slew|capacitance)} $line -> section]} continue
+    if {$section ne "slew" || ![regexp {VIOLATED} $line]} continue
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} [string trimright $line] -> name]} {
+      close $channel
+      error "unread violation line in $file: $line"
+    }
+    lappend pins $name
+  }
+  close $channel
+  return $pins
+}
+
 # DETAILED ROUTE ON A ROUTED BLOCK
 # The router keeps the wires of unchanged nets, but routes such a net again where a
 # violation reaches it, and can then stop on one of its pins with no access point

@@ -77,8 +77,8 @@ puts "touch: $kept cells kept from use replaced"
 repair_design
 
 # What repair_design leaves. It splits a net by its Steiner estimate, which sees the
-# pins' span and not the detour, and the nets that this stage's own edits create have no
-# estimate at all (EST-0027: wire load models), so a long net stays over the limit. Such
+# pins' span and not the detour (and until 7b848a8 the nets that this stage's own edits
+# create had no estimate at all, EST-0027), so a long net stays over the limit. Such
 # a net (loads 200 um or more from the driver) gets a buf_16 halfway from its driver to
 # its far loads (those beyond half the farthest load's distance), and a driver that is a
 # buffer goes to buf_16. Far loads that are more than one pin (a register and the
@@ -92,11 +92,7 @@ repair_design
 # inputs over 0.3 ns, and at least its slowest, gets a buffer of its own beside it.
 set limit_file [electrical_violations touch after_repair_design_$round]
 set split [dict create]
-set channel [open $limit_file]
-set section ""
-while {[gets $channel line] >= 0} {
-  if {[regexp {^max (slew|capacitance)} $line -> section]} continue
-  if {$section ne "slew" || ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+foreach name [slew_violation_pins $limit_file] {
   set pin [sta::find_pin $name]
   if {$pin eq "NULL" || $pin eq ""} { set pin [get_pins -quiet $name] }
   if {$pin eq ""} { puts "touch: pin $name not found; its net is left"; continue }
@@ -105,7 +101,6 @@ while {[gets $channel line] >= 0} {
   # skipped u_cil.u_bank0.dout0[5] when it looked the net up by name).
   dict set split [get_full_name $net] [sta::sta_to_db_net $net]
 }
-close $channel
 set count 0
 dict for {name net} $split {
   if {[$net getSigType] ni {SIGNAL}} {
@@ -224,9 +219,10 @@ close $channel
 elapsed "touch extraction"
 
 # NEXT ROUND
-# A round's repair times the nets that it creates with no wire (EST-0027), so a buffer
-# that it adds can be too small for the route it gets: release-9's single round put a
-# clkbuf_1 on 0.21 pF, at 3.85 ns. While the extraction shows a slew or capacitance
+# A round's repair times the nets that it creates with an estimate that sees no detour
+# (and until 7b848a8 with no wire at all, EST-0027), so a buffer that it adds can be too
+# small for the route it gets: release-9's single round put a clkbuf_1 on 0.21 pF, at
+# 3.85 ns. While the extraction shows a slew or capacitance
 # miss, another round runs on this database, up to three in all, each in a session of
 # its own, since the extraction here has dropped the wires' patches.
 if {$violations > 0 && $round < 3} {
