@@ -732,12 +732,14 @@ and release-8.
        too, and release-9's touch-up found nothing to replace.
      - touch-up log, sign-off grid (release-8, release-9)
 
-Release 1.3 attempt
--------------------
+Release 1.3
+-----------
 
 release-9 was to be the single clean run of release 1.2's flow with the scan stage
 fixed. It failed sign-off, and its second pass stopped in the touch-up. The rows below
 come from runs/release-9.rst and runs/size-3.rst; D31 was found while D30 was fixed.
+release-11, one make signoff of 0dd5fb6 from a clean checkout in two passes, carried
+every fix below and is release 1.3 (runs/release-11.rst).
 
 .. list-table::
    :header-rows: 1
@@ -762,7 +764,8 @@ come from runs/release-9.rst and runs/size-3.rst; D31 was found while D30 was fi
        before repair was unchanged and repair_design's new nets carried 0.22 to
        0.23 pF of estimated wire. The estimate sees the pins' span, not the routed
        detour.
-     - sign-off electrical and slack; touch-up log; ECO log (no EST-0027)
+     - sign-off electrical and slack; touch-up log; ECO log (no EST-0027 in
+       release-11's; release-10, of b952eac, logged it three times)
    * - D26
      - The touch-up looked up the nets to split by their STA names, which lack the
        escaped brackets of odb names, and skipped such nets without a message: two
@@ -794,9 +797,10 @@ come from runs/release-9.rst and runs/size-3.rst; D31 was found while D30 was fi
      - Repair spaced the repeaters on SRAM outputs by the SRAM view's 0.0276 pF:
        2,488 of release-8's 6,899 repair buffers, one every 95 um.
      - moderate
-     - A buf_4 at each used SRAM output before placement (3b01175). Not yet in a
-       release run; the size-3 trial ended at 42,342 cells against 43,853.
-     - size-3 trial; CI placement (560 buffers)
+     - A buf_4 at each used SRAM output before placement (3b01175). The size-3
+       trial ended at 42,342 cells against 43,853, and release-11 (release 1.3) at
+       42,347 against release-8's 43,766.
+     - size-3 trial; release-11; CI placement (560 buffers)
    * - D30
      - flow/gds.py moves each SRAM onto its outline on the assumption that KLayout
        does not find the SRAM's LEF, which holds only because the Makefile passes a

@@ -7,13 +7,14 @@ from two related clocks, ``clk_core`` at 12.152 ns and ``clk_cfg`` at twice that
 and every port is registered at a flip-flop inside. The chip places it as a hard
 macro from the views that ``make views`` writes.
 
-Figures below name their run. release-8 is the release run of release 1.2, one
-``make signoff`` from a clean checkout in two passes (runs/release-8.rst), which built
-both revisions and ran the project's own checks; its clock figures come from the
-project's clock check. signoff-18 is the base's sign-off in its second pass and
-views-7 the base's hand-off views. release-5 (release 1.1), with signoff-15 and
-views-5, and release-3 (53787e6, release 1.0), with signoff-10, signoff-pause-6,
-views-4 and views-pause-3, are named where a figure was not measured again.
+Figures below name their run. release-11 is the release run of release 1.3, one
+``make signoff`` from a clean checkout of 0dd5fb6 in two passes (runs/release-11.rst),
+which built both revisions and ran the project's own checks; its clock figures come
+from the project's clock check. signoff-27 is the base's sign-off in its second pass
+and views-9 the base's hand-off views. release-8 (release 1.2), with signoff-18 and
+views-7, release-5 (release 1.1), with signoff-15 and views-5, and release-3
+(53787e6, release 1.0), with signoff-10, signoff-pause-6, views-4 and views-pause-3,
+are named where a figure was not measured again.
 
 Views
 -----
@@ -123,18 +124,19 @@ the block's mean insertion delay.
      - ``clk_core`` mean arrival (ns)
      - ``clk_cfg`` mean arrival (ns)
    * - ss
-     - 3.047
-     - 3.083
+     - 2.967
+     - 2.999
    * - tt
-     - 1.726
-     - 1.717
+     - 1.678
+     - 1.667
    * - ff
-     - 1.143
-     - 1.131
+     - 1.117
+     - 1.103
 
-These are from views-7 (release-8's second pass), mean arrivals at the registers
-counted from an ideal edge at the pin, as the view script logs them. Release-5's
-views-5 gave 2.974 and 3.068 ns at ss, and release-3's views-4 2.753 and 2.740 ns.
+These are from views-9 (release-11's second pass), mean arrivals at the registers
+counted from an ideal edge at the pin, as the view script logs them. Release-8's
+views-7 gave 3.047 and 3.083 ns at ss, release-5's views-5 2.974 and 3.068 ns, and
+release-3's views-4 2.753 and 2.740 ns.
 
 The project's clock check measures insertion and skew over the sequential sinks (flop
 and latch clock pins, the SRAMs' ``clk0`` and ``clk1``), before derates and with the
@@ -142,7 +144,7 @@ SDC's driver at the pin. A clock gate's own pin is a node of the tree, and its e
 is timed by the gate's setup and hold checks. The limits are 3.5 ns of insertion and
 0.7 ns of skew, per clock and over both clocks, since the SDC times ``clk_cfg`` as
 ``clk_core`` divided by two with their edges aligned at the pins. The figures below
-are release-8's (make signoff from a clean checkout, runs/release-8.rst). Insertion
+are release-11's (make signoff from a clean checkout, runs/release-11.rst). Insertion
 and skew are met at every corner.
 
 .. list-table::
@@ -156,47 +158,48 @@ and skew are met at every corner.
      - Gate enables, worst setup and hold slack (ns)
    * - ``clk_core``
      - ss
-     - 2.866 to 3.382
-     - 0.517
-     - 2.571 to 3.096
-     - 0.568, 2.033
+     - 2.775 to 3.269
+     - 0.495
+     - 2.437 to 2.903
+     - 0.553, 2.132
    * - ``clk_core``
      - tt
-     - 1.622 to 1.887
-     - 0.265
-     - 1.471 to 1.739
-     - 6.237, 0.987
+     - 1.578 to 1.868
+     - 0.290
+     - 1.381 to 1.623
+     - 6.297, 1.066
    * - ``clk_core``
      - ff
-     - 1.075 to 1.239
-     - 0.164
-     - 0.976 to 1.138
-     - 8.431, 0.585
+     - 1.046 to 1.241
+     - 0.195
+     - 0.919 to 1.076
+     - 8.402, 0.642
    * - ``clk_cfg``
      - ss
-     - 2.989 to 3.394
-     - 0.405
-     - 2.628 to 3.044
-     - 15.671, 1.565
+     - 2.817 to 3.287
+     - 0.470
+     - 2.445 to 2.979
+     - 15.249, 1.761
    * - ``clk_cfg``
      - tt
-     - 1.670 to 1.883
-     - 0.213
-     - 1.486 to 1.707
-     - 19.856, 0.756
+     - 1.577 to 1.823
+     - 0.247
+     - 1.388 to 1.668
+     - 19.630, 0.860
    * - ``clk_cfg``
      - ff
-     - 1.096 to 1.239
-     - 0.143
-     - 0.981 to 1.134
-     - 21.410, 0.461
+     - 1.042 to 1.206
+     - 0.165
+     - 0.924 to 1.109
+     - 21.305, 0.533
 
-Over both clocks together the skew is 0.528 ns at ss, 0.265 ns at tt and 0.164 ns at
-ff, and the worst clock network slew at ss is 0.500 ns with no pin over the SDC's
-0.75 ns on clock paths. The earliest sequential sink at ss is ``u_bil.u_fb0``'s SRAM
-``clk0`` and the latest ``u_regs.g_context[27].u_context.enable``. Release-5 spread
-0.464 ns over the same sinks at ss and release-3 (release 1.0) 0.801 ns; release-4's
-ECO took its tree from 0.540 to 1.092 ns (runs/release-4.rst).
+Over both clocks together the skew is 0.512 ns at ss, 0.291 ns at tt and 0.200 ns at
+ff, and the worst clock network slew at ss is 0.487 ns with no pin over the SDC's
+0.75 ns on clock paths. The earliest sequential sink at ss is
+``u_bch.remainder[80]_reg`` and the latest ``u_regs.g_context[26].u_context.mux[0]_reg``.
+Release-8 spread 0.528 ns over the same sinks at ss, release-5 0.464 ns and release-3
+(release 1.0) 0.801 ns; release-4's ECO took its tree from 0.540 to 1.092 ns
+(runs/release-4.rst).
 
 Port timing
 -----------
@@ -209,22 +212,22 @@ after the pin.
 .. list-table::
    :header-rows: 1
 
-   * - Corner (views-7, release-8)
+   * - Corner (views-9, release-11)
      - Clock-to-output (ns)
      - Setup (ns)
      - Hold (ns)
    * - ss
-     - 4.086 to 6.302
-     - -2.380 to 0.693
-     - 0.914 to 2.465
+     - 4.033 to 6.921
+     - -2.225 to 0.482
+     - 0.867 to 2.308
    * - tt
-     - 2.232 to 3.460
-     - -1.365 to 0.113
-     - 0.443 to 1.405
+     - 2.194 to 3.786
+     - -1.296 to 0.018
+     - 0.489 to 1.327
    * - ff
-     - 1.468 to 2.267
-     - -0.923 to -0.058
-     - 0.260 to 0.945
+     - 1.449 to 2.496
+     - -0.892 to -0.069
+     - 0.300 to 0.908
 
 The AXI4-Lite ports are timed against ``clk_cfg`` and the rest against ``clk_core``,
 except that the scan chains that start or end on ``clk_cfg`` flops give ``scan_in[7]``,
@@ -314,10 +317,10 @@ straight onto each SRAM's met4 ring.
      - 58
      - 36.48
 
-signoff-18 (release-8) found 195.2 mW at tt on the workload, 29.6 mW of it in the
-clock, and a static IR drop of 0.088% (1.58 mV on VSS, 1.56 mV on VDD), with the
-supply fed at every met5 strap; release-5 (signoff-15) found 196.1 mW and release-3
-(signoff-10) 190.0 mW. The chip can reach the straps only at the two edges,
+signoff-27 (release-11) found 194.1 mW at tt on the workload, 29.9 mW of it in the
+clock and 125.7 mW in the SRAMs, and a static IR drop of 0.088% (1.58 mV on VSS,
+1.56 mV on VDD), with the supply fed at every met5 strap; release-8 (signoff-18)
+found 195.2 mW, release-5 (signoff-15) 196.1 mW and release-3 (signoff-10) 190.0 mW. The chip can reach the straps only at the two edges,
 so the drop there will be larger and this figure is a lower bound. The specification's limit is 2.5%
 per rail, and the chip's own drop adds to the block's.
 
@@ -331,7 +334,7 @@ therefore estimates:
 
 * every timing path through a macro, at every corner, among them the cell drain's
   read leg, now registered at each bank's pins
-* the SRAMs' share of the 195.2 mW at tt (signoff-18), and with it the IR drop
+* the SRAMs' share of the 194.1 mW at tt (signoff-27), and with it the IR drop
 * the load of the SRAM clock pins on the tree at ss and ff, and so the clock figures
   at those pins
 
@@ -341,17 +344,18 @@ a flip-flop. They depend on the SRAM view only through the clock tree.
 Open items
 ----------
 
-Both revisions of release-8 are signed off. The one item left open, the 64-QAM bank
+Both revisions of release-11 are signed off. The one item left open, the 64-QAM bank
 rate, stands in signoff/pending with its figure. These matter at the chip:
 
-* The port arc ranges above are views-7's. Against views-5 (release-5), the longest
-  clock-to-output at ss is 1.36 ns shorter (``scan_out[2]`` was 7.659 ns) and the
-  hold range 0.18 to 0.23 ns lower.
-* Port skew at the registers passes at every corner (0.237 ns core and 0.177 ns cfg at
-  ss, signoff-18), and so does clock-pin slew at tt (131.6 ps, 0 of 8,667 pins over
-  150 ps).
-* The pause revision's worst hold at ff is +0.030 ns (``fs_strobe[3]``,
-  signoff-pause-12), as in the base. Its pause input, behind five spare cells of
-  delay, held with +0.035 ns at ff in signoff-pause-6 and was not read apart again.
+* The port arc ranges above are views-9's. Against views-7 (release-8), the longest
+  clock-to-output at ss is 0.62 ns longer (6.921 against 6.302 ns); which port sets
+  it was not looked up. The hold range is 0.05 to 0.16 ns lower at ss.
+* Port skew at the registers passes at every corner (0.185 ns core and 0.267 ns cfg at
+  ss, signoff-27), and so does clock-pin slew at tt (147.4 ps, 0 of 8,667 pins over
+  150 ps; the nearest pin is 2.6 ps under, runs/release-11.rst).
+* The pause revision's worst hold at ff is +0.037 ns
+  (``u_bil.u_drain.port_position[23]_reg``, signoff-pause-17), as in the base. Its
+  pause input, behind five spare cells of delay, held with +0.035 ns at ff in
+  signoff-pause-6 and was not read apart again.
 * The models were read by OpenSTA and Yosys only, and the abstract has not been
   through a chip-level router.

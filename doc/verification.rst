@@ -435,9 +435,16 @@ Known weaknesses
   checks could stop the stage, since KLayout's runner returns 0 on sys.exit with a
   message. Both are fixed; the GDS stage has no test of its own in make ci, and its
   failing case (a DEF with an unplaced SRAM) was run by hand once.
-* The SRAM output buffers of 3b01175 have been through one trial to the touch-up and
-  a sign-off run, not through a release run or the pause revision
-  (runs/size-3.rst).
+* The SRAM output buffers of 3b01175 leave each SRAM output net from its buffer to
+  the logic unrepeated until repair reaches it, and those long nets took 761 more
+  antenna diodes in release-11 than in release-8. The routing stage's extraction
+  read up to 1.80 ns of slew at ss on seven nets, four of them SRAM output nets and
+  five with 8 to 11 diodes, which the ECO and touch-up then repaired
+  (runs/release-11.rst).
+* Two release runs side by side ran out of the machine's 48 GiB and the kernel
+  killed a sign-off process in each (release-10 and release-11's first pass). A
+  killed run gives no verdict, and make signoff failed on it, but nothing in the
+  flow guards the memory: release runs are run alone.
 * The flow's SDC leaves ``test_mode`` free, so the stages' slack summaries include
   paths from it that sign-off's functional mode holds at 0. In the touch-3 trial the
   flow read -0.694 ns on such a path into a cfg register while sign-off's slack

@@ -104,3 +104,15 @@ release-9b,2026-12-27,make signoff pass 2 of release-9 (a6a32b1) from the touch-
 signoff-23,2026-12-27,sign-off of the size-3 layout after a third touch-up (7664d3e: rounds extracted in a session of their own; four threads),0.325,,0.037,0,0,531734,SIGNOFF FAIL on record alone (figures compared with release-8's record: cell area; excepted endpoints 26 against 24; wire length); 28 passed incl. drc lvs routing electrical slack; 42346 placed cells; clock-pin slew 147.4 ps at tt; 194.1 mW
 touch-3,2026-12-27,second touch-up round in a session of its own on release-9 pass 1's first-round database (seven threads),,,0.042,0,0,,0 slew or capacitance misses after the round (4 before); the flow read -0.694 ns on a test_mode recovery path that sign-off's func mode holds; a third round ran and changed nothing
 signoff-24,2026-12-27,sign-off --only slack electrical routing lvs antenna clocks parasitics of the touch-3 layout (seven threads),0.315,,0.022,0,,,SIGNOFF PARTIAL: the 7 checks run passed; drc grid ir and the rest not run
+release-10,2026-12-27,make signoff --record THREADS=7 from a clean checkout of b952eac with own checks and sign-off and views of both revisions (beside release-11),0.325,,0.037,0,0,531734,14:08 to 16:27; base SIGNOFF PASS (signoff-25) with every base own check passing; the pause revision's sign-off was killed by the out-of-memory killer (two release runs side by side) so make signoff failed; 42346 placed cells; 2829 diodes; placement tree and route identical to release-11's
+signoff-25,2026-12-27,sign-off --record inside make signoff (release-10 layout; b952eac),0.325,,0.037,0,0,531734,SIGNOFF PASS: 29 passed; clock-pin slew 147.4 ps at tt; 194.1 mW
+signoff-pause-15,2026-12-27,sign-off --record inside make signoff (release-10 pause layout; b952eac),,,,,,,no verdict: killed by the out-of-memory killer after its macros check; the 18 checks that finished had passed; drc lvs gatesim and the rest did not finish
+release-11,2026-12-27,make signoff --record THREADS=7 from a clean checkout of 0dd5fb6 in two passes with own checks and sign-off and views of both revisions,0.318,,0.037,0,0,531801,pass 1 14:09 to 16:40 (GDS at 15:47; pause SIGNOFF PASS; the base's sign-off killed by the out-of-memory killer after lvs; stopped); pass 2 16:40 to 17:12 ran no flow stage and every check again with SIGNOFF PASS on both revisions and every own check passing; 42347 placed cells; 45.55% utilization; 1865 clock pads; 2830 diodes; own clock check 0.512 ns at ss and 3.287 ns insertion
+signoff-26,2026-12-27,sign-off --record inside make signoff pass 1 (release-11 layout; 0dd5fb6),,,,,,,no verdict: killed by the out-of-memory killer after lvs (release-10 ran beside it); the 27 checks that finished had passed; drc did not finish
+signoff-pause-16,2026-12-27,sign-off --record inside make signoff pass 1 (release-11 pause layout; 0dd5fb6),0.318,,0.037,0,0,531806,SIGNOFF PASS: 30 passed incl. frozen and goals (1 cell added; 0 moved)
+signoff-27,2026-12-27,sign-off --record inside make signoff pass 2 (release-11 layout; 0dd5fb6),0.318,,0.037,0,0,531801,SIGNOFF PASS: 29 passed; port skew 0.185 ns core and 0.267 ns cfg at ss; clock-pin slew 147.4 ps at tt; 194.1 mW; IR 0.088%
+signoff-pause-17,2026-12-27,sign-off --record inside make signoff pass 2 (release-11 pause layout; 0dd5fb6),0.318,,0.037,0,0,531806,SIGNOFF PASS: 30 passed incl. frozen and goals (1 cell added; 0 moved)
+views-9,2026-12-27,hand-off views (release-11 layout) written by make signoff pass 2,,,,,,,check-views passes; core mean arrival 2.967 ns and cfg 2.999 ns at ss
+views-pause-8,2026-12-27,hand-off views (release-11 pause layout) written by make signoff pass 2,,,,,,,check-views passes
+signoff-28,2026-12-27,sign-off --release (release-11 layout; 0dd5fb6 with pass 2's record),0.318,,0.037,0,0,531801,SIGNOFF PASS: 30 passed incl. record (16 of 16 figures)
+signoff-pause-18,2026-12-27,sign-off --release (release-11 pause layout; 0dd5fb6 with pass 2's record),0.318,,0.037,0,0,531806,SIGNOFF PASS: 31 passed incl. frozen goals and record (17 of 17 figures)
