@@ -348,8 +348,10 @@ Both revisions of release-11 are signed off. The one item left open, the 64-QAM 
 rate, stands in signoff/pending with its figure. These matter at the chip:
 
 * The port arc ranges above are views-9's. Against views-7 (release-8), the longest
-  clock-to-output at ss is 0.62 ns longer (6.921 against 6.302 ns); which port sets
-  it was not looked up. The hold range is 0.05 to 0.16 ns lower at ss.
+  clock-to-output at ss is 0.62 ns longer (6.921 against 6.302 ns); ``scan_out[4]``
+  sets it in both, and the longest functional output is ``w_bb_tready`` at 5.576 ns
+  (read from bicm_ss.lib with the view check's parser, at 10 fF).
+  The hold range is 0.05 to 0.16 ns lower at ss.
 * Port skew at the registers passes at every corner (0.185 ns core and 0.267 ns cfg at
   ss, signoff-27), and so does clock-pin slew at tt (147.4 ps, 0 of 8,667 pins over
   150 ps; the nearest pin is 2.6 ps under, runs/release-11.rst).
