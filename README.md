@@ -31,7 +31,8 @@ miss is the 64-QAM bank rate, in signoff/pending.
 Against release-8 (release 1.2, runs/release-8.rst), placement puts a buffer at each
 used SRAM output, so that repair no longer strings repeaters on the SRAMs' weak
 outputs (runs/size-3.rst); the touch-up repeats its round in a session of its own
-while its extraction shows a slew or capacitance miss; the ECO and the touch-up
+while its extraction shows a slew or capacitance miss, and stops on a slew report
+line that it cannot read; the ECO and the touch-up
 estimate the nets that they create, where they timed them with no wire; and the GDS
 stream places the SRAMs by their DEF corners and stops on a failed check. The block
 has 1,419 fewer cells, 761 more antenna diodes and 0.040 ns more setup slack at ss.
