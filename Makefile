@@ -243,7 +243,8 @@ $(UNITS_DIR)/ldpc/ldpc_hold_tb: $(UNITS_DIR)/ldpc.sha1
 	$(call unit_build,$(UNITS_LDPC_FILES))
 
 # OWN CHECKS
-# Port structure and a four-state reset simulation, both on the synthesized netlist.
+# Port structure and a four-state reset simulation, both on the synthesized netlist, and
+# the touch-up's reader of slew reports on fixed reports.
 # CHECK_NETLIST names another netlist, for example a scratch copy.
 .PHONY: own-checks check-ports check-xsim check-slew-report
 CHECK_NETLIST ?= $(BUILD_DIR)/synth.v

@@ -10,10 +10,16 @@ set failures 0
 proc expect {label ok} {
   if {$ok} { puts "ok   $label" } else { puts "FAIL $label"; incr ::failures }
 }
+# Writes TEXT as a report file named NAME in the checks folder and returns its path.
+proc report {name text} {
+  set path [file join $::dir $name]
+  set channel [open $path w]
+  puts $channel $text
+  close $channel
+  return $path
+}
 
-set good [file join $dir slew_report_good.txt]
-set channel [open $good w]
-puts $channel {max slew
+set good [report slew_report_good.txt {max slew
 
 Pin                                    Limit    Slew   Slack
 ------------------------------------------------------------
@@ -28,30 +34,23 @@ max capacitance
 Pin                                    Limit     Cap   Slack
 ------------------------------------------------------------
 wire18360/X                             0.08    0.32   -0.24 (VIOLATED)
-}
-close $channel
+}]
 set pins [slew_violation_pins $good]
 set expected {ANTENNA_609/DIODE wire18360/X u_bil.channel1[14]_reg/D u_cil.u_bank0.u_macro/wmask0[3]
   u_sched.g_pipe[12].u_pipe.u_frame_gate.u_gate_clone_1/GCLK}
 expect "good report: five slew pins in order" [expr {[join $pins " "] eq [join $expected " "]}]
 
-set bad [file join $dir slew_report_bad.txt]
-set channel [open $bad w]
-puts $channel {max slew
+set bad [report slew_report_bad.txt {max slew
 
 Pin                                    Limit    Slew   Slack
 ------------------------------------------------------------
 ANTENNA_609/DIODE                       1.50    5.93   -4.43 (VIOLATED)
 wire18360/X                             1.50   -4.42 (VIOLATED)
-}
-close $channel
+}]
 set stopped [catch {slew_violation_pins $bad} message]
 expect "bad report stops: $message" [expr {$stopped && [string match "unread violation line*wire18360/X*" $message]}]
 
-set empty [file join $dir slew_report_empty.txt]
-set channel [open $empty w]
-puts $channel "max slew\n\nmax capacitance\n"
-close $channel
+set empty [report slew_report_empty.txt "max slew\n\nmax capacitance\n"]
 expect "report without violations: no pins" [expr {[slew_violation_pins $empty] eq {}}]
 
 if {$failures} {
