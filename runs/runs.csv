@@ -116,3 +116,5 @@ views-9,2026-12-27,hand-off views (release-11 layout) written by make signoff pa
 views-pause-8,2026-12-27,hand-off views (release-11 pause layout) written by make signoff pass 2,,,,,,,check-views passes
 signoff-28,2026-12-27,sign-off --release (release-11 layout; 0dd5fb6 with pass 2's record),0.318,,0.037,0,0,531801,SIGNOFF PASS: 30 passed incl. record (16 of 16 figures)
 signoff-pause-18,2026-12-27,sign-off --release (release-11 pause layout; 0dd5fb6 with pass 2's record),0.318,,0.037,0,0,531806,SIGNOFF PASS: 31 passed incl. frozen goals and record (17 of 17 figures)
+est-1,2026-12-27,placement estimate then read_spef on release-9's routing database (scratch; four threads),-0.287,,0.045,,,,the SPEF replaces the estimate (timing as release-9's ECO read it); repair_design made release-9's changes without EST-0027 and its new nets carried 0.22 and 0.23 pF; decided 7b848a8
+gds-1,2026-12-27,flow/gds.py of 04a78d8 and of 7b848a8 on release-9's final DEF (scratch),,,,,,,relative and absolute SRAM LEF paths give a layout identical to release-9's GDS (LayoutDiff); an unplaced-SRAM DEF now ends with status 1 and before ended with 0 and no GDS; decided 04a78d8
