@@ -41,6 +41,12 @@ set clock_routing_layers met3-met4
 set gr_adjustment {met1 0.1 met2 0.1 met3 0.1 met4 0.1}   ;# capacity held back from global routing
 set route_threads 8                ;# detailed routing, fixed so that reruns route alike
 
+# HOLD REPAIR
+# The one cell that hold repair may use besides the buffers. It stays on the kept-from-use
+# list for every other repair. On size-6a's tree, hold repair mended 70 endpoints with 70
+# of these where it took 158 clkbuf_2 (hold-1).
+set hold_cell sky130_fd_sc_hd__dlygate4sd3_1
+
 # SCAN
 set scan_chains 8
 

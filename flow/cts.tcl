@@ -662,7 +662,7 @@ report_tns -max
 repair_design
 repair_timing -setup
 elapsed "setup repair"
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 elapsed "hold repair"
 
 # FINAL PLACEMENT

@@ -45,7 +45,7 @@ set before [snapshot]
 
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 timing_summary eco repaired
 electrical_violations eco repaired
 # Only new and resized cells move in legalisation (common.tcl); the nets on them are

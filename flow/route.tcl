@@ -53,7 +53,7 @@ set max_wire_length 800
 set hold_margin 0.05
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_repair.rpt -verbose
 estimate_parasitics -global_routing

@@ -52,17 +52,17 @@ foreach inst [$block getInsts] {
 }
 puts "touch: $upsized clock gates to sdlclkp_4"
 
-# Cells kept from use. A repair that runs without the list can still place one: the scan
-# stage's did (load_slew17561, a probec_p_8 with its own met3 to met5 shapes, which cut
-# release-8's supply nets). A probe buffer goes to the plain buffer of its drive, which
-# has the same footprint and pin names, and its nets are routed again like those of any
-# resized cell; any other such cell stops the stage.
+# Cells kept from use, other than hold repair's delay cell. A repair that runs without
+# the list can still place one: the scan stage's did (load_slew17561, a probec_p_8 with
+# its own met3 to met5 shapes, which cut release-8's supply nets). A probe buffer goes to
+# the plain buffer of its drive, which has the same footprint and pin names, and its nets
+# are routed again like those of any resized cell; any other such cell stops the stage.
 set kept 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set matched 0
   foreach pattern $::env(DONT_USE_CELLS) { if {[string match $pattern $master]} { set matched 1 } }
-  if {!$matched} continue
+  if {!$matched || $master eq $hold_cell} continue
   if {![regexp {^sky130_fd_sc_hd__probec?_p_([0-9]+)$} $master -> drive]} {
     error "touch: [$inst getName] is $master, which is kept from use and has no replacement here"
   }
@@ -194,7 +194,7 @@ puts "touch: $count nets split or buffered"
 set hold_margin 0.03
 if {$round == 1} {
   repair_timing -setup -skip_pin_swap
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin
 }
 
 # Only new and resized cells move in legalisation (common.tcl); the nets on them are
