@@ -197,6 +197,13 @@ proc unroute_changed {before label} {
   return $touched
 }
 
+# Hold repair, the only repair that may use the settings' delay cell.
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cell
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_cell
+}
+
 # ANTENNA DIODES
 # repair_antennas puts each diode on the nearest sites beside its gate that no fixed,
 # firm or locked cell covers, and then legalises the other cells around the diodes. It
@@ -208,13 +215,6 @@ proc unroute_changed {before label} {
 # stayed over the ratio, at the same ratios, after each round. Each cell that the
 # legalisation moves is named in the log, and the nets on it lose their wires, so that
 # the router connects them again.
-# Hold repair, the only repair that may use the settings' delay cell.
-proc repair_hold {margin} {
-  unset_dont_use $::hold_cell
-  repair_timing -hold -hold_margin $margin
-  set_dont_use $::hold_cell
-}
-
 proc repair_antennas_padded {args} {
   set block [ord::get_db_block]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
