@@ -35,8 +35,8 @@ Three sessions differed only in the cells taken off the kept-from-use list.
      - +0.05 ns
      - -0.02 ns, -0.02 ns
 
-The 70 cells sit on the 70 endpoints that the tree stage's log names as hold misses, one
-each. In area they take 613 um2 against 790 um2 for the 158 clkbuf_2.
+Each session found 70 endpoints under the margin (RSZ-0046), as the tree stage had. In
+area they take 613 um2 against 790 um2 for the 158 clkbuf_2.
 
 The flow's ``repair_hold`` (flow/common.tcl) takes dlygate4sd3_1 off the list for the
 hold repair alone and puts it back after. A second session on the same database, without
