@@ -133,3 +133,7 @@ rep-1,2026-12-28,tree (make cts THREADS=7 of b396cfd in a second clone),,,,,,,ce
 release-12,2026-12-28,make signoff --record of b396cfd from a clean clone (seven threads); stopped in detailed routing,-1.18,-58.51,0.03,0,36924,,stopped at the third detailed-routing iteration: size-5g with the same flow held 3858 violations at the eighth; tree identical to rep-1 and size-5j
 size-6b,2026-12-28,detailed routing (scratch; four threads): b396cfd's flow at place_density 0.375,-0.26,-3.51,0.03,0,,,37350 cells after the tree (426 pads); 1002 diodes at global route; detailed routing 46499 32073 30196 8177 2776 1719 1178 in its first seven iterations; stopped
 size-6a,2026-12-28,make finish and make check-clocks (scratch; four threads) of b396cfd's flow at place_density 0.30; sign-off --only parasitics slack clocks electrical size power,0.266,,0.021,0,0,,40546 placed cells; 1297 diodes; 388 pads; skew 0.463 ns and insertion 3.242 ns at ss; clock-pin slew 115.6 ps at tt; 190.13 mW; other sign-off checks not run
+hold-1,2026-12-28,tree (scratch; two threads) on size-6a's tree database with its hold buffers removed: hold repair with dlygate4sd3_1 allowed,-0.02,,0.05,,,,70 dlygate4sd3_1 for 70 endpoints against 158 clkbuf_2
+size-7p,2026-12-28,synthesis (scratch): ABC mapping without buffering and with area recovery,,,,,,352569,30311 cells (87 buffers); 29195 to 29489 non-buffer non-inverter cells against 29195; no count gain
+size-7a,2026-12-28,placement (scratch; four threads): keep_resize_below_overflow 0.5,-0.72,-14.02,0.05,,,3393475,36027 placed cells against 35724 for release-13's placement at +0.05 ns; dropped
+size-7b,2026-12-28,global route (scratch; four threads): the 800 um cut only on nets over the antenna ratio,-0.38,,0.04,,,,38826 cells before diodes against 39155 (release-13); 979 diodes against 965; detailed routing not run
