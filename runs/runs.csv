@@ -136,4 +136,4 @@ size-6a,2026-12-28,make finish and make check-clocks (scratch; four threads) of 
 hold-1,2026-12-28,tree (scratch; two threads) on size-6a's tree database with its hold buffers removed: hold repair with dlygate4sd3_1 allowed,-0.02,,0.05,,,,70 dlygate4sd3_1 for 70 endpoints against 158 clkbuf_2
 size-7p,2026-12-28,synthesis (scratch): ABC mapping without buffering and with area recovery,,,,,,352569,30311 cells (87 buffers); 29195 to 29489 non-buffer non-inverter cells against 29195; no count gain
 size-7a,2026-12-28,placement (scratch; four threads): keep_resize_below_overflow 0.5,-0.72,-14.02,0.05,,,3393475,36027 placed cells against 35724 for release-13's placement at +0.05 ns; dropped
-size-7b,2026-12-28,global route (scratch; four threads): the 800 um cut only on nets over the antenna ratio,-0.38,,0.04,,,,38826 cells before diodes against 39155 (release-13); 979 diodes against 965; detailed routing not run
+size-7b,2026-12-28,global route (scratch; four threads): the 800 um cut only on nets over the antenna ratio,-0.38,-10.94,0.04,0,,,38826 cells before diodes against 39155 (release-13); 979 diodes against 965; detailed routing not run
