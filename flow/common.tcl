@@ -197,6 +197,19 @@ proc unroute_changed {before label} {
   return $touched
 }
 
+# Setup repair on the routed database, with test_mode and scan_en held low as in sign-off's
+# functional mode. The flow leaves them free so that hold repair sees the shift paths,
+# but their setup at the core clock is timed by no sign-off mode: shift runs at 25 MHz.
+# In release-13 the routing stage's extraction left 163 endpoints under zero, every one
+# from test_mode, and the ECO's repair of them stopped on a global-route error (GRT-0703).
+proc repair_setup_functional {stage args} {
+  set controls [get_ports {test_mode scan_en}]
+  set_case_analysis 0 $controls
+  repair_timing -setup {*}$args
+  timing_summary $stage functional
+  unset_case_analysis $controls
+}
+
 # Hold repair, the only repair that may use the settings' delay cell.
 proc repair_hold {margin} {
   unset_dont_use $::hold_cell

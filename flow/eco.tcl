@@ -44,7 +44,7 @@ global_route -start_incremental
 set before [snapshot]
 
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_setup_functional eco -skip_pin_swap
 repair_hold $hold_margin
 timing_summary eco repaired
 electrical_violations eco repaired

@@ -193,7 +193,7 @@ puts "touch: $count nets split or buffered"
 # in a new one). Later rounds mend what extraction shows with the repairs above.
 set hold_margin 0.03
 if {$round == 1} {
-  repair_timing -setup -skip_pin_swap
+  repair_setup_functional touch -skip_pin_swap
   repair_hold $hold_margin
 }
 
