@@ -921,3 +921,36 @@ follow the macros by query.
      - minor
      - Not yet run on the new base, since release-12 stopped before its ECO.
      - open until a pause sign-off on the new base
+
+The release runs of release 1.4 found two more faults in the flow, which follow in the
+same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D42
+     - Hold repair could use no delay cell, since the kept-from-use list held them
+       all, so it chained clkbuf_2: size-6a ended with 198 hold buffers against
+       release-11's 143.
+     - minor
+     - Hold repair alone may use dlygate4sd3_1 (3d94d1c). On size-6a's tree it
+       mended the same 70 endpoints with 70 cells against 158, with setup
+       unchanged; release-13's tree took 71.
+     - hold-1, release-13
+   * - D43
+     - The flow times setup with ``test_mode`` and ``scan_en`` free at the core
+       clock, which no sign-off mode does. release-13's routed extraction had 163
+       endpoints under zero, all from ``test_mode``, and the ECO's repair of them
+       stopped on a global-route error (GRT-0703).
+     - serious
+     - The ECO and the touch-up repair setup with both held low, as sign-off's
+       functional mode times it, and hold with both free (8b82b24). On
+       release-13's routed database that ECO read +0.164 ns of functional setup,
+       made no setup move and went on.
+     - release-13, eco-7

@@ -592,6 +592,15 @@ uncertainty, must be within 5% of the period (0.61 ns) before routing starts. Lo
 paths are fixed in the RTL by pipelining inside a unit, with every port kept
 cycle-exact, which the bench's port trace of the workload guards.
 
+Hold is repaired with a margin of 0.05 ns at the tree and routing stages and 0.03 ns
+on the routed database. Hold repair alone may use a delay cell, dlygate4sd3_1; every
+other repair is kept from delay cells. On size-6a's tree it mended the 70 endpoints
+under the margin with 70 delay cells, where chains of clkbuf_2 took 158
+(runs/hold-1.rst). The flow leaves ``test_mode`` and ``scan_en`` free, so that hold
+repair sees the shift paths. On the routed database, setup repair holds them low as
+sign-off's functional mode does, since their paths at the core clock are timed by no
+sign-off mode: shift runs at 25 MHz (runs/release-13.rst).
+
 The slow corner of signoff-3 failed setup on 44 endpoints. The worst 0.735 ns and 23
 of the endpoints run from ``u_bank3`` read data through the drain's six-way select
 into its channel register. The other 21, up to 0.187 ns, are in the scheduler

@@ -54,3 +54,23 @@ The ECO's setup repair took them on, and the incremental global router stopped o
 first move. The flow now repairs setup on the routed database with the test controls
 held low, as sign-off's functional mode times it (8b82b24), and keeps them free for
 hold repair. release-14 is the clean run of that commit.
+
+eco-7: the fixed ECO on release-13's routed database
+----------------------------------------------------
+
+eco-7 copied release-13's build folder and ran the ECO and touch-up stages of 8b82b24
+on it in a scratch checkout, at four threads (detailed routing at its fixed eight),
+while release-14 ran its first stages. Since the stages before the ECO are unchanged,
+release-14's routed database is release-13's, and eco-7 is the ECO that release-14 will
+run.
+
+* ECO: functional setup +0.164 ns at ss before repair, so setup repair made no move;
+  hold repair inserted one delay cell; 4 new or resized cells and 11 nets routed again
+  (detailed routing 1,935 s); antenna rounds found 129, 9 and 0 nets. After it: setup
+  -0.258 ns with the test controls free, hold +0.283 ns at ss and +0.036 ns at ff, and
+  no slew or capacitance miss.
+* Touch-up, round 1: the kept-cell check passed with the delay cells in place (0
+  replaced), functional setup +0.130 ns, no net split or routed again, and no slew or
+  capacitance miss on its extraction, so no second round.
+
+eco-7's databases are scratch and were not signed off.

@@ -137,3 +137,5 @@ hold-1,2026-12-28,tree (scratch; two threads) on size-6a's tree database with it
 size-7p,2026-12-28,synthesis (scratch): ABC mapping without buffering and with area recovery,,,,,,352569,30311 cells (87 buffers); 29195 to 29489 non-buffer non-inverter cells against 29195; no count gain
 size-7a,2026-12-28,placement (scratch; four threads): keep_resize_below_overflow 0.5,-0.72,-14.02,0.05,,,3393475,36027 placed cells against 35724 for release-13's placement at +0.05 ns; dropped
 size-7b,2026-12-28,global route (scratch; four threads): the 800 um cut only on nets over the antenna ratio,-0.38,-10.94,0.04,0,,,38826 cells before diodes against 39155 (release-13); 979 diodes against 965; detailed routing not run
+release-13,2026-12-28,make signoff of df182fb from a clean clone; stopped by GRT-0703 in the ECO's setup repair,-0.243,,0.030,0,0,,40120 cells at the routing stage; 163 endpoints under zero all from test_mode
+eco-7,2026-12-28,ECO and touch-up of 8b82b24 on a copy of release-13's routed build (scratch; four threads),0.130,,0.036,,0,,functional setup (test controls held low); 1 hold cell; antenna rounds 129 9 0 nets; not signed off
