@@ -310,9 +310,53 @@ gives 31,507 cells, 8,336 of them flip-flops, and 353,379 um2 without the macros
      - 125
 
 Placement adds buffers and brings the count to 34,668 placed cells before the clock
-tree and hold repair, which add a few percent more. That is within about 4% of the
-planned 36,000, and one more pipe would add only about 1%, so ``NUM_PIPES`` stays at
-the planned 32.
+tree and hold repair (place-3). The plan of about 36,000 placed cells rested on that
+count, and one more pipe would add only about 1%, so ``NUM_PIPES`` stays at the planned
+32.
+
+The planned size is corrected to about 40,400 placed cells. The plan counted the
+placement's buffers but not what the tree, the routing repair and the antenna rules add
+on this outline, where ten macros spread the logic over 7.6 mm2 of core. Three attempts
+at the causes, each judged against the flow before it (runs/size-6.rst,
+runs/size-7.rst), took the count from release 1.3's 42,347 to 40,379 and found no way to
+37,800: the floorplan by data flow, the clock pads and the 800 um cut (size-6a), keeping
+only the settled placement's buffers (size-7a, 303 more cells) and cutting only the nets
+over the antenna ratio (size-7b, 315 fewer at global route). Area recovery in synthesis
+lowers no count. The account of release-14 (``make cell-account``) gives what the
+function and the layout need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Added by
+   * - Logic, inverters, clock gates, ties
+     - 21,683
+     - synthesis
+   * - Flip-flops and the lockup latch
+     - 8,659
+     - synthesis, scan
+   * - Buffers
+     - 5,979
+     - placement (4,508, most of them the timing-driven placement's rebuffering),
+       scan and tree (90), routing repair (1,344, most of them cuts of nets over 800
+       um), ECO (2); synthesis keeps 35
+   * - SRAM output, port and spare cells
+     - 560, 205, 67
+     - placement
+   * - Clock tree buffers, pads, gate clones
+     - 1,026, 388, 494
+     - tree
+   * - Hold delay cells and buffers
+     - 87
+     - tree (71), routing (15), ECO (1)
+   * - Antenna diodes
+     - 1,231
+     - routing (965), ECO (266)
+   * - Total
+     - 40,379
+     -
 
 Memories
 --------
@@ -415,7 +459,8 @@ The planned area is about 0.40 mm2 of standard cells (36,000 at about 11 um2),
 2.85 mm2 of macros (10 x 284,541 um2). At 44% utilization, counting cells, taps
 and macros over the core as the flow does, the core is about 7.5 mm2: 2,410 um wide
 and 3,130 um tall at 1.3 to 1. The outline is fixed at RTL freeze from the
-synthesized area.
+synthesized area, so the corrected planned size (see Size) does not move it: the count
+grew in small cells, and check-floorplan holds the utilization to 44 +- 2.5%.
 
 RTL freeze was declared on the RTL of commit 4195e16, the RTL of every layout run
 from place-2 to route-5, and moved to commit 44ca148, which registers the cell

@@ -449,6 +449,17 @@ Known weaknesses
   paths from it that sign-off's functional mode holds at 0. In the touch-3 trial the
   flow read -0.694 ns on such a path into a cfg register while sign-off's slack
   passed, and the timing repair's worst endpoint was the same (runs/release-9.rst).
+  In release-13 the ECO's repair of 163 such endpoints stopped on a global-route
+  error (GRT-0703, runs/release-13.rst). Since 8b82b24 the ECO and the touch-up
+  repair setup with ``test_mode`` and ``scan_en`` held low and print that functional
+  summary too; the tree and routing stages still repair setup with them free, and
+  the other summaries still include those paths.
+* Hold repair's delay cell (dlygate4sd3_1) was judged on one tree database
+  (runs/hold-1.rst); its delay at ss on the paths it serves is timed by sign-off,
+  but no trial compared the delay cells' setup cost with the buffer chains' on a
+  routed layout.
+* The cut of only the nets over the antenna ratio (size-7b) saved 315 cells at global
+  route but was not routed in detail, so it is not in the flow (runs/size-7.rst).
 * The detailed routes after an edit run once in a session of their own before they
   run in the stage's session, so that a net with a pin the router cannot reach
   (DRT-1231) can be routed again; the antenna rounds' detailed routes in the common
