@@ -900,8 +900,10 @@ follow the macros by query.
        and to -0.39 ns at 0.30. On size-6a's extraction the ECO found one slew
        miss and one hold endpoint, and sign-off's slack passed with hold +0.021 ns
        at ff, but with 198 hold buffers against 143. check-floorplan passed on
-       size-6a's final database at 45.7% (release-11: 45.55%).
-     - size-5g, size-6a (sign-off slack, check-floorplan)
+       size-6a's final database at 45.7% (release-11: 45.55%). release-14, with
+       hold repair's delay cell (D42), signed off with hold +0.036 ns at ff and 87
+       hold cells, and check-floorplan passed at 45.7%.
+     - size-5g, size-6a, release-14 (sign-off slack, check-floorplan)
    * - D39
      - The floorplan check held the parity and east channels but any positive width
        for the frame-buffer channels.
@@ -919,8 +921,10 @@ follow the macros by query.
    * - D41
      - The pause ECO's delay chain and repeater spacing were set on the old layout.
      - minor
-     - Not yet run on the new base, since release-12 stopped before its ECO.
-     - open until a pause sign-off on the new base
+     - release-14 ran the pause ECO on the new base unchanged: sign-off's goals
+       read 1 cell added and 0 moved, and bicm_pause passed sign-off (30 passed).
+       The chain and spacing were not tuned to the new layout.
+     - release-14 (pause sign-off)
 
 The release runs of release 1.4 found two more faults in the flow, which follow in the
 same form.
