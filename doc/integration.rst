@@ -7,6 +7,11 @@ from two related clocks, ``clk_core`` at 12.152 ns and ``clk_cfg`` at twice that
 and every port is registered at a flip-flop inside. The chip places it as a hard
 macro from the views that ``make views`` writes.
 
+Release 1.4 is release-14, one ``make signoff`` from a clean checkout of 8b82b24 in one
+pass (runs/release-14.rst), which signed off both revisions. Its sign-off figures are
+given where stated below; the view tables and arc ranges are still views-9's from
+release-11 and were not read again from release-14's views.
+
 Figures below name their run. release-11 is the release run of release 1.3, one
 ``make signoff`` from a clean checkout of 0dd5fb6 in two passes (runs/release-11.rst),
 which built both revisions and ran the project's own checks; its clock figures come
@@ -317,6 +322,8 @@ straight onto each SRAM's met4 ring.
      - 58
      - 36.48
 
+release-14's base sign-off found 190.1 mW at tt on the workload, 25.3 mW of it in the
+clock and 125.7 mW in the SRAMs (an estimate), and the same static IR drop of 0.088%.
 signoff-27 (release-11) found 194.1 mW at tt on the workload, 29.9 mW of it in the
 clock and 125.7 mW in the SRAMs, and a static IR drop of 0.088% (1.58 mV on VSS,
 1.56 mV on VDD), with the supply fed at every met5 strap; release-8 (signoff-18)
@@ -344,7 +351,7 @@ a flip-flop. They depend on the SRAM view only through the clock tree.
 Open items
 ----------
 
-Both revisions of release-11 are signed off. The one item left open, the 64-QAM bank
+Both revisions of release-14 are signed off, as were those of release-11. The one item left open, the 64-QAM bank
 rate, stands in signoff/pending with its figure. These matter at the chip:
 
 * The port arc ranges above are views-9's. Against views-7 (release-8), the longest
@@ -352,9 +359,9 @@ rate, stands in signoff/pending with its figure. These matter at the chip:
   sets it in both, and the longest functional output is ``w_bb_tready`` at 5.576 ns
   (read from bicm_ss.lib with the view check's parser, at 10 fF).
   The hold range is 0.05 to 0.16 ns lower at ss.
-* Port skew at the registers passes at every corner (0.185 ns core and 0.267 ns cfg at
-  ss, signoff-27), and so does clock-pin slew at tt (147.4 ps, 0 of 8,667 pins over
-  150 ps; the nearest pin is 2.6 ps under, runs/release-11.rst).
+* Port skew at the registers passes at every corner (0.229 ns core and 0.202 ns cfg at
+  ss in release-14; 0.185 and 0.267 ns in signoff-27), and so does clock-pin slew at tt
+  (118.3 ps in release-14, 0 of 8,667 pins over 150 ps; 147.4 ps in release-11).
 * The pause revision's worst hold at ff is +0.037 ns
   (``u_bil.u_drain.port_position[23]_reg``, signoff-pause-17), as in the base. Its
   pause input, behind five spare cells of delay, held with +0.035 ns at ff in
