@@ -8,7 +8,8 @@ and every port is registered at a flip-flop inside. The chip places it as a hard
 macro from the views that ``make views`` writes.
 
 Release 1.4 is release-14, one ``make signoff`` from a clean checkout of 8b82b24 in one
-pass (runs/release-14.rst), which signed off both revisions. Its sign-off figures are
+pass (runs/release-14.rst), which signed off both revisions, and the release bars passed
+on both. Its sign-off figures are
 given where stated below; the view tables and arc ranges are still views-9's from
 release-11 and were not read again from release-14's views.
 

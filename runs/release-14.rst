@@ -13,7 +13,12 @@ counts and the same routed extraction), and its ECO and touch-up repeat eco-7's.
    SIGNOFF PASS bicm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS bicm_pause: 30 passed; not applicable: rebuilt, levels, faults, record
 
-``signoff run --release`` on both revisions was not run in this session.
+The release bars then ran in release-14's checkout, ``signoff run signoff/bicm.toml
+--release`` and the same for bicm_pause.toml, side by side at seven threads each with
+their own --out (14:37 to about 15:35, with CI from a fresh clone beside them)::
+
+   SIGNOFF PASS bicm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS bicm_pause: 31 passed; not applicable: rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
