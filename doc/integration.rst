@@ -8,10 +8,10 @@ and every port is registered at a flip-flop inside. The chip places it as a hard
 macro from the views that ``make views`` writes.
 
 Release 1.4 is release-14, one ``make signoff`` from a clean checkout of 8b82b24 in one
-pass (runs/release-14.rst), which signed off both revisions, and the release bars passed
-on both. Its sign-off figures are
-given where stated below; the view tables and arc ranges are still views-9's from
-release-11 and were not read again from release-14's views.
+pass (runs/release-14.rst), which signed off both revisions, and the release bars
+passed on both. Its sign-off figures are given where stated below; the view tables and
+arc ranges are still views-9's from release-11 and were not read again from
+release-14's views.
 
 Figures below name their run. release-11 is the release run of release 1.3, one
 ``make signoff`` from a clean checkout of 0dd5fb6 in two passes (runs/release-11.rst),
@@ -352,8 +352,9 @@ a flip-flop. They depend on the SRAM view only through the clock tree.
 Open items
 ----------
 
-Both revisions of release-14 are signed off, as were those of release-11. The one item left open, the 64-QAM bank
-rate, stands in signoff/pending with its figure. These matter at the chip:
+Both revisions of release-14 are signed off, as were those of release-11. Two items
+stand in signoff/pending with their figures: the 64-QAM bank rate, and the placed-cell
+count over the first planned size. These matter at the chip:
 
 * The port arc ranges above are views-9's. Against views-7 (release-8), the longest
   clock-to-output at ss is 0.62 ns longer (6.921 against 6.302 ns); ``scan_out[4]``

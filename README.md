@@ -5,9 +5,9 @@ bicm is the DVB-T2 BICM encoder of a four-multiplex exciter: BCH and LDPC coding
 words for QPSK to 256-QAM and cell interleaving into six output banks, for every pipe
 of the four multiplexes, with an earliest-deadline scheduler in front. It is one flat
 sky130hd block at 82.29 MHz with ten 512x32 SRAMs and 40,379 placed cells (release-14),
-over the first plan of about 36,000, which the specification corrects to about 40,400. It comes in two revisions: the base, which ignores the
-refresh pause, and ``bicm_pause``, a functional ECO on the base's routed database that
-holds the cell writer and the parity accumulator while ``e_pause`` is high.
+over the first plan of about 36,000, which the specification corrects to about 40,400.
+It comes in two revisions: the base, which ignores the refresh pause, and
+``bicm_pause``, a functional ECO on the base's routed database that holds the cell writer and the parity accumulator while ``e_pause`` is high.
 
 ![Final layout, run release-14](runs/release-14-layout.png)
 
@@ -20,9 +20,9 @@ earlier runs'.*
 SIGNOFF_ARGS=--record THREADS=7` from a clean checkout of 8b82b24, run alone in one pass
 (runs/release-14.rst), gave SIGNOFF PASS for bicm (29 passed) and bicm_pause (30
 passed), with every own check passing and make exiting 0, and `signoff run --release`
-passed on both (30 and 31 passed). Against release 1.3 it has 40,379 placed cells (42,347), setup +0.130 ns
-(+0.318), hold +0.036 ns at ff with 87 hold cells (143), 0.428 ns of skew and 3.196 ns
-of insertion at ss (0.512, 3.287), 118.3 ps of clock-pin slew at tt (147.4) and
+passed on both (30 and 31 passed). Against release 1.3 it has 40,379 placed cells
+(42,347), setup +0.130 ns (+0.318), hold +0.036 ns at ff with 87 hold cells (143),
+0.428 ns of skew and 3.196 ns of insertion at ss (0.512, 3.287), 118.3 ps of clock-pin slew at tt (147.4) and
 190.13 mW (194.05). The frame buffers stand beside the parity pair, clock pads go at
 the highest early driver, the routing repair cuts nets at 800 um, and hold repair uses
 a delay cell (runs/size-4.rst to runs/size-7.rst, runs/hold-1.rst). Three attempts at
@@ -81,21 +81,21 @@ own, so that a pin the router cannot reach (DRT-1231) gets its net routed again.
 A clean run of release-5's flow (release-6) did not repeat it and failed sign-off on
 six pins over the old 0.75 ns limit (runs/release-6.rst).
 
-| Target (specification) | Release 1.3 base: release-11 (0dd5fb6), signoff-27 | Release 1.3 pause revision: release-11 (0dd5fb6), signoff-pause-17 | Release 1.2 base: release-8 (0df58e9 to the ECO, 23e30fd from the touch-up), signoff-18 |
+| Target (specification) | Release 1.4 base: release-14 (8b82b24) | Release 1.4 pause revision: release-14 (8b82b24) | Release 1.3 base: release-11 (0dd5fb6), signoff-27 |
 |---|---|---|---|
-| 82.29 MHz (12.152 ns), setup at ss 1.60 V 100 C | +0.318 ns | +0.318 ns | +0.278 ns |
-| Hold at every corner, 50 ps uncertainty | +0.334 ns ss, +0.113 ns tt, +0.037 ns ff | +0.333 ns ss, +0.113 ns tt, +0.037 ns ff | +0.218 ns ss, +0.088 ns tt, +0.030 ns ff |
-| One FEC frame per 4,000 cycles at 64- and 256-QAM | 3,064 cycles (bench workload) | 3,064 cycles with pause low; 3,992 with the bench's pause pattern | 3,064 cycles |
-| About 36,000 placed cells, 32 pipes (16 to 40 accepted) | over: 42,347 placed cells, with 8,658 flops, 1,865 clock pads, 560 SRAM output buffers and 2,830 antenna diodes (runs/size-1.rst to runs/size-3.rst), 32 pipes | 42,349 placed cells; sign-off counts 1 cell added | over: 43,766 |
-| Outline 1.3 to 1 from 44% starting utilization | core 2,415.46 x 3,138.88 um fixed; 45.55% against 44 +- 2.5 (check-floorplan: 45.5%) | unchanged outline; 45.55% (frozen) | 45.79% |
-| Full scan in eight chains | 8 chains, 8,666 flops, 1 lockup latch; shift simulation passes | 8 chains, 8,666 flops; passes | 8 chains, 8,666 flops; passes |
-| Insertion 3.5 ns, skew 0.7 ns over the sequential sinks of both clocks (own clock check) | insertion 3.287 ns, skew 0.512 ns at ss; 0.291 ns tt, 0.200 ns ff (make check-clocks in release-11) | the base's tree (frozen): passes at ss, tt and ff | insertion 3.394 ns, skew 0.528 ns at ss |
-| Clock-pin slew 150 ps at tt; port registers within 0.5 ns (core) and 0.73 ns (cfg) of the mean | 147.4 ps, 0 of 8,667 pins over (2.6 ps under at one gate clone's register); port skew 0.185 ns core, 0.267 ns cfg at ss | 147.4 ps; 0.185 ns, 0.267 ns | 131.6 ps; 0.237 ns, 0.177 ns |
-| Slew (SDC: 1.5 ns on data pins, 0.75 ns on clock pins; SRAM inputs 0.75 ns in the flow) and capacitance | 0 pins over at every corner (worst 0.724 ns at ss, an SRAM write-mask pin); capacitance and fanout pass | as the base | 0 pins over (worst 0.743 ns) |
-| Static IR drop 2.5% per rail | 0.088% (1.58 mV), fed over every met5 strap, so a lower bound; 194.1 mW at tt on the workload, SRAMs from their typical view (an estimate) | 0.088%; 194.1 mW (an estimate) | 0.088%; 195.2 mW |
-| Routing on met1 to met4, DRC and LVS | routing, DRC, LVS and antennas pass | pass | pass |
-| Equivalence with the RTL (sign-off rtl) | passes: 8,698 registers, 590 macro inputs, 99 outputs | passes: 8,699 registers, 590 macro inputs, 99 outputs | passes |
-| ECO: at most 150 cells added, 400 moved | | 1 added, 0 moved (sign-off goals) | 1 added, 0 moved (pause revision) |
+| 82.29 MHz (12.152 ns), setup at ss 1.60 V 100 C | +0.130 ns | +0.130 ns | +0.318 ns |
+| Hold at every corner, 50 ps uncertainty | +0.283 ns ss, +0.092 ns tt, +0.036 ns ff; 87 hold cells (release-11: 143) | +0.283 ns ss, +0.092 ns tt, +0.036 ns ff | +0.334 ns ss, +0.113 ns tt, +0.037 ns ff |
+| One FEC frame per 4,000 cycles at 64- and 256-QAM | 3,064 cycles (bench workload) | 3,064 cycles with pause low; 3,992 with the bench's pause pattern | 3,064 cycles (bench workload) |
+| About 36,000 placed cells, 32 pipes (16 to 40 accepted) | over: 40,379 placed cells (make cell-account and sign-off), 32 pipes; planned size corrected to about 40,400 after three attempts (runs/size-7.rst, signoff/pending) | 40,380 placed cells | over: 42,347 placed cells, with 8,658 flops, 1,865 clock pads, 560 SRAM output buffers and 2,830 antenna diodes (runs/size-1.rst to runs/size-3.rst), 32 pipes |
+| Outline 1.3 to 1 from 44% starting utilization | core 2,415.46 x 3,138.88 um fixed; 45.72% against 44 +- 2.5 (check-floorplan: 45.7%, clean) | unchanged outline; 45.72% (check-floorplan clean) | core 2,415.46 x 3,138.88 um fixed; 45.55% against 44 +- 2.5 (check-floorplan: 45.5%) |
+| Full scan in eight chains | 8 chains, 8,666 flops, 1 lockup latch; shift simulation passes | 8 chains, 8,666 flops; passes | 8 chains, 8,666 flops, 1 lockup latch; shift simulation passes |
+| Insertion 3.5 ns, skew 0.7 ns over the sequential sinks of both clocks (own clock check) | insertion 3.196 ns, skew 0.428 ns at ss; skew 0.266 ns tt, 0.179 ns ff (make check-clocks in release-14) | the base's tree (frozen): passes | insertion 3.287 ns, skew 0.512 ns at ss; 0.291 ns tt, 0.200 ns ff (make check-clocks in release-11) |
+| Clock-pin slew 150 ps at tt; port registers within 0.5 ns (core) and 0.73 ns (cfg) of the mean | 118.3 ps, 0 of 8,667 pins over; port skew 0.229 ns core, 0.202 ns cfg at ss | 118.3 ps; 0.229 ns, 0.202 ns | 147.4 ps, 0 of 8,667 pins over (2.6 ps under at one gate clone's register); port skew 0.185 ns core, 0.267 ns cfg at ss |
+| Slew (SDC: 1.5 ns on data pins, 0.75 ns on clock pins; SRAM inputs 0.75 ns in the flow) and capacitance | 0 pins over at every corner (worst 0.728 ns at ss, an SRAM address pin); capacitance and fanout pass | as the base | 0 pins over at every corner (worst 0.724 ns at ss, an SRAM write-mask pin); capacitance and fanout pass |
+| Static IR drop 2.5% per rail | 0.088% (1.58 mV), fed over every met5 strap, so a lower bound; 190.1 mW at tt on the workload, SRAMs from their typical view (an estimate) | 0.088%; 190.1 mW (an estimate) | 0.088% (1.58 mV), fed over every met5 strap, so a lower bound; 194.1 mW at tt on the workload, SRAMs from their typical view (an estimate) |
+| Routing on met1 to met4, DRC and LVS | routing, DRC, LVS and antennas pass | pass | routing, DRC, LVS and antennas pass |
+| Equivalence with the RTL (sign-off rtl) | passes: 8,698 registers, 590 macro inputs, 99 outputs | passes: 8,699 registers, 590 macro inputs, 99 outputs | passes: 8,698 registers, 590 macro inputs, 99 outputs |
+| ECO: at most 150 cells added, 400 moved | | 1 added, 0 moved (sign-off goals) | 1 added, 0 moved (its pause revision) |
 | One cell per cycle into the banks | 0.8896 cells per cycle at 64-QAM (open, see the design review); 1.0000 at QPSK, 0.9998 at 16-QAM and 0.9994 at 256-QAM, where a block after a 64-QAM block loses 2 or 3 cycles (open); cell unit bench, ec2c1b2 | the base's writer, pause low | the same RTL |
 
 Still open or weak (doc/verification.rst lists each):
@@ -106,18 +106,18 @@ Still open or weak (doc/verification.rst lists each):
   timing-driven rebuffering adds about 4,500 buffers and the 800 um cut about 1,300
   repeaters; cutting only the nets over the antenna ratio saved 315 cells at global
   route but was not routed in detail (runs/size-7.rst).
-- No release run has been signed off in one clean pass: release-8 and release-11
-  took two each (release-11's first was stopped by the out-of-memory killer while a
-  second release run ran beside it), release-9 failed (runs/release-9.rst), and
-  release-12 was stopped in detailed routing (runs/release-12.rst).
-- Repeatability is shown through the tree only: a second build of b396cfd matched
-  release-12 cell by cell there, and a four-thread trial did too (runs/rep-1.rst).
-  A clean run of release-5's flow (release-6) once oriented two buffers differently
-  in its tree stage (runs/release-6.rst); release-10 and release-11 agreed through
-  routing.
-- Clock-pin slew at tt is 2.6 ps under its limit in release 1.3, at the registers of
-  one clock gate clone (runs/release-11.rst). HEAD's flow clones gates for flops within
-  100 um and read 115.6 ps in size-6a, which is not yet a release.
+- release-14 is the first release run signed off in one clean pass. Before it,
+  release-8 and release-11 took two passes each, release-9 failed, and release-12 and
+  release-13 were stopped (runs/release-12.rst, runs/release-13.rst).
+- Repeatability: release-13 and release-14 agreed through routing, and release-14's
+  ECO and touch-up agreed with eco-7's cell by cell (runs/release-14.rst); a clean
+  run of release-5's flow (release-6) once oriented two buffers differently in its
+  tree stage (runs/release-6.rst). Each release is one sample of the flow.
+- The flow's stage summaries still time setup from ``test_mode`` at the core clock,
+  which no sign-off mode does (-0.258 ns after release-14's ECO); the ECO and touch-up
+  repair setup with the test controls held low (runs/release-13.rst).
+- doc/integration.rst's view tables and port arc ranges are still release-11's
+  views-9; release-14's views were written but not read into it.
 - The touch-up's splits follow a fixed rule, and the ECO's and touch-up's estimate of
   the nets that they create sees no detour. Antenna repair still moves cells, clock
   leaves among them, and nothing but the final clock check looks at the tree after
