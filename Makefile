@@ -246,7 +246,7 @@ $(UNITS_DIR)/ldpc/ldpc_hold_tb: $(UNITS_DIR)/ldpc.sha1
 # Port structure and a four-state reset simulation, both on the synthesized netlist, and
 # the touch-up's reader of slew reports on fixed reports.
 # CHECK_NETLIST names another netlist, for example a scratch copy.
-.PHONY: own-checks check-ports check-xsim check-slew-report
+.PHONY: own-checks check-ports check-resets check-xsim check-slew-report
 CHECK_NETLIST ?= $(BUILD_DIR)/synth.v
 CHECKS_DIR ?= $(BUILD_DIR)/checks
 # Outputs that are constant in the synthesized netlist: the scan outputs, which stay tied
@@ -260,7 +260,7 @@ XSIM_TB := tests/xsim/reset_xsim_tb.sv
 XSIM_MODELS := $(SC_DIR)/verilog/primitives.v $(SC_DIR)/verilog/sky130_fd_sc_hd.v
 XSIM_SRAM := $(CHECKS_DIR)/$(SRAM)_xsim.v
 
-own-checks: check-ports check-xsim check-slew-report
+own-checks: check-ports check-resets check-xsim check-slew-report
 
 # The touch-up's reader of slew reports, on a good, a bad and an empty report.
 check-slew-report:
@@ -279,6 +279,16 @@ check-ports: $(CHECK_NETLIST)
 	  echo "check-ports: FAIL"; exit 1; }
 	@grep -q '^check_ports: PASS' $(CHECKS_DIR)/check_ports.log || { echo "check-ports: FAIL, no pass line"; exit 1; }
 	@grep -E '^(feed-through|reset|check_ports:)' $(CHECKS_DIR)/check_ports.log
+
+# Flops cleared by an asynchronously asserted reset, and what their outputs reach.
+check-resets: $(CHECK_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	@echo "check-resets: $(CHECKS_DIR)/check_resets.log"
+	@env CHECK_NETLIST=$(CHECK_NETLIST) CHECK_PORTS_LATCHES='$(CHECK_PORTS_LATCHES)' sta -no_splash -exit $(SCRIPTS_DIR)/check_resets.tcl > $(CHECKS_DIR)/check_resets.log 2>&1 \
+	  || { grep -E '^(FAIL|Error|check_resets:|  |\.\.\.)' $(CHECKS_DIR)/check_resets.log | head -60; \
+	  echo "check-resets: FAIL"; exit 1; }
+	@grep -q '^check_resets: PASS' $(CHECKS_DIR)/check_resets.log || { echo "check-resets: FAIL, no pass line"; exit 1; }
+	@grep -E '^(check_resets:|  )' $(CHECKS_DIR)/check_resets.log
 
 # Run-time copy of the kit's SRAM model for Icarus, which needs the memory declared before
 # the blocks that print it. VERBOSE is cleared to keep every access out of the log.

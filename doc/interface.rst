@@ -161,10 +161,16 @@ Clocks and resets
 Both clocks are synchronous and related, so every path between them is timed.
 Nothing inside the block crosses between unrelated clocks.
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. State that the other domain reads is cleared
-through its data input by a reset that is also asserted synchronously, so a reset
-of one domain never changes the other domain's view between edges.
+Each reset pin is taken through two two-stage synchronizers in its own domain. The
+first is asserted at once and clears only the pins' copies of the handshake outputs
+(``w_bb_tready``, ``w_req_valid``, ``e_cell_tvalid`` and the AXI4-Lite readies and
+valids), which nothing inside reads. The second is asserted at the second clock edge
+after the pin falls and clears every other flop that has a reset, through its clear
+pin or, for state that the other domain reads, through its data input at the third
+edge. No flop or
+clock gate inside therefore samples a value that a reset changes between edges, and
+a reset of one domain never changes the other domain's view between edges. Both
+synchronizers release at the same edge.
 
 .. list-table::
    :header-rows: 1
@@ -177,19 +183,27 @@ of one domain never changes the other domain's view between edges.
      - Every frame in flight is lost, full banks are discarded, the scheduler's
        pipe state is cleared (no pipe has blocks left until its next strobe) and the
        counters and status read zero. ``w_bb_tready``, ``w_req_valid`` and
-       ``e_cell_tvalid`` are low while the reset is low. After release the parity
-       memories are cleared for 240 cycles before the first request can be made.
-       The contexts are kept.
+       ``e_cell_tvalid`` are low while the reset is low. Behind them the core runs
+       on for two ``clk_core`` edges before it is cleared, and takes its inputs as
+       if those pins were not held, so a counter can count an event of those edges
+       that the pins did not show. After release the parity memories are cleared
+       for 240 cycles before the first request can be made. The contexts are kept.
    * - ``rst_cfg_n``
      - 4 ``clk_cfg`` cycles
      - Every context returns to zero, so every pipe is disabled and no new request
        is made. The contexts are cleared at the third ``clk_cfg`` edge at which
-       ``rst_cfg_n`` is low; until that edge they keep their values, so
-       ``w_req_valid`` can still rise for an enabled pipe up to and including that
-       edge, and never rises for it afterwards. Frames in flight finish with the parameters they were requested
-       with. The AXI4-Lite readies and responses are low while the reset is low, and
-       a response that was pending is lost. The counters are kept; a reset never
-       acts as a counter clear.
+       ``rst_cfg_n`` is low. Until that edge they keep their values, apart from the
+       write described next, so ``w_req_valid`` can still rise for an enabled pipe
+       up to and including that edge, and never rises for it afterwards. Frames in
+       flight finish with the parameters they were requested with. The AXI4-Lite
+       readies and responses are low while the reset is low, and a response that was
+       pending is lost. The register slave runs on behind them for two ``clk_cfg``
+       edges, so a write whose ready cycle began before ``rst_cfg_n`` fell takes
+       effect whole at the edge at which its ``BVALID`` would have risen, even when
+       the reset fell within the ready cycle and the pins show no transfer. Its
+       response is lost. A later write has no effect. The counters are kept, and a
+       reset never acts as a counter clear, although such a write to ``CONTROL``
+       clears them as any write does.
 
 ``rst_core_n`` is the reset of the chip's core domain, so mode adaptation and the
 frame builder are reset with it and both streams restart at a frame boundary. The
@@ -595,8 +609,9 @@ Requests that meet
      - Nothing happens to the counters: the clear is a one-cycle pulse that the
        core acts on at its rising edge only.
    * - ``rst_core_n`` during a register read
-     - Counters and status are cleared at core edges only, so the read returns
-       either the old value or zero.
+     - Counters and status change at core edges only and are cleared at the third
+       edge at which the reset is low, so the read returns either the old value (an
+       event of the two edges before the clear counted) or zero.
 
 Test
 ----

@@ -425,11 +425,17 @@ timed together. Paths from ``cfg`` to ``core`` have one core period; paths from
 ``core`` to ``cfg`` have one core period when launched on a core edge between two
 cfg edges. No path has an exception.
 
-Resets are asserted asynchronously and released through two-stage synchronizers in
-their own domain. State that the other domain reads (the contexts, the clear pulse,
-the counters and status) is cleared through its data input by a reset that is also
-asserted synchronously, so a reset of one domain never changes what the other
-reads between its edges. A counter clear crosses from cfg to core as a one-cycle
+Each reset pin feeds two two-stage synchronizers in its own domain, and both release
+at the same edge. One asserts at once and clears only the pin copies of the
+handshake outputs, flops that nothing inside reads and that take the same next
+state as the flops they copy. The other asserts at the second edge and clears every
+other flop that has a reset: the core and the register slave's handshake through
+clear pins, and the state that the other domain reads (the contexts, the clear
+pulse, the counters and status) through data inputs at the third edge. So no flop
+or clock gate inside samples a value that a reset changes between edges, and a
+reset of one domain never changes what the other reads between its edges. The
+inside runs on for those two edges behind the held-low pins. ``make check-resets``
+checks the structure on the netlist. A counter clear crosses from cfg to core as a one-cycle
 pulse that the core acts on at its rising edge, so it acts once, and a cfg reset
 that drops the pulse acts as nothing. Minimum reset lengths and the effect of each
 reset alone are in the interface document.

@@ -305,6 +305,16 @@ seen to fail once on a bad input, as stated.
 * ``make check-ports`` (scripts/check_ports.tcl, OpenSTA): no input port reaches an
   output port without a flop, and every output bit comes from a flop or is a listed
   constant (R14). It failed on a netlist with a combinational ARREADY.
+* ``make check-resets`` (scripts/check_resets.tcl, OpenSTA): every flop whose clear or
+  preset an input port can assert between clock edges, through logic or through
+  another such flop, reaches only output ports, clear pins and the data pins of
+  flops that the same port clears at once. A clock-gate enable, a macro input or any
+  other flop in its fanout fails. Scan data and enable pins and the listed lockup
+  latches are left out, with scan_en held low. On the synthesized netlist of the
+  RTL before the reset split (8d9a44c) it failed with 1,048 such flops reaching
+  57,399 flops without an asynchronous reset, 11,744 clock-gate enables and 446
+  macro inputs (the register slave's ``write_stage`` at the context gates and the
+  drain's ``bank_freed`` at ``cnt_blocks`` among them).
 * ``make check-xsim`` (tests/xsim/reset_xsim_tb.sv, Icarus with the kit's cell
   models, every flop starting unknown): no control output is unknown for 600 cycles
   after both resets. It failed on a netlist with one BVALID reset removed.

@@ -45,26 +45,26 @@ spare spare_path_4 sky130_fd_sc_hd__buf_8 A=net:pause_repeat_3 X=pause_repeat_4
 # cell_hold, the inverse of the pause revision's cell_advance, replaces second_pending
 # wherever the base reads second_pending as the inverse of cell_advance.
 spare spare_writer_3 sky130_fd_sc_hd__or2_2 A=pin:u_cil.u_writer.second_pending_reg/Q B=net:pause_repeat_2 X=u_cil.u_writer.cell_hold
-move _29730_/A net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
-move _28969_/A net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
-move _29819_/A net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
-move _29821_/S net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
-move _29826_/S net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
-move _29839_/S net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
+move _29606_/A net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
+move _28862_/A net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
+move _29691_/A net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
+move _29693_/S net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
+move _29697_/S net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
+move _29710_/S net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
 
 # second_pending in its own role: the operation select, issue_valid and its own set
-keep u_cil.u_writer.second_pending_reg/Q _28673_/S _28675_/S _28677_/S _28868_/B1 _28869_/A2 _28881_/A _28882_/A2
-keep u_cil.u_writer.second_pending_reg/Q _28872_/S _28873_/S _28874_/S _28876_/S _28877_/S _28878_/S _28879_/S
-keep u_cil.u_writer.second_pending_reg/Q _28880_/S _28883_/S _28884_/S _28885_/S _28886_/S _28887_/S _28889_/S
-keep u_cil.u_writer.second_pending_reg/Q _28890_/S _28891_/S _28892_/S _28893_/S _28894_/S _28895_/S _28896_/S
-keep u_cil.u_writer.second_pending_reg/Q _28897_/S _28898_/S _29801_/A _29842_/B _29843_/A _29886_/B1 _29887_/A1
+keep u_cil.u_writer.second_pending_reg/Q _28562_/S _28564_/S _28566_/S _28756_/B1 _28757_/A2 _28769_/A _28770_/A2
+keep u_cil.u_writer.second_pending_reg/Q _28760_/S _28761_/S _28762_/S _28764_/S _28765_/S _28766_/S _28767_/S
+keep u_cil.u_writer.second_pending_reg/Q _28768_/S _28771_/S _28772_/S _28773_/S _28774_/S _28775_/S _28777_/S
+keep u_cil.u_writer.second_pending_reg/Q _28778_/S _28779_/S _28780_/S _28781_/S _28782_/S _28783_/S _28784_/S
+keep u_cil.u_writer.second_pending_reg/Q _28785_/S _28786_/S _29673_/A _29713_/B _29714_/A _29754_/B1 _29755_/A1
 
 # stage4_valid where it enters issue_valid and the set of second_pending
 spare spare_writer_4 sky130_fd_sc_hd__inv_2 A=net:pause_repeat_2 Y=u_cil.u_writer.pause_n
 spare spare_writer_2 sky130_fd_sc_hd__and2_2 A=pin:u_cil.u_writer.stage4_valid_reg/Q B=net:u_cil.u_writer.pause_n X=u_cil.u_writer.stage4_issue
-move _29801_/B net:u_cil.u_writer.stage4_issue u_cil.u_writer.stage4_valid_reg/Q
-move _29842_/C_N net:u_cil.u_writer.stage4_issue u_cil.u_writer.stage4_valid_reg/Q
-keep u_cil.u_writer.stage4_valid_reg/Q _29839_/A1
+move _29673_/B net:u_cil.u_writer.stage4_issue u_cil.u_writer.stage4_valid_reg/Q
+move _29713_/C_N net:u_cil.u_writer.stage4_issue u_cil.u_writer.stage4_valid_reg/Q
+keep u_cil.u_writer.stage4_valid_reg/Q _29710_/A1
 
 # PARITY ACCUMULATOR
 spare spare_entry_3 sky130_fd_sc_hd__or2_2 A=pin:u_ldpc.window_count[0]_reg/Q B=pin:u_ldpc.window_count[1]_reg/Q X=u_ldpc.window_low

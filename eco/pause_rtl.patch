@@ -10,7 +10,7 @@ diff -ru a/rtl/bicm.sv b/rtl/bicm.sv
  
    // FRAME-START STROBES (NORTH)
    input  logic [3:0]  fs_strobe,
-@@ -93,6 +93,18 @@
+@@ -96,6 +96,18 @@
      .rst_out_n (rst_cfg_sync_n)
    );
  
@@ -18,8 +18,8 @@ diff -ru a/rtl/bicm.sv b/rtl/bicm.sv
 +  // The registered pause holds cell_advance and entry_advance and nothing else.
 +  logic pause_pin;
 +
-+  always_ff @(posedge clk_core or negedge rst_core_async_n) begin
-+    if (!rst_core_async_n) begin
++  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
++    if (!rst_core_sync_n) begin
 +      pause_pin <= 1'b0;
 +    end else begin
 +      pause_pin <= e_pause;
@@ -29,17 +29,17 @@ diff -ru a/rtl/bicm.sv b/rtl/bicm.sv
    // SRAM TEST HOLD
    // Every chip select is held inactive in test mode, so scan shift never disturbs a macro.
    logic sram_off;
-@@ -290,6 +302,7 @@
+@@ -295,6 +307,7 @@
      .clk         (clk_core),
-     .rst_n       (rst_core_async_n),
+     .rst_n       (rst_core_sync_n),
      .sram_off    (sram_off),
 +    .pause       (pause_pin),
      .cw_start    (cw_start),
      .cw_desc     (cw_desc),
      .cw_words    (cw_words),
-@@ -339,6 +352,7 @@
-     .clk           (clk_core),
-     .rst_n         (rst_core_async_n),
+@@ -345,6 +358,7 @@
+     .rst_n         (rst_core_sync_n),
+     .rst_async_n   (rst_core_async_n),
      .sram_off      (sram_off),
 +    .pause         (pause_pin),
      .cell_valid    (cell_valid),
@@ -48,15 +48,15 @@ diff -ru a/rtl/bicm.sv b/rtl/bicm.sv
 diff -ru a/rtl/bicm_cil.sv b/rtl/bicm_cil.sv
 --- a/rtl/bicm_cil.sv
 +++ b/rtl/bicm_cil.sv
-@@ -7,6 +7,7 @@
-   input  logic        clk,
+@@ -8,6 +8,7 @@
    input  logic        rst_n,
+   input  logic        rst_async_n,
    input  logic        sram_off,
 +  input  logic        pause,          // registered refresh pause
  
    // CELLS IN
    input  logic        cell_valid,
-@@ -53,6 +54,7 @@
+@@ -54,6 +55,7 @@
    bicm_cil_writer #(.NUM_PIPES(NUM_PIPES)) u_writer (
      .clk                (clk),
      .rst_n              (rst_n),

@@ -60,6 +60,9 @@ module bicm
 );
 
   // RESET SYNCHRONIZERS
+  // Every flop inside takes the reset that is asserted on a clock edge, so no flop changes
+  // between edges while another flop or a clock gate samples it. The asynchronously asserted
+  // copies clear only the pin copies of the handshakes, which nothing inside reads.
   logic rst_core_async_n;  // asserted at once, released on clk_core
   logic rst_core_sync_n;   // asserted and released on clk_core
   logic rst_cfg_async_n;
@@ -223,7 +226,8 @@ module bicm
   // SCHEDULER
   bicm_sched #(.NUM_PIPES(NUM_PIPES)) u_sched (
     .clk               (clk_core),
-    .rst_n             (rst_core_async_n),
+    .rst_n             (rst_core_sync_n),
+    .rst_async_n       (rst_core_async_n),
     .scan_en           (scan_en),
     .fs_strobe         (fs_strobe),
     .w_req_valid       (w_req_valid),
@@ -248,7 +252,8 @@ module bicm
   // INGRESS
   bicm_ingress u_ingress (
     .clk         (clk_core),
-    .rst_n       (rst_core_async_n),
+    .rst_n       (rst_core_sync_n),
+    .rst_async_n (rst_core_async_n),
     .w_bb_tdata  (w_bb_tdata),
     .w_bb_tvalid (w_bb_tvalid),
     .w_bb_tready (w_bb_tready),
@@ -269,7 +274,7 @@ module bicm
   // BCH
   bicm_bch u_bch (
     .clk        (clk_core),
-    .rst_n      (rst_core_async_n),
+    .rst_n      (rst_core_sync_n),
     .info_valid (info_valid),
     .info_start (info_start),
     .info_last  (info_last),
@@ -288,7 +293,7 @@ module bicm
   // LDPC
   bicm_ldpc u_ldpc (
     .clk         (clk_core),
-    .rst_n       (rst_core_async_n),
+    .rst_n       (rst_core_sync_n),
     .sram_off    (sram_off),
     .cw_start    (cw_start),
     .cw_desc     (cw_desc),
@@ -309,7 +314,7 @@ module bicm
   // BIT INTERLEAVER
   bicm_bil u_bil (
     .clk         (clk_core),
-    .rst_n       (rst_core_async_n),
+    .rst_n       (rst_core_sync_n),
     .sram_off    (sram_off),
     .bch_we      (bch_we),
     .bch_addr    (bch_addr),
@@ -337,7 +342,8 @@ module bicm
   // CELL INTERLEAVER
   bicm_cil #(.NUM_PIPES(NUM_PIPES)) u_cil (
     .clk           (clk_core),
-    .rst_n         (rst_core_async_n),
+    .rst_n         (rst_core_sync_n),
+    .rst_async_n   (rst_core_async_n),
     .sram_off      (sram_off),
     .cell_valid    (cell_valid),
     .cell_ready    (cell_ready),

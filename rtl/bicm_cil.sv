@@ -6,6 +6,7 @@ module bicm_cil
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_async_n,
   input  logic        sram_off,
 
   // CELLS IN
@@ -114,6 +115,7 @@ module bicm_cil
   bicm_cil_drain u_drain (
     .clk           (clk),
     .rst_n         (rst_n),
+    .rst_async_n   (rst_async_n),
     .bank_full     (bank_full),
     .bank_user     (bank_user),
     .bank_freed    (freed),

@@ -2,6 +2,7 @@
 module bicm_cil_drain (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             rst_async_n,
 
   // BANKS
   input  logic [5:0]       bank_full,
@@ -45,6 +46,7 @@ module bicm_cil_drain (
   logic       current_full;
   logic       issue;
   logic       transfer;
+  logic       output_valid;  // e_cell_tvalid as the core sees it
 
   always_comb begin
     current_full = 1'b0;
@@ -56,7 +58,7 @@ module bicm_cil_drain (
   end
 
   assign issue = current_full && (outstanding < 3'(LIMIT));
-  assign transfer = e_cell_tvalid && e_cell_tready;
+  assign transfer = output_valid && e_cell_tready;
 
   always_comb begin
     for (int k = 0; k < 6; k++) begin
@@ -143,7 +145,7 @@ module bicm_cil_drain (
   logic       push;
   beat_t      next_beat;
 
-  assign load = !e_cell_tvalid || e_cell_tready;
+  assign load = !output_valid || e_cell_tready;
   assign pop = load && (count != 3'd0);
   assign push = channel_valid && !(load && (count == 3'd0));
   assign next_beat = (count != 3'd0) ? buffer[head] : channel;
@@ -177,17 +179,31 @@ module bicm_cil_drain (
   // e_cell_tready reaches the output register, the buffer pointers and the counts, and nothing else.
   logic [2:0] output_bank;
 
+  logic output_valid_next;
+
+  assign output_valid_next = load ? (count != 3'd0) || channel_valid : output_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      e_cell_tvalid <= 1'b0;
+      output_valid <= 1'b0;
       e_cell_tlast <= 1'b0;
       bank_freed <= 1'b0;
     end else begin
+      output_valid <= output_valid_next;
       if (load) begin
-        e_cell_tvalid <= (count != 3'd0) || channel_valid;
         e_cell_tlast <= next_beat.last && ((count != 3'd0) || channel_valid);
       end
       bank_freed <= transfer && e_cell_tlast;
+    end
+  end
+
+  // PIN VALID
+  // The pin's copy of output_valid, cleared at once by the reset. Nothing inside reads it.
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      e_cell_tvalid <= 1'b0;
+    end else begin
+      e_cell_tvalid <= output_valid_next;
     end
   end
 

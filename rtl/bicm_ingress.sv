@@ -4,6 +4,7 @@ module bicm_ingress
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_async_n,
 
   input  logic [31:0] w_bb_tdata,
   input  logic        w_bb_tvalid,
@@ -26,6 +27,8 @@ module bicm_ingress
 );
 
   // PIN REGISTERS
+  logic        ready;      // w_bb_tready as the core sees it
+  logic        ready_next;
   logic        pin_valid;  // a beat transferred in the previous cycle
   logic        pin_last;
   logic [31:0] pin_data;
@@ -36,7 +39,7 @@ module bicm_ingress
       pin_valid <= 1'b0;
       pin_last <= 1'b0;
     end else begin
-      pin_valid <= w_bb_tvalid && w_bb_tready;
+      pin_valid <= w_bb_tvalid && ready;
       pin_last <= w_bb_tlast;
     end
   end
@@ -46,12 +49,21 @@ module bicm_ingress
     pin_dest <= w_bb_tdest;
   end
 
+  // PIN READY
+  // The pin's copy of ready, cleared at once by the reset. Nothing inside reads it.
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      w_bb_tready <= 1'b0;
+    end else begin
+      w_bb_tready <= ready_next;
+    end
+  end
+
   // REQUEST OPENING
   // A request that starts while the previous one is still open, or while the previous
   // frame is being padded, is held until that frame is through, so that two frames never
   // share the info output. The scheduler requests after fill_done only, so the hold acts
   // only on a long frame whose TLAST comes thousands of beats late.
-  logic  ready;
   logic  request_waiting;
   logic  padding;
   logic  short_frame;
@@ -61,18 +73,17 @@ module bicm_ingress
   logic  [3:0] last_lanes;  // byte lanes of the last word that carry frame bits
 
   assign open_request = (req_start || request_waiting) && !ready && !short_frame && !padding;
+  assign ready_next = open_request || (ready && !(w_bb_tvalid && w_bb_tlast));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready <= 1'b0;
       request_waiting <= 1'b0;
     end else begin
-      ready <= open_request || (ready && !(w_bb_tvalid && w_bb_tlast));
+      ready <= ready_next;
       request_waiting <= (req_start || request_waiting) && !open_request;
     end
   end
-
-  assign w_bb_tready = ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

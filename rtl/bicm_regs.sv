@@ -85,46 +85,73 @@ module bicm_regs
   // registers hold them through the write cycle, and the response rises with
   // the register update.
   logic write_ready;
+  logic write_ready_next;
   logic write_stage;
+  logic write_response;  // s_axil_bvalid as the slave sees it
+  logic write_response_next;
   logic write_busy;
 
-  assign write_busy = write_ready || write_stage || s_axil_bvalid;
+  assign write_busy = write_ready || write_stage || write_response;
+  assign write_ready_next = s_axil_awvalid && s_axil_wvalid && !write_busy;
+  assign write_response_next = write_stage || (write_response && !s_axil_bready);
 
-  always_ff @(posedge clk or negedge rst_async_n) begin
-    if (!rst_async_n) begin
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
       write_ready <= 1'b0;
       write_stage <= 1'b0;
-      s_axil_bvalid <= 1'b0;
+      write_response <= 1'b0;
     end else begin
-      write_ready <= s_axil_awvalid && s_axil_wvalid && !write_busy;
+      write_ready <= write_ready_next;
       write_stage <= write_ready && s_axil_awvalid && s_axil_wvalid;
-      s_axil_bvalid <= write_stage || (s_axil_bvalid && !s_axil_bready);
+      write_response <= write_response_next;
     end
   end
-
-  assign s_axil_awready = write_ready;
-  assign s_axil_wready = write_ready;
 
   // READ HANDSHAKE
   logic read_ready;
+  logic read_ready_next;
   logic read_stage;
+  logic read_response;  // s_axil_rvalid as the slave sees it
+  logic read_response_next;
   logic read_busy;
 
-  assign read_busy = read_ready || read_stage || s_axil_rvalid;
+  assign read_busy = read_ready || read_stage || read_response;
+  assign read_ready_next = s_axil_arvalid && !read_busy;
+  assign read_response_next = read_stage || (read_response && !s_axil_rready);
 
-  always_ff @(posedge clk or negedge rst_async_n) begin
-    if (!rst_async_n) begin
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
       read_ready <= 1'b0;
       read_stage <= 1'b0;
-      s_axil_rvalid <= 1'b0;
+      read_response <= 1'b0;
     end else begin
-      read_ready <= s_axil_arvalid && !read_busy;
+      read_ready <= read_ready_next;
       read_stage <= read_ready && s_axil_arvalid;
-      s_axil_rvalid <= read_stage || (s_axil_rvalid && !s_axil_rready);
+      read_response <= read_response_next;
     end
   end
 
-  assign s_axil_arready = read_ready;
+  // PIN HANDSHAKES
+  // The pins' copies of the readies and valids, cleared at once by the reset. Nothing
+  // inside reads them.
+  logic write_ready_pin;
+
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      write_ready_pin <= 1'b0;
+      s_axil_bvalid <= 1'b0;
+      s_axil_arready <= 1'b0;
+      s_axil_rvalid <= 1'b0;
+    end else begin
+      write_ready_pin <= write_ready_next;
+      s_axil_bvalid <= write_response_next;
+      s_axil_arready <= read_ready_next;
+      s_axil_rvalid <= read_response_next;
+    end
+  end
+
+  assign s_axil_awready = write_ready_pin;
+  assign s_axil_wready = write_ready_pin;
 
   // WRITE DECODE
   logic                 write_context;

@@ -6,6 +6,7 @@ module bicm_sched
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    rst_async_n,
   input  logic                    scan_en,
   input  logic [3:0]              fs_strobe,
 
@@ -209,17 +210,20 @@ module bicm_sched
 
   // REQUEST
   logic [2:0] reserved;
+  logic       request_valid;  // w_req_valid as the core sees it
+  logic       request_valid_next;
 
-  assign raise = !w_req_valid && !fill_busy && ldpc_ready && fill_ready && reserved < BANKS && candidate_valid && candidate_eligible;
+  assign raise = !request_valid && !fill_busy && ldpc_ready && fill_ready && reserved < BANKS && candidate_valid && candidate_eligible;
+  assign request_valid_next = request_valid ? !w_req_ready : raise;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      w_req_valid <= 1'b0;
+      request_valid <= 1'b0;
       req_start <= 1'b0;
       req_desc <= '0;
     end else begin
-      w_req_valid <= w_req_valid ? !w_req_ready : raise;
-      req_start <= w_req_valid && w_req_ready;
+      request_valid <= request_valid_next;
+      req_start <= request_valid && w_req_ready;
       if (raise) begin
         req_desc.pipe <= candidate_pipe;
         req_desc.rate <= selected_rate;
@@ -230,6 +234,16 @@ module bicm_sched
   end
 
   assign w_req_pipe = req_desc.pipe;
+
+  // PIN VALID
+  // The pin's copy of request_valid, cleared at once by the reset. Nothing inside reads it.
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      w_req_valid <= 1'b0;
+    end else begin
+      w_req_valid <= request_valid_next;
+    end
+  end
 
   // FILL AND BANK RESERVATIONS
   // A bank is reserved when a request rises and released when it has drained.

@@ -41,6 +41,7 @@ module cil_pause_tb;
   bicm_cil #(.NUM_PIPES(32)) u_dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .rst_async_n   (rst_n),
     .sram_off      (1'b0),
     .pause         (pause),
     .cell_valid    (cell_valid),

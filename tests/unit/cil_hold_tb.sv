@@ -47,6 +47,7 @@ module cil_hold_tb;
   bicm_cil #(.NUM_PIPES(32)) u_dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .rst_async_n   (rst_n),
     .sram_off      (1'b0),
     .cell_valid    (cell_valid),
     .cell_ready    (cell_ready),
