@@ -161,7 +161,7 @@ vectors:
 test-bench:
 	signoff run signoff/bicm.toml --only lock,design,bench -j $(THREADS) --out build/signoff-bench
 
-test: test-model test-bench test-units
+test: test-model test-bench test-units test-bank-rate
 
 # CI
 # The README's test command: model tests, the bench with coverage and mutants, the flow
@@ -169,7 +169,7 @@ test: test-model test-bench test-units
 signoff-early: $(BUILD_DIR)/place.odb
 	signoff run signoff/bicm.toml --early $(BUILD_DIR)/place.odb -j $(THREADS) --out build/signoff-early
 
-ci: test-model test-units
+ci: test-model test-units test-bank-rate
 	signoff run signoff/bicm.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-ci
 	$(MAKE) ci-flow
 	$(MAKE) own-checks
@@ -241,6 +241,38 @@ $(UNITS_DIR)/cil/cil_hold_tb: $(UNITS_DIR)/cil.sha1
 
 $(UNITS_DIR)/ldpc/ldpc_hold_tb: $(UNITS_DIR)/ldpc.sha1
 	$(call unit_build,$(UNITS_LDPC_FILES))
+
+# BLOCK BANK RATE
+# The whole block at each constellation with one pipe, one strobe and a frame of seven blocks, every
+# request answered in the cycle it rises, every frame sent without gaps and the east port always ready.
+# A run fails when its cells per cycle, over the longest interval between last beats after the third
+# block, fall below the figure that the documents state (BANK_RATE_QPSK and the three after it).
+BANK_RATE_DIR ?= build/bank_rate
+BANK_RATE_PIPES ?= 32
+BANK_RATE_QPSK ?= 0.9991
+BANK_RATE_16QAM ?= 0.9951
+BANK_RATE_64QAM ?= 0.8818
+BANK_RATE_256QAM ?= 0.9902
+BANK_RATE_FLAGS = -GNUM_PIPES=$(BANK_RATE_PIPES) -Wno-LATCH
+BANK_RATE_FILES = $(RTL_FILES) tests/lockstep/clock_gate.v $(UNITS_DIR)/$(SRAM).v tests/block/bank_rate_tb.sv
+# Name, constellation code, rate code and stated figure of each run
+BANK_RATE_RUNS = qpsk:0:4:$(BANK_RATE_QPSK) 16qam:1:0:$(BANK_RATE_16QAM) 64qam:2:2:$(BANK_RATE_64QAM) \
+  256qam:3:2:$(BANK_RATE_256QAM)
+
+.PHONY: test-bank-rate
+test-bank-rate: $(BANK_RATE_DIR)/bank_rate_tb
+	@status=0; for run in $(BANK_RATE_RUNS); do \
+	  set -- $$(echo $$run | tr : ' '); log=$(BANK_RATE_DIR)/$$1.log; \
+	  $(BANK_RATE_DIR)/bank_rate_tb +constellation=$$2 +rate=$$3 +stated=$$4 > $$log 2>&1 || status=1; \
+	  grep -E '^(bank_rate_tb:|FIGURE|PASS|FAIL|ERROR)|%Fatal' $$log | sed "s/^/bank-rate $$1: /"; \
+	  grep -q '^PASS bank_rate_tb' $$log || { echo "bank-rate $$1: FAIL, $$log"; status=1; }; \
+	done; exit $$status
+
+$(BANK_RATE_DIR)/bank_rate.sha1: $(UNITS_DIR)/$(SRAM).v FORCE
+	$(call stamp,$(BANK_RATE_FILES),$(UNITS_VERILATOR) $(BANK_RATE_FLAGS))
+
+$(BANK_RATE_DIR)/bank_rate_tb: $(BANK_RATE_DIR)/bank_rate.sha1
+	$(call unit_build,$(BANK_RATE_FLAGS) $(BANK_RATE_FILES))
 
 # OWN CHECKS
 # Port structure and a four-state reset simulation, both on the synthesized netlist, and
