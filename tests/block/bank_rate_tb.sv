@@ -233,6 +233,7 @@ module bank_rate_tb
     int     wanted;
     real    stated_rate;
     string  intervals;
+    string  writes;
     string  gaps;
     string  waits;
 
@@ -290,8 +291,12 @@ module bank_rate_tb
         period = interval;
       end
     end
+    writes = "";
     gaps = "";
     waits = "";
+    for (int i = 0; i < blocks; i++) begin
+      writes = {writes, $sformatf(" %0d", last_cell_cycle[i] - first_cell_cycle[i] + 1)};
+    end
     for (int i = 1; i < blocks; i++) begin
       gaps = {gaps, $sformatf(" %0d", first_cell_cycle[i] - last_cell_cycle[i - 1] - 1)};
       waits = {waits, $sformatf(" %0d", drain_start_cycle[i] - fill_done_cycle[i] - 1)};
@@ -301,6 +306,7 @@ module bank_rate_tb
              blocks, ncells, NUM_PIPES);
     $display("bank_rate_tb: intervals between last beats%s; period %0d cycles over blocks %0d to %0d", intervals,
              period, first_timed + 1, blocks);
+    $display("bank_rate_tb: cell write from first to last cell%s cycles", writes);
     $display("bank_rate_tb: cell writer idle between blocks%s cycles; frame buffer full before its drain%s cycles",
              gaps, waits);
     $display("FIGURE bank_period_%s %0d", names[constellation], period);
