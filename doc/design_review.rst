@@ -174,11 +174,16 @@ document. The plan and the specification carry every fix below.
      - The clear is a one-cycle cfg pulse, acted on at its rising edge only.
      - bench reset run, ``rst_cfg_n`` after one clear with nonzero counters
 
-Open against the requirements: at 64-QAM a bank takes 0.8896 cells per cycle in the
-cell unit bench, near the 16 cells in 18 cycles of the analysis, since one write port
-cannot place 2,700 six-bit cells in 512 words without straddles. The last straddles of
-a 64-QAM block also cost the next block 2 or 3 cycles at its start, so the bench
-measures 0.9998 at 16-QAM and 0.9994 at 256-QAM, against 1.0000 at QPSK.
+Open against the requirements: no constellation reaches one cell per cycle into the
+banks at the block's ports. The block bank-rate bench (``make test-bank-rate``, commit
+1e12305) measures 0.9991 cells per cycle at QPSK, 0.9951 at 16-QAM, 0.8818 at 64-QAM
+and 0.9902 at 256-QAM. Every block loses 7 to 26 cycles at its start, because the bit
+interleaver starts a block's drain only in the cycle after the cell writer has taken
+the previous block's last cell, and the first cell then takes that long to come
+through the frame-buffer reads and the column queues. At 64-QAM the writer itself also
+needs 18 cycles for every 16 cells, since one write port cannot place 2,700 six-bit
+cells in 512 words without straddles. The 4,000-cycle FEC frame target is still met
+(3,062 cycles at 64-QAM in the same bench).
 
 Pause revision
 --------------

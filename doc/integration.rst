@@ -353,7 +353,7 @@ Open items
 ----------
 
 Both revisions of release-14 are signed off, as were those of release-11. Two items
-stand in signoff/pending with their figures: the 64-QAM bank rate, and the placed-cell
+stand in signoff/pending with their figures: the bank rate, and the placed-cell
 count over the first planned size. These matter at the chip:
 
 * The port arc ranges above are views-9's. Against views-7 (release-8), the longest

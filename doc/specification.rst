@@ -218,10 +218,50 @@ three words are in flight and the bypass is three deep, newest first. 256-QAM
 writes whole bytes without the read. At 64-QAM two cells in every 16 straddle a
 word boundary and need a second write, so that bank takes 16 cells in 18 cycles.
 No layout of 2,700 six-bit cells in 512 words avoids straddles (at most five cells
-a word gives 2,560), so one cell per cycle into the banks is met at QPSK and not at
-64-QAM. The cell unit bench measures 0.8896 cells per cycle at 64-QAM, and 0.9998
-and 0.9994 at 16-QAM and 256-QAM, whose blocks lose 2 or 3 cycles when they follow a
-64-QAM block, since the last straddles' second writes hold off their first cells.
+a word gives 2,560), so one cell per cycle into the banks cannot be met at 64-QAM.
+
+It is not met at the other constellations either. The bit interleaver starts
+draining a frame buffer (``drain_start`` in ``bicm_bil``) only in the cycle after
+the cell writer has taken the previous block's last cell (``drain_done``). The new
+block's first cell reaches the writer 7 cycles later at QPSK, 20 at 16-QAM and
+256-QAM and 26 at 64-QAM, while the first frame-buffer reads return and the column
+queues fill, and the writer takes no cell in those cycles. In the runs below the
+next frame buffer has by then been full for at least 230 cycles, so nothing else
+sets the period. We measure the rate at the ports with the block bank-rate bench
+(``make test-bank-rate``, commit 1e12305): one pipe, one strobe and an interleaving
+frame of seven blocks, every request answered in the cycle it rises, every baseband
+frame sent without gaps from the first cycle that ``w_bb_tready`` allows,
+``e_cell_tready`` high and ``e_pause`` low. The period is the longest interval
+between the last beats of consecutive blocks after the third.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constellation (rate)
+     - Cells
+     - Period (cycles)
+     - Cells per cycle
+   * - QPSK (2/3)
+     - 8,100
+     - 8,107
+     - 0.9991
+   * - 16-QAM (1/3)
+     - 4,050
+     - 4,070
+     - 0.9951
+   * - 64-QAM (1/2)
+     - 2,700
+     - 3,062
+     - 0.8818
+   * - 256-QAM (1/2)
+     - 2,025
+     - 2,045
+     - 0.9902
+
+The periods are the same at every rate and with ``NUM_PIPES`` of 16, except at
+256-QAM at rates 2/5, 3/5 and 2/3. There the LDPC fills the next frame buffer only
+after the writer has finished, so the LDPC sets the period (2,199, 2,296 and 2,148
+cycles, or 0.9209, 0.8820 and 0.9427 cells per cycle).
 
 Full banks drain in the order they filled, 507 words each, through a four-entry
 skid buffer into the east port's output register, with every bit past 16,200
@@ -256,14 +296,17 @@ Per FEC block, worst case, in ``clk_core`` cycles.
        unit's own test)
      - 1,808 (1/2) to 2,289 (3/5)
    * - cell write
-     - 2,025 (256-QAM), 3,038 (64-QAM), 4,050 (16-QAM), 8,100 (QPSK)
+     - 2,025 (256-QAM), 3,034 to 3,036 (64-QAM), 4,050 (16-QAM), 8,100 (QPSK)
+   * - bit interleaver's drain start, from the last cell of a block to the first of
+       the next
+     - 7 (QPSK), 20 (16-QAM and 256-QAM), 26 (64-QAM)
    * - drain
      - 507
 
 The frame buffers decouple the LDPC, which fills one, from the cell writer, which
-empties the other, so a block takes the longer of the two plus the request's
-lead: about 3,040 cycles at 64-QAM, set by the cell writer, and at most about 2,300
-at 256-QAM, set by the LDPC at rate 3/5, against the specification's 4,000 at
+empties the other, so a block takes the longer of the two: 3,062 cycles at 64-QAM,
+set by the cell write and the drain start, and at most about 2,300 at 256-QAM, set
+by the LDPC and the request's lead at rate 3/5, against the specification's 4,000 at
 64-QAM and 256-QAM. The lead includes mode adaptation's
 answer to a request, which is assumed to start the frame within 500 cycles. The
 bench's workload measures the figure (``FIGURE fec_frame_cycles``): the longest

@@ -121,14 +121,38 @@ east beat with the model. ``tests/unit/ldpc_hold_tb.sv`` does the same with
 with random data. Each failed on an RTL copy whose hold was broken, and on a copy
 without its last bypass stage.
 
-The cell bench's run without holds offers a cell in every cycle and measures the
-writer's bank rate, the cells taken over the cycles from the first to the last cell
-of each block (``FIGURE cil_bank_rate_64qam`` and one line for each other
-constellation), and it fails when a constellation has no block free of holds and
-gaps. It gives 1.0000 at QPSK, 0.9998 at 16-QAM, 0.8896 at 64-QAM and 0.9994 at
-256-QAM. A 16-QAM or 256-QAM block loses 2 or 3 cycles only when it follows a 64-QAM
-block, because the second writes of that block's last straddling cells are still to
-come when its first cells arrive.
+The cell bench's run without holds offers a cell in every cycle, across block
+boundaries too, and measures the cell writer alone: the cells taken over the cycles
+from the first to the last cell of each block (``FIGURE cil_bank_rate_64qam`` and one
+line for each other constellation). It fails when a constellation has no block free
+of holds and gaps. It gives 1.0000 at QPSK, 0.9998 at 16-QAM, 0.8896 at 64-QAM and
+0.9994 at 256-QAM. A 16-QAM or 256-QAM block loses 2 or 3 cycles only when it follows
+a 64-QAM block, because the second writes of that block's last straddling cells are
+still to come when its first cells arrive. These are not the block's bank rate,
+since in the block the bit interleaver cannot hand over the next block's first cell
+at once.
+
+Block bank-rate bench
+---------------------
+
+``tests/block/bank_rate_tb.sv`` (``make test-bank-rate``, Verilator with the kit's
+SRAM model) measures the bank rate at the block's ports. It drives the input given
+in Specification of bicm, Cell interleaver and banks, at each constellation: one pipe,
+one strobe, seven blocks, requests answered at once, frames without gaps and the
+east port always ready. The period is the longest interval between ``e_cell_tlast``
+beats after the third block, and the bench prints it with the cells per cycle
+(``FIGURE bank_period_64qam`` and ``FIGURE bank_rate_64qam``, and the same for each
+other constellation). It also reports, from inside the block, the cycles the cell
+writer waits between blocks and how long each frame buffer stood full before its
+drain, which name the cause. Blocks 0 to 3 are compared beat by beat with the
+model's vectors, and ``e_cell_tuser`` and ``e_cell_tlast`` are checked on every block.
+
+Each run fails when its cells per cycle, at four decimals, fall below the figure
+that the same section states for its constellation. The figures are the make
+variables ``BANK_RATE_QPSK``, ``BANK_RATE_16QAM``, ``BANK_RATE_64QAM`` and
+``BANK_RATE_256QAM``, and a missing or unreadable figure also fails. With the cell
+unit bench's figures in their place, all four runs failed (run bank-rate). The build
+and the four runs take about 10 s, and ``make ci`` runs them.
 
 Pause revision
 --------------
@@ -390,6 +414,9 @@ Known weaknesses
   pushed and the writer stalls), column 10's fetch-end flag stuck while the column
   has finished (a finished column issues no read), and the drain's slot counter
   without a reset (it is forced to 0 whenever the drain is idle).
+* The block bank-rate bench runs one constellation at one rate in each frame, so a
+  block that follows a 64-QAM block, which the cell unit bench shows losing 2 or 3
+  cycles more, is not measured at the ports.
 * The bench and the unit benches have vectors for block indices 0 to 3 only. The
   cell writer's P(r) was compared with the model for r up to 1,022 while the unit
   was written, but no committed test covers r above 3.

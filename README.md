@@ -96,11 +96,12 @@ six pins over the old 0.75 ns limit (runs/release-6.rst).
 | Routing on met1 to met4, DRC and LVS | routing, DRC, LVS and antennas pass | pass | routing, DRC, LVS and antennas pass |
 | Equivalence with the RTL (sign-off rtl) | passes: 8,698 registers, 590 macro inputs, 99 outputs | passes: 8,699 registers, 590 macro inputs, 99 outputs | passes: 8,698 registers, 590 macro inputs, 99 outputs |
 | ECO: at most 150 cells added, 400 moved | | 1 added, 0 moved (sign-off goals) | 1 added, 0 moved (its pause revision) |
-| One cell per cycle into the banks | 0.8896 cells per cycle at 64-QAM (open, see the design review); 1.0000 at QPSK, 0.9998 at 16-QAM and 0.9994 at 256-QAM, where a block after a 64-QAM block loses 2 or 3 cycles (open); cell unit bench, ec2c1b2 | the base's writer, pause low | the same RTL |
+| One cell per cycle into the banks | open: 0.9991 cells per cycle at QPSK, 0.9951 at 16-QAM, 0.8818 at 64-QAM and 0.9902 at 256-QAM at the ports, because every block waits 7 to 26 cycles for its first cell after the bit interleaver's drain starts, and at 64-QAM one write port cannot place the cells without straddles (see the design review); block bank-rate bench, make test-bank-rate, 1e12305 | the base's writer, pause low | the same RTL |
 
 Still open or weak (doc/verification.rst lists each):
 
-- The 64-QAM bank rate, as above (signoff/pending).
+- The bank rate, as above (signoff/pending). The cell writer waits for every block's
+  first cell, so no constellation reaches one cell per cycle at the ports.
 - Size: 40,379 placed cells (release-14) against the first plan of about 36,000 (bar
   37,800); the planned size is corrected to about 40,400 (signoff/pending). Placement's
   timing-driven rebuffering adds about 4,500 buffers and the 800 um cut about 1,300
@@ -138,11 +139,13 @@ The test command, which CI runs (`bash .ci/run`), is:
 
     make ci
 
-It runs the model's tests, the unit benches, the bench with coverage and mutants
-under `signoff`, the flow through global placement with its checks, the own checks
-(port structure, four-state reset simulation, the touch-up's slew report reader) and
-the early sign-off on the placed
-database. Other targets: `make test` (model, unit benches and bench only), `make
+It runs the model's tests, the unit benches, the block bank-rate bench, the bench with
+coverage and mutants under `signoff`, the flow through global placement with its
+checks, the own checks (port structure, four-state reset simulation, the touch-up's
+slew report reader) and the early sign-off on the placed database. Other targets:
+`make test` (model, unit benches, block bank-rate bench and bench only), `make
+test-bank-rate` (cells per cycle at the ports at each constellation, held to the
+stated figures), `make
 synth`, `make place`, `make scan`, `make check-scan`, `make cts`, `make route`,
 `make eco` (repairs what the routing stage's extraction shows and routes again only
 the nets on the cells it changes),
