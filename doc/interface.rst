@@ -334,7 +334,12 @@ The cell word y\ :sub:`0` .. y\ :sub:`eta-1` is the demultiplexer's output of ET
 EN 302 755, section 6.2.1, before constellation mapping, for short (16,200-bit)
 FEC frames. The cell at position p is the input cell q with L\ :sub:`r`\ (q) = p, where
 L\ :sub:`r`\ (q) = (L\ :sub:`0`\ (q) + P(r)) mod Ncells is the cell interleaver of
-section 6.5 and r is the block index in ``e_cell_tuser``.
+section 6.5 and r is the block index in ``e_cell_tuser``. P(r) is the r-th value,
+from r = 0, of a counter k = 0, 1, 2, ... reversed over Nd bits (13 at QPSK, 12 at
+16-QAM and 64-QAM, 11 at 256-QAM), with values of Ncells and above skipped (at
+256-QAM: 0, 1024, 512, 1536, ...). The block applies this rule for every r up to
+1,022. The standard uses P(r) only within one TI-block, which its time-interleaver
+memory limits to 275 blocks at 256-QAM.
 
 Frame-start strobes
 -------------------
@@ -350,6 +355,17 @@ plus its deadline offset. A pipe that still had blocks left is counted in
 ``CNT_UNFINISHED``; its remaining blocks are dropped. A pipe that is not enabled
 keeps its state.
 
+The block index r, and with it the shift P(r), restarts only at the pipe's strobe,
+so each interleaving frame of a pipe must be exactly one TI-block. The block serves
+TIME_IL_TYPE 0 with TIME_IL_LENGTH 1 and TIME_IL_TYPE 1. With TIME_IL_TYPE 0 and
+TIME_IL_LENGTH above 1, the blocks after the frame's first TI-block take the shift
+of the wrong r, and a pipe without time interleaving, whose r the standard holds at
+0, is not served either.
+
+A strobe that is already high when its register first samples it, at the third
+rising edge of ``clk_core`` after ``rst_core_n`` rises, acts once, as if it had risen
+then.
+
 Scheduling
 ----------
 
@@ -358,7 +374,9 @@ Scheduling
 and its copied rate code is 0 to 5. Among the eligible pipes the scheduler picks
 the one with the smallest deadline minus now, as a signed 16-bit number, ties going
 to the lowest pipe number. The comparison is pipelined, so a request reflects the
-pipes' state at most 8 cycles before ``w_req_valid`` rises. When the request rises,
+pipes' state at most 8 cycles before ``w_req_valid`` rises, but ``w_req_valid``
+rises only for a pipe that is still eligible in the cycle before it rises. When the
+request rises,
 its block index is blocks per frame minus blocks left, and blocks left falls by
 one.
 
@@ -522,12 +540,15 @@ Byte addresses on the AXI4-Lite port; address bits 1 and 0 are ignored.
    * - 0x004
      - ``CONTROL``
      - WO
-     - [0] ``CLEAR``: writing 1 clears every counter once; reads 0
+     - [0] ``CLEAR``: writing 1 with ``WSTRB[0]`` set clears every counter once;
+       reads 0
    * - 0x008
      - ``STATUS``
      - RO
      - [0] parity memories cleared and LDPC idle, [1] a frame is being filled,
-       [2] a frame buffer is being drained, [6:4] full banks
+       [2] a frame buffer is being drained, [6:4] full banks (a bank counts from
+       the write of its last cell until its beat 506 transfers, so a bank in its
+       burst counts)
    * - 0x010
      - ``CNT_BLOCKS``
      - RO
@@ -594,7 +615,8 @@ Requests that meet
        ``clk_cfg`` edge at which ``BVALID`` rises. Only the enable acts at once: a
        request raised in an earlier cycle stands; a disabled pipe is never raised
        afterwards. Rate, constellation and blocks per frame act at the pipe's next
-       strobe.
+       strobe. A strobe acting in the core cycle that this edge begins still copies
+       the old context, enable and multiplex included.
    * - A strobe and a request for one of its pipes in the same cycle
      - The request belongs to the old interleaving frame (block index and
        parameters as before the strobe). The strobe then reloads the pipe with its

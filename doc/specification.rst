@@ -210,6 +210,9 @@ P(0) for block 0. L\ :sub:`0` is the standard's pseudo-random sequence with its
 toggle bit. The toggle bit alternates, so of two consecutive values at most one is
 out of range, and the generator evaluates two candidates per cycle to yield one
 valid address every cycle. P(r) is kept per pipe and stepped once per block.
+Since r restarts only at the pipe's strobe, each interleaving frame must be exactly
+one TI-block of the standard's section 6.5 (see Interface of bicm, Frame-start
+strobes).
 
 A bank holds one block as a packed bit stream at eta bits per cell. The cell
 writer reads the target word, registers it in the bank's channel, merges the cell

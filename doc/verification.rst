@@ -31,9 +31,9 @@ design, so that argument says nothing for them.
 
 Two figures could not be checked against the standard's text, which was not
 available: the section that defines P(r), and P(r) itself for 256-QAM at r of 1,013
-and above, where two public implementations differ in 10 blocks. The model follows
-the reading in which P(r) is the r-th value of a bit-reversed Nd-bit counter, values
-of Ncells and above skipped.
+and above, where two public implementations differ in 10 blocks. The model and the
+block follow the rule that Interface of bicm, Cells out, states for P(r). Those ten
+blocks lie beyond the 275 that one TI-block holds at 256-QAM.
 
 Top-level bench
 ---------------

@@ -96,7 +96,7 @@ six pins over the old 0.75 ns limit (runs/release-6.rst).
 | Routing on met1 to met4, DRC and LVS | routing, DRC, LVS and antennas pass | pass | routing, DRC, LVS and antennas pass |
 | Equivalence with the RTL (sign-off rtl) | passes: 8,698 registers, 590 macro inputs, 99 outputs | passes: 8,699 registers, 590 macro inputs, 99 outputs | passes: 8,698 registers, 590 macro inputs, 99 outputs |
 | ECO: at most 150 cells added, 400 moved | | 1 added, 0 moved (sign-off goals) | 1 added, 0 moved (its pause revision) |
-| One cell per cycle into the banks | open: 0.9991 cells per cycle at QPSK, 0.9951 at 16-QAM, 0.8818 at 64-QAM and 0.9902 at 256-QAM at the ports, because every block waits 7 to 26 cycles for its first cell after the bit interleaver's drain starts, and at 64-QAM one write port cannot place the cells without straddles (see the design review); block bank-rate bench, make test-bank-rate, 1e12305 | the base's writer, pause low | the same RTL |
+| One cell per cycle into the banks | open: 0.9991 cells per cycle at QPSK, 0.9951 at 16-QAM, 0.8818 at 64-QAM and 0.9902 at 256-QAM at the ports (0.8820 at 256-QAM rate 3/5, where the LDPC sets the period), because every block waits 7 to 26 cycles for its first cell after the bit interleaver's drain starts, and at 64-QAM one write port cannot place the cells without straddles (see the design review); block bank-rate bench, make test-bank-rate, 1e12305 | the base's writer, pause low | the same RTL |
 
 Still open or weak (doc/verification.rst lists each):
 
@@ -141,7 +141,7 @@ The test command, which CI runs (`bash .ci/run`), is:
 
 It runs the model's tests, the unit benches, the block bank-rate bench, the bench with
 coverage and mutants under `signoff`, the flow through global placement with its
-checks, the own checks (port structure, four-state reset simulation, the touch-up's
+checks, the own checks (port structure, reset structure, four-state reset simulation, the touch-up's
 slew report reader) and the early sign-off on the placed database. Other targets:
 `make test` (model, unit benches, block bank-rate bench and bench only), `make
 test-bank-rate` (cells per cycle at the ports at each constellation, held to the
@@ -156,7 +156,7 @@ their check), `make vectors`, `make pause-edits` and `make pause-gds` (the
 refresh-pause revision as an ECO on the base's final database, under
 build/bicm_pause), and `make signoff`, which rebuilds the block
 from a clean checkout to GDS, runs the own checks on the final netlist and database
-(port structure, four-state reset simulation, scan shift, clock insertion, skew and
+(port structure, reset structure, four-state reset simulation, scan shift, clock insertion, skew and
 slew, floorplan and utilization, the RTL cone proof and the lockstep run) and then the
 sign-off command, writes the base's views, and does the same for the pause revision
 after its ECO (`make pause-signoff`); once the block's GDS is built, the base's own
