@@ -71,12 +71,14 @@ foreach cell $registers {
 # flops that the same reset clears at once. A clock-gate enable, a macro input, a latch or
 # any other flop samples a value that can change between its edges.
 # Scan data and enable pins are left out, since scan_en is held low. So are the scan
-# lockup latches named in CHECK_PORTS_LATCHES, which feed only the next scan data pin.
+# lockup latches named in CHECK_PORTS_LATCHES, which feed only the next scan data pin,
+# and antenna diodes, which sample nothing.
 set output_names [dict create]
 foreach port [all_outputs] { dict set output_names [get_full_name $port] 1 }
 set latch_patterns [expr {[info exists ::env(CHECK_PORTS_LATCHES)] ? $::env(CHECK_PORTS_LATCHES) : {}}]
-proc scan_only {pin reader} {
+proc left_out {pin reader} {
   if {[lindex [split [get_full_name $pin] /] end] in {SCD SCE}} { return 1 }
+  if {[string match *__diode_* [get_property $reader ref_name]]} { return 1 }
   foreach pattern $::latch_patterns {
     if {[string match $pattern [get_full_name $reader]]} { return 1 }
   }
@@ -93,7 +95,7 @@ dict for {name found} $async_flops {
       set pin_name [get_full_name $pin]
       if {[dict exists $output_names $pin_name] || [dict exists $async_pins $pin_name]} continue
       set reader [get_cells -of_objects $pin]
-      if {[scan_only $pin $reader]} continue
+      if {[left_out $pin $reader]} continue
       set master [get_property $reader ref_name]
       if {[string match *dlclkp* $master]} {
         set kind "clock-gate enables"
