@@ -963,3 +963,37 @@ same form.
        release-13's routed database that ECO read +0.164 ns of functional setup,
        made no setup move and went on.
      - release-13, eco-7
+
+Release 1.5 corrects a fault in the reset structure and the bank-rate figures, in the
+same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D44
+     - Flops cleared by the asynchronously asserted resets drove clock-gate enables
+       and the data pins of flops that those resets did not clear. ``rst_cfg_n``
+       falling at the edge that ends a context write's ``write_stage`` cycle could
+       give the lane's gate a runt pulse and leave the context with a mix of old and
+       new bits, and ``rst_core_n`` at the edge after a block's last beat could leave
+       ``cnt_blocks`` with a carry in some bits only.
+     - serious
+     - Every flop inside clears from the reset asserted at the second edge, and the
+       pins' handshake outputs come from copies that alone clear at once (e0e99ae).
+       ``make check-resets`` failed on the netlist before (1,048 flops) and passes
+       after it.
+     - check-resets, release-15
+   * - D45
+     - The bank rate stated for the block was the cell unit bench's, which hands
+       the writer one cell per cycle across block boundaries. At the ports every
+       block waits 7 to 26 cycles for its first cell.
+     - minor
+     - The documents give the block's figures, held by ``make test-bank-rate``.
+       No change of the RTL, so the requirement stays open (signoff/pending).
+     - bank-rate
