@@ -342,7 +342,7 @@ Clock tree
 
 The clock tree of the specification (Clock tree) replaces the trunk of R12. It was
 read against the requirements and against flow/cts.tcl, which builds it. The
-script as reviewed stopped at its sixth line (C1), so we built the tree from route-5's
+script as reviewed stopped at its sixth line (C1), so the tree was built from route-5's
 scan database with a copy of the script in which that line is the padding command
 of flow/eco.tcl, and nothing else differs (four threads, 677 s). That database
 predates the drain change, which adds 160 flops. Figures are at ss before derates on
@@ -476,8 +476,8 @@ placement parasitics, with the tree's own clock-wire figures (0.12 ohm/um,
      - ``make check-clocks`` on the routed layout
    * - C11
      - The section held port registers to 0.5 ns at every corner. Sign-off's bar is
-       0.5 ns for core and 0.73 ns for cfg (3% of its period), and no check of our
-       own measures cfg against 0.5 ns. The tree does nothing for these registers.
+       0.5 ns for core and 0.73 ns for cfg (3% of its period), and no own check
+       of the project measures cfg against 0.5 ns. The tree does nothing for these registers.
        At placement the worst is -0.33 ns for core (``u_cil.e_cell_tdata[24]``) and
        -0.20 ns for cfg.
      - minor

@@ -230,7 +230,7 @@ block's first cell reaches the writer 7 cycles later at QPSK, 20 at 16-QAM and
 256-QAM and 26 at 64-QAM, while the first frame-buffer reads return and the column
 queues fill, and the writer takes no cell in those cycles. In the runs below the
 next frame buffer has by then been full for at least 230 cycles, so nothing else
-sets the period. We measure the rate at the ports with the block bank-rate bench
+sets the period. The rate at the ports is measured with the block bank-rate bench
 (``make test-bank-rate``, commit 1e12305): one pipe, one strobe and an interleaving
 frame of seven blocks, every request answered in the cycle it rises, every baseband
 frame sent without gaps from the first cycle that ``w_bb_tready`` allows,

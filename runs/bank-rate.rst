@@ -13,7 +13,7 @@ frame-buffer reads return and the column queues fill. The writer takes no cell i
 those cycles, once per block. The next frame buffer had been full for 230 cycles or
 more, so nothing else sets the period.
 
-We wrote a block-level bench (``make test-bank-rate``) that drives the whole block
+A block-level bench (``make test-bank-rate``, new in this run) drives the whole block
 with one pipe, one strobe and seven short FEC blocks of one constellation, answers
 every request in the cycle it rises, sends every baseband frame without gaps and
 holds ``e_cell_tready`` high. It takes the longest interval between last beats after

@@ -2,8 +2,8 @@ cts-4: why release-3's channel sinks came late, and a tree balanced on the globa
 ======================================================================================
 
 Release-3's tree (0.954 ns over every sink, 0.801 ns over the sequential sinks at ss,
-extracted) was the sixth of one design family. Before building another we compared its
-estimate at the tree stage with its extraction sink by sink. All trials below start
+extracted) was the sixth of one design family. Before another was built, its
+estimate at the tree stage was compared with its extraction sink by sink. All trials below start
 from release-3's scan database (53787e6's placement), run on four threads, and are
 measured with the project's clock check or a copy of it that also lists every sink's
 arrival and place. Figures are at ss before derates.

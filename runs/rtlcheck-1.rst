@@ -3,7 +3,7 @@ rtlcheck-1: the open points of the sign-off rtl check traced
 
 The rtl check of signoff-3 left 1,574 of 8,482 registers and 13 of 590 SRAM inputs
 open, with two registers (``u_bil.read1_done[1]``, ``u_bil.u_drain.macro_valid``) and
-``u_fb1``'s two chip selects reported as differing. We reran the check alone on a copy
+``u_fb1``'s two chip selects reported as differing. The check was run again alone on a copy
 of route-5's build, whose netlist, database, GDS and RTL have the same hashes as
 signoff-3's inputs::
 

@@ -4,8 +4,8 @@ rtlcheck-2: synthesis keeps the RTL's registers, and the rtl check passes
 rtlcheck-1 traced the open points of the sign-off rtl check to registers that
 synthesis had merged or renamed and to the two LDPC state machines that Yosys had
 recoded to one-hot. The check pairs registers by name, so it left 1,574 registers and
-13 SRAM inputs unmatched behind them. We changed synthesis rather than the RTL, and
-judged the new netlist with the check before any layout run.
+13 SRAM inputs unmatched behind them. Synthesis was changed rather than the RTL, and
+the new netlist was judged with the check before any layout run.
 
 Changes to synthesis
 --------------------

@@ -2,9 +2,9 @@ size-1: where release-3's placed cells come from
 ================================================
 
 Release 1.0 (release-3, built from 53787e6) has 46,652 placed cells against the
-specification's plan of about 36,000 (Floorplan). We counted the cells in every
-stage database of that run, traced each repair buffer back to the net it was put on,
-and ran repair_design again on copies in memory to see what the slew margin and the
+specification's plan of about 36,000 (Floorplan). This record counts the cells in every
+stage database of that run, traces each repair buffer back to the net it was put on,
+and runs repair_design again on copies in memory to see what the slew margin and the
 maximum-corner wire resistance cost. Nothing in the build folder was written. The
 runs used one thread each, three at a time.
 
@@ -120,10 +120,10 @@ Repair buffers by cause
 
 Each repair buffer in touch.odb was traced back through the other repair buffers to
 the cell or port that drives it. The loads reached that way, less the repair buffers,
-are the net as it was before repair. The 11,572 buffers sit on 5,989 such nets. We
-took each net's span as the half perimeter of its driver and loads, from the pin
+are the net as it was before repair. The 11,572 buffers sit on 5,989 such nets. Each
+net's span is the half perimeter of its driver and loads, from the pin
 positions in touch.odb. There is no placed database from before repair, because the
-repair runs inside global placement. We classed each net by the first rule that
+repair runs inside global placement. Each net is classed by the first rule that
 holds:
 
 * Fanout means more than 50 loads.
@@ -205,9 +205,9 @@ still at 63% and 19% overflow, before the cells had reached their final places.
 Margin and wire resistance
 --------------------------
 
-To price the margin, we took place.odb and removed its 9,499 place-stage repair
-buffers. The 803 buffers on the twelve nets over 200 loads stayed, so that scan_en
-and the resets kept their trees. We then ran repair_design on the cells where they
+To price the margin, the 9,499 place-stage repair buffers were removed from a copy
+of place.odb. The 803 buffers on the twelve nets over 200 loads stayed, so that scan_en
+and the resets kept their trees. repair_design then ran on the cells where they
 stand, with the placement estimate:
 
 .. list-table::
@@ -235,8 +235,8 @@ rounds left (9,359 against 9,499), but puts them on half as many nets. The 10%
 margin costs 1,420 buffers here (18%). The maximum-corner resistance costs 60 at this
 stage.
 
-The route stage is where the maximum-corner resistance applies in the flow. We ran
-its first repair_design again on cts.odb, after a global route and with the global
+The route stage is where the maximum-corner resistance applies in the flow. Its
+first repair_design ran again on cts.odb, after a global route and with the global
 route's parasitics, as flow/route.tcl does. With the maximum-corner resistance it
 found 683 slew violations and inserted 634 buffers in 679 nets, near the run's own
 ``Found 689 slew violations`` and ``Inserted 640 buffers in 685 nets``. With the
@@ -254,7 +254,7 @@ Not checked
   column's band or spans a macro by its box.
 * The counterfactual repairs kept the gate sizes that the flow's repairs had
   chosen, and none was legalized, routed or timed for setup and hold.
-* We did not find in the tool's source which routine names the place* buffers. They
+* The tool's source was searched without finding which routine names the place* buffers. They
   are attributed to the timing-driven global placement because they first appear
   in place.odb and the placement log's counts match them.
 * The pause revision (46,655 cells) was not counted.

@@ -1,7 +1,7 @@
 size-3: a buffer at each SRAM output
 ====================================
 
-release-8's placement holds 6,899 repair buffers. We traced each one back through the
+release-8's placement holds 6,899 repair buffers. Each one was traced back through the
 repair buffers in front of it to the first driver that is not one, and 2,488 of them
 (36%) lead back to an SRAM output. ``u_bil.u_fb0.u_macro/dout0[18]`` is typical: eleven
 buffers, one every 95 um or so, carry it 1.2 mm south to ``u_bil.channel0[18]_reg``.
