@@ -494,6 +494,18 @@ check-clocks: $(CLOCKS_ODB)
 	  grep -q '^check_clocks .*: PASS' $(CHECKS_DIR)/clocks_$$corner.log || status=1; \
 	done; exit $$status
 
+# Half-cycle legs: the paths from the SRAMs' falling clock at ss, whose worst slack bounds
+# the duty cycle of clk_core at the block's pin (a report for the integration notes).
+HALF_ODB ?= $(BUILD_DIR)/final.odb
+HALF_SPEF ?= $(BUILD_DIR)/final_slow.spef
+.PHONY: half-cycle-legs
+half-cycle-legs:
+	@mkdir -p $(CHECKS_DIR)/half_cycle
+	env HALF_ODB=$(HALF_ODB) HALF_SPEF=$(HALF_SPEF) REPORTS_DIR=$(CHECKS_DIR)/half_cycle \
+	  $(OPENROAD) $(SCRIPTS_DIR)/half_cycle_legs.tcl > $(CHECKS_DIR)/half_cycle/half_cycle_legs.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/half_cycle/half_cycle_legs.log; exit 1; }
+	@grep '^half_cycle_legs:' $(CHECKS_DIR)/half_cycle/half_cycle_legs.log
+
 # HAND-OFF VIEWS
 # GDS, abstract, netlists, SPEF and a Liberty model at each corner, and both modes' SDC, from
 # the final database of a revision's build folder (VIEWS_DIR). Nothing is rebuilt here, so
