@@ -364,11 +364,11 @@ The planned size is corrected to about 40,400 placed cells. The plan counted the
 placement's buffers but not what the tree, the routing repair and the antenna rules add
 on this outline, where ten macros spread the logic over 7.6 mm2 of core. Three attempts
 at the causes, each judged against the flow before it (runs/size-6.rst,
-runs/size-7.rst), took the count from release 1.3's 42,347 to 40,379 and found no way to
-37,800: the floorplan by data flow, the clock pads and the 800 um cut (size-6a), keeping
+runs/size-7.rst), took the count from release 1.3's 42,347 to release-14's 40,379 and
+found no way to 37,800: the floorplan by data flow, the clock pads and the 800 um cut (size-6a), keeping
 only the settled placement's buffers (size-7a, 303 more cells) and cutting only the nets
 over the antenna ratio (size-7b, 315 fewer at global route). Area recovery in synthesis
-lowers no count. The account of release-14 (``make cell-account``) gives what the
+lowers no count. The account of release-15 (``make cell-account``) gives what the
 function and the layout need:
 
 .. list-table::
@@ -378,30 +378,30 @@ function and the layout need:
      - Cells
      - Added by
    * - Logic, inverters, clock gates, ties
-     - 21,683
+     - 21,617
      - synthesis
    * - Flip-flops and the lockup latch
-     - 8,659
+     - 8,666
      - synthesis, scan
    * - Buffers
-     - 5,979
-     - placement (4,508, most of them the timing-driven placement's rebuffering),
-       scan and tree (90), routing repair (1,344, most of them cuts of nets over 800
-       um), ECO (2); synthesis keeps 35
+     - 5,977
+     - placement (4,436, most of them the timing-driven placement's rebuffering),
+       scan and tree (105), routing repair (1,394, most of them cuts of nets over 800
+       um), ECO and touch-up (4); synthesis keeps 38
    * - SRAM output, port and spare cells
      - 560, 205, 67
      - placement
    * - Clock tree buffers, pads, gate clones
-     - 1,026, 388, 494
+     - 1,048, 449, 492
      - tree
    * - Hold delay cells and buffers
-     - 87
-     - tree (71), routing (15), ECO (1)
+     - 66
+     - tree (62), routing (4)
    * - Antenna diodes
-     - 1,231
-     - routing (965), ECO (266)
+     - 1,217
+     - routing (947), ECO (270)
    * - Total
-     - 40,379
+     - 40,364
      -
 
 Memories
