@@ -7,20 +7,11 @@ from two related clocks, ``clk_core`` at 12.152 ns and ``clk_cfg`` at twice that
 and every port is registered at a flip-flop inside. The chip places it as a hard
 macro from the views that ``make views`` writes.
 
-Release 1.4 is release-14, one ``make signoff`` from a clean checkout of 8b82b24 in one
-pass (runs/release-14.rst), which signed off both revisions, and the release bars
-passed on both. Its sign-off figures are given where stated below; the view tables and
-arc ranges are still views-9's from release-11 and were not read again from
-release-14's views.
-
-Figures below name their run. release-11 is the release run of release 1.3, one
-``make signoff`` from a clean checkout of 0dd5fb6 in two passes (runs/release-11.rst),
-which built both revisions and ran the project's own checks; its clock figures come
-from the project's clock check. signoff-27 is the base's sign-off in its second pass
-and views-9 the base's hand-off views. release-8 (release 1.2), with signoff-18 and
-views-7, release-5 (release 1.1), with signoff-15 and views-5, and release-3
-(53787e6, release 1.0), with signoff-10, signoff-pause-6, views-4 and views-pause-3,
-are named where a figure was not measured again.
+Release 1.5 is release-15, one ``make signoff`` from a clean checkout of abfdd3d in one
+pass (runs/release-15.rst), which signed off both revisions, and the release bars
+passed on both. The figures below are release-15's: its sign-off of the base, the
+project's clock check on its final database, and the base's hand-off views that the
+same run wrote (``make views`` inside ``make signoff``).
 
 Views
 -----
@@ -130,19 +121,31 @@ the block's mean insertion delay.
      - ``clk_core`` mean arrival (ns)
      - ``clk_cfg`` mean arrival (ns)
    * - ss
-     - 2.967
-     - 2.999
+     - 2.863
+     - 2.911
    * - tt
-     - 1.678
-     - 1.667
+     - 1.624
+     - 1.624
    * - ff
-     - 1.117
-     - 1.103
+     - 1.081
+     - 1.076
 
-These are from views-9 (release-11's second pass), mean arrivals at the registers
-counted from an ideal edge at the pin, as the view script logs them. Release-8's
-views-7 gave 3.047 and 3.083 ns at ss, release-5's views-5 2.974 and 3.068 ns, and
-release-3's views-4 2.753 and 2.740 ns.
+These are release-15's views, mean arrivals at the registers counted from an ideal
+edge at the pin, as the view script logs them.
+
+Sign-off assumed a 50% duty cycle at the ``clk_core`` pin, the SDC's default
+waveform. The SRAMs launch their read data on the falling edge of their clock, so
+every read leg, the parity read-XOR-write loop among them, has only the low phase.
+At ss the worst of the 608 such endpoints (``u_ldpc.u_par_o``'s ``dout1[17]`` to
+``u_ldpc.write_data_o[17]_reg``) has +2.328 ns of slack, so the low phase may shrink
+by up to 2.33 ns, a high time of up to 69% of the period at the pin. The high phase
+may shrink by up to 4.26 ns before the one other register on the falling edge, the
+scan lockup latch ``scan_lockup_6_0``, needs time borrowed, and by 4.64 ns before a
+flop's minimum pulse width fails: a high time of about 15% or more. The figures include
+the block's own tree and derates (``make half-cycle-legs`` on release-15's final
+database with its ss extraction, whose worst setup slack over every path, +0.317 ns,
+equals sign-off's). ``clk_cfg`` clocks no SRAM; its flops need only their minimum
+pulse widths.
 
 The project's clock check measures insertion and skew over the sequential sinks (flop
 and latch clock pins, the SRAMs' ``clk0`` and ``clk1``), before derates and with the
@@ -150,8 +153,8 @@ SDC's driver at the pin. A clock gate's own pin is a node of the tree, and its e
 is timed by the gate's setup and hold checks. The limits are 3.5 ns of insertion and
 0.7 ns of skew, per clock and over both clocks, since the SDC times ``clk_cfg`` as
 ``clk_core`` divided by two with their edges aligned at the pins. The figures below
-are release-11's (make signoff from a clean checkout, runs/release-11.rst). Insertion
-and skew are met at every corner.
+are release-15's (``make check-clocks`` inside ``make signoff``). Insertion and skew
+are met at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -164,48 +167,45 @@ and skew are met at every corner.
      - Gate enables, worst setup and hold slack (ns)
    * - ``clk_core``
      - ss
-     - 2.775 to 3.269
-     - 0.495
-     - 2.437 to 2.903
-     - 0.553, 2.132
+     - 2.625 to 3.139
+     - 0.515
+     - 2.444 to 2.839
+     - 0.496, 2.443
    * - ``clk_core``
      - tt
-     - 1.578 to 1.868
-     - 0.290
-     - 1.381 to 1.623
-     - 6.297, 1.066
+     - 1.491 to 1.771
+     - 0.279
+     - 1.390 to 1.599
+     - 6.241, 1.127
    * - ``clk_core``
      - ff
-     - 1.046 to 1.241
-     - 0.195
-     - 0.919 to 1.076
-     - 8.402, 0.642
+     - 0.994 to 1.182
+     - 0.187
+     - 0.922 to 1.057
+     - 8.399, 0.664
    * - ``clk_cfg``
      - ss
-     - 2.817 to 3.287
-     - 0.470
-     - 2.445 to 2.979
-     - 15.249, 1.761
+     - 2.882 to 3.137
+     - 0.255
+     - 2.507 to 2.843
+     - 15.263, 1.688
    * - ``clk_cfg``
      - tt
-     - 1.577 to 1.823
-     - 0.247
-     - 1.388 to 1.668
-     - 19.630, 0.860
+     - 1.602 to 1.742
+     - 0.140
+     - 1.421 to 1.601
+     - 19.875, 0.825
    * - ``clk_cfg``
      - ff
-     - 1.042 to 1.206
-     - 0.165
-     - 0.924 to 1.109
-     - 21.305, 0.533
+     - 1.061 to 1.159
+     - 0.099
+     - 0.946 to 1.062
+     - 21.495, 0.500
 
-Over both clocks together the skew is 0.512 ns at ss, 0.291 ns at tt and 0.200 ns at
-ff, and the worst clock network slew at ss is 0.487 ns with no pin over the SDC's
+Over both clocks together the skew is 0.515 ns at ss, 0.279 ns at tt and 0.187 ns at
+ff, and the worst clock network slew at ss is 0.417 ns with no pin over the SDC's
 0.75 ns on clock paths. The earliest sequential sink at ss is
-``u_bch.remainder[80]_reg`` and the latest ``u_regs.g_context[26].u_context.mux[0]_reg``.
-Release-8 spread 0.528 ns over the same sinks at ss, release-5 0.464 ns and release-3
-(release 1.0) 0.801 ns; release-4's ECO took its tree from 0.540 to 1.092 ns
-(runs/release-4.rst).
+``u_cil.u_writer.channel[165]_reg`` and the latest ``u_ldpc.entry_row[0]_reg``.
 
 Port timing
 -----------
@@ -218,27 +218,29 @@ after the pin.
 .. list-table::
    :header-rows: 1
 
-   * - Corner (views-9, release-11)
+   * - Corner (release-15's views)
      - Clock-to-output (ns)
      - Setup (ns)
      - Hold (ns)
    * - ss
-     - 4.033 to 6.921
-     - -2.225 to 0.482
-     - 0.867 to 2.308
+     - 3.972 to 6.070
+     - -2.303 to 0.607
+     - 0.540 to 2.401
    * - tt
-     - 2.194 to 3.786
-     - -1.296 to 0.018
-     - 0.489 to 1.327
+     - 2.174 to 3.309
+     - -1.365 to 0.057
+     - 0.261 to 1.405
    * - ff
-     - 1.449 to 2.496
-     - -0.892 to -0.069
-     - 0.300 to 0.908
+     - 1.438 to 2.192
+     - -0.919 to -0.028
+     - 0.130 to 0.937
 
 The AXI4-Lite ports are timed against ``clk_cfg`` and the rest against ``clk_core``,
 except that the scan chains that start or end on ``clk_cfg`` flops give ``scan_in[7]``,
 ``scan_out[6]`` and ``scan_out[7]`` arcs to ``clk_cfg``. The longest clock-to-output
-is ``scan_out[4]``. Ports without any arc are the unread inputs (``e_pause`` in the
+at ss is ``scan_out[3]`` (6.070 ns) and the longest of a functional output
+``w_req_pipe[0]`` (5.471 ns), read from bicm_ss.lib at 10 fF with the view check's
+parser. Ports without any arc are the unread inputs (``e_pause`` in the
 base revision, address bits 1 and 0, ``s_axil_wdata[31:26]``) and ``test_mode`` and
 ``scan_en``. ``w_req_pipe[5]``, ``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` never
 leave their reset value of 0, but since release-4 they come from their registers and
@@ -247,11 +249,14 @@ have clock-to-output arcs like the other outputs.
 Resets and test controls
 ------------------------
 
-Both resets are active low, asserted asynchronously and released through a
-two-stage synchronizer in their own domain, so the chip can drive them from any
-reset source without timing the release. The models give each reset a setup arc,
-which is the block's own bound of 6 ns from the pin to its synchronizer, and no
-hold arc.
+Both resets are active low and released through two-stage synchronizers in their
+own domain, so the chip can drive them from any reset source without timing the
+release. A reset takes the handshake outputs (``w_bb_tready``, ``w_req_valid``,
+``e_cell_tvalid`` and the AXI4-Lite readies and valids) low at once, and clears
+everything inside at the second rising edge of its clock, as the interface
+document's section on clocks and resets describes. The models give each reset a
+setup arc, which is the block's own bound of 6 ns from the pin to its synchronizer,
+and no hold arc.
 
 .. list-table::
    :header-rows: 1
@@ -323,12 +328,9 @@ straight onto each SRAM's met4 ring.
      - 58
      - 36.48
 
-release-14's base sign-off found 190.1 mW at tt on the workload, 25.3 mW of it in the
-clock and 125.7 mW in the SRAMs (an estimate), and the same static IR drop of 0.088%.
-signoff-27 (release-11) found 194.1 mW at tt on the workload, 29.9 mW of it in the
-clock and 125.7 mW in the SRAMs, and a static IR drop of 0.088% (1.58 mV on VSS,
-1.56 mV on VDD), with the supply fed at every met5 strap; release-8 (signoff-18)
-found 195.2 mW, release-5 (signoff-15) 196.1 mW and release-3 (signoff-10) 190.0 mW. The chip can reach the straps only at the two edges,
+release-15's base sign-off found 190.9 mW at tt on the workload, 25.7 mW of it in the
+clock and 125.7 mW in the SRAMs (an estimate), and a static IR drop of 0.088% (1.58 mV
+on each rail), with the supply fed at every met5 strap. The chip can reach the straps only at the two edges,
 so the drop there will be larger and this figure is a lower bound. The specification's limit is 2.5%
 per rail, and the chip's own drop adds to the block's.
 
@@ -342,7 +344,7 @@ therefore estimates:
 
 * every timing path through a macro, at every corner, among them the cell drain's
   read leg, now registered at each bank's pins
-* the SRAMs' share of the 194.1 mW at tt (signoff-27), and with it the IR drop
+* the SRAMs' share of the 190.9 mW at tt (release-15), and with it the IR drop
 * the load of the SRAM clock pins on the tree at ss and ff, and so the clock figures
   at those pins
 
@@ -352,21 +354,18 @@ a flip-flop. They depend on the SRAM view only through the clock tree.
 Open items
 ----------
 
-Both revisions of release-14 are signed off, as were those of release-11. Two items
-stand in signoff/pending with their figures: the bank rate, and the placed-cell
-count over the first planned size. These matter at the chip:
+Both revisions of release-15 are signed off. Two items stand in signoff/pending with
+their figures: the bank rate, and the placed-cell count over the first planned size.
+These matter at the chip:
 
-* The port arc ranges above are views-9's. Against views-7 (release-8), the longest
-  clock-to-output at ss is 0.62 ns longer (6.921 against 6.302 ns); ``scan_out[4]``
-  sets it in both, and the longest functional output is ``w_bb_tready`` at 5.576 ns
-  (read from bicm_ss.lib with the view check's parser, at 10 fF).
-  The hold range is 0.05 to 0.16 ns lower at ss.
-* Port skew at the registers passes at every corner (0.229 ns core and 0.202 ns cfg at
-  ss in release-14; 0.185 and 0.267 ns in signoff-27), and so does clock-pin slew at tt
-  (118.3 ps in release-14, 0 of 8,667 pins over 150 ps; 147.4 ps in release-11).
-* The pause revision's worst hold at ff is +0.037 ns
-  (``u_bil.u_drain.port_position[23]_reg``, signoff-pause-17), as in the base. Its
-  pause input, behind five spare cells of delay, held with +0.035 ns at ff in
-  signoff-pause-6 and was not read apart again.
+* Port skew at the registers passes at every corner (0.167 ns core and 0.099 ns cfg
+  at ss in release-15), and so does clock-pin slew at tt (112.0 ps, 0 of 8,674 pins
+  over 150 ps).
+* The pause revision's worst hold at ff is +0.047 ns
+  (``u_cil.u_writer.merge_op[1]_reg``, release-15), as in the base. Its pause input,
+  behind five spare cells of delay, held with +0.035 ns at ff in the pause sign-off
+  of release 1.0 (release-3) and was not read apart again.
+* The duty cycle stated under Clocks rests on the SRAMs' typical view, as every path
+  through a macro does.
 * The models were read by OpenSTA and Yosys only, and the abstract has not been
   through a chip-level router.
