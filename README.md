@@ -70,9 +70,10 @@ Still open or weak (doc/verification.rst lists each):
   about 1,300 repeaters; cutting only the nets over the antenna ratio saved 315 cells
   at global route but was not routed in detail and is not in the flow
   (runs/size-7.rst).
-- Each release run is one sample of the flow. A clean run of release-5's flow
-  (release-6) once oriented two buffers differently in its tree stage
-  (runs/release-6.rst).
+- Each release run is one sample of the flow. release-15's sign-off figures equal
+  those of an earlier build of the same inputs on another machine
+  (runs/release-15.rst), but a clean run of release-5's flow (release-6) once
+  oriented two buffers differently in its tree stage (runs/release-6.rst).
 - The flow's stage summaries still time setup from ``test_mode`` at the core clock,
   which no sign-off mode does: release-15's touch-up reads +0.125 ns there, where its
   functional summary and sign-off read +0.317 ns. The ECO and touch-up repair setup
