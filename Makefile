@@ -161,7 +161,7 @@ vectors:
 test-bench:
 	signoff run signoff/bicm.toml --only lock,design,bench -j $(THREADS) --out build/signoff-bench
 
-test: test-model test-bench test-units test-bank-rate
+test: test-model test-bench test-units test-bank-rate test-reset-cut
 
 # CI
 # The README's test command: model tests, the bench with coverage and mutants, the flow
@@ -169,7 +169,7 @@ test: test-model test-bench test-units test-bank-rate
 signoff-early: $(BUILD_DIR)/place.odb
 	signoff run signoff/bicm.toml --early $(BUILD_DIR)/place.odb -j $(THREADS) --out build/signoff-early
 
-ci: test-model test-units test-bank-rate
+ci: test-model test-units test-bank-rate test-reset-cut
 	signoff run signoff/bicm.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-ci
 	$(MAKE) ci-flow
 	$(MAKE) own-checks
@@ -273,6 +273,36 @@ $(BANK_RATE_DIR)/bank_rate.sha1: $(UNITS_DIR)/$(SRAM).v FORCE
 
 $(BANK_RATE_DIR)/bank_rate_tb: $(BANK_RATE_DIR)/bank_rate.sha1
 	$(call unit_build,$(BANK_RATE_FLAGS) $(BANK_RATE_FILES))
+
+# BLOCK RESET CUT
+# The whole block with one pipe, a reset falling inside the cycle of a would-be transfer: the counter
+# clear cut by rst_cfg_n in its ready cycle, early and late in that cycle, and the last east beat of a
+# block cut by rst_core_n. A run fails when the block acts on a transfer that its pins refused.
+# RESET_CUT_RTL names another folder of the same RTL files, for example a copy of an earlier commit.
+RESET_CUT_DIR ?= build/reset_cut
+RESET_CUT_RTL ?= rtl
+RESET_CUT_RUN_DIR = $(RESET_CUT_DIR)/sim_$(notdir $(RESET_CUT_RTL))
+RESET_CUT_FLAGS = -Wno-LATCH
+RESET_CUT_FILES = $(patsubst rtl/%,$(RESET_CUT_RTL)/%,$(RTL_FILES)) tests/lockstep/clock_gate.v $(UNITS_DIR)/$(SRAM).v \
+  tests/block/reset_cut_tb.sv
+# Name and plusargs of each run
+RESET_CUT_RUNS = cfg_cut_first:+case=cfg_cut:+cut_phase=first cfg_cut_second:+case=cfg_cut:+cut_phase=second \
+  core_cut:+case=core_cut
+
+.PHONY: test-reset-cut
+test-reset-cut: $(RESET_CUT_RUN_DIR)/reset_cut_tb
+	@status=0; for run in $(RESET_CUT_RUNS); do \
+	  set -- $$(echo $$run | tr : ' '); name=$$1; shift; log=$(RESET_CUT_RUN_DIR)/$$name.log; \
+	  $(RESET_CUT_RUN_DIR)/reset_cut_tb "$$@" > $$log 2>&1 || status=1; \
+	  grep -E '^(reset_cut_tb:|PASS|FAIL|ERROR)|%Fatal' $$log | sed "s/^/reset-cut $$name: /"; \
+	  grep -q '^PASS reset_cut_tb' $$log || { echo "reset-cut $$name: FAIL, $$log"; status=1; }; \
+	done; exit $$status
+
+$(RESET_CUT_RUN_DIR)/reset_cut.sha1: $(UNITS_DIR)/$(SRAM).v FORCE
+	$(call stamp,$(RESET_CUT_FILES),$(UNITS_VERILATOR) $(RESET_CUT_FLAGS))
+
+$(RESET_CUT_RUN_DIR)/reset_cut_tb: $(RESET_CUT_RUN_DIR)/reset_cut.sha1
+	$(call unit_build,$(RESET_CUT_FLAGS) $(RESET_CUT_FILES))
 
 # OWN CHECKS
 # Port structure and a four-state reset simulation, both on the synthesized netlist, and

@@ -193,12 +193,15 @@ module bicm_cil_drain (
       if (load) begin
         e_cell_tlast <= next_beat.last && ((count != 3'd0) || channel_valid);
       end
-      bank_freed <= transfer && e_cell_tlast;
+      bank_freed <= e_cell_tvalid && e_cell_tready && e_cell_tlast;
     end
   end
 
   // PIN VALID
-  // The pin's copy of output_valid, cleared at once by the reset. Nothing inside reads it.
+  // The pin's copy of output_valid, cleared at once by the reset. A block is freed and
+  // counted only on a last beat that the pin shows transferring. The output register
+  // loads on output_valid, which changes only at edges, because its data flops have no
+  // reset.
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
       e_cell_tvalid <= 1'b0;

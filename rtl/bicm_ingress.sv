@@ -39,7 +39,7 @@ module bicm_ingress
       pin_valid <= 1'b0;
       pin_last <= 1'b0;
     end else begin
-      pin_valid <= w_bb_tvalid && ready;
+      pin_valid <= w_bb_tvalid && w_bb_tready;
       pin_last <= w_bb_tlast;
     end
   end
@@ -50,7 +50,8 @@ module bicm_ingress
   end
 
   // PIN READY
-  // The pin's copy of ready, cleared at once by the reset. Nothing inside reads it.
+  // The pin's copy of ready, cleared at once by the reset. A beat is taken only when the
+  // pin shows it transferring. Request opening follows ready, which changes only at edges.
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
       w_bb_tready <= 1'b0;

@@ -83,75 +83,59 @@ module bicm_regs
   // WRITE HANDSHAKE
   // The address and data transfer at the end of the ready cycle, the pin
   // registers hold them through the write cycle, and the response rises with
-  // the register update.
+  // the register update. The flops that drive the handshake pins are cleared at
+  // once, and the stages decide each transfer from them, so nothing acts on a
+  // transfer that the pins refused.
   logic write_ready;
-  logic write_ready_next;
   logic write_stage;
-  logic write_response;  // s_axil_bvalid as the slave sees it
-  logic write_response_next;
   logic write_busy;
 
-  assign write_busy = write_ready || write_stage || write_response;
-  assign write_ready_next = s_axil_awvalid && s_axil_wvalid && !write_busy;
-  assign write_response_next = write_stage || (write_response && !s_axil_bready);
-
-  always_ff @(posedge clk or negedge rst_sync_n) begin
-    if (!rst_sync_n) begin
-      write_ready <= 1'b0;
-      write_stage <= 1'b0;
-      write_response <= 1'b0;
-    end else begin
-      write_ready <= write_ready_next;
-      write_stage <= write_ready && s_axil_awvalid && s_axil_wvalid;
-      write_response <= write_response_next;
-    end
-  end
-
-  // READ HANDSHAKE
-  logic read_ready;
-  logic read_ready_next;
-  logic read_stage;
-  logic read_response;  // s_axil_rvalid as the slave sees it
-  logic read_response_next;
-  logic read_busy;
-
-  assign read_busy = read_ready || read_stage || read_response;
-  assign read_ready_next = s_axil_arvalid && !read_busy;
-  assign read_response_next = read_stage || (read_response && !s_axil_rready);
-
-  always_ff @(posedge clk or negedge rst_sync_n) begin
-    if (!rst_sync_n) begin
-      read_ready <= 1'b0;
-      read_stage <= 1'b0;
-      read_response <= 1'b0;
-    end else begin
-      read_ready <= read_ready_next;
-      read_stage <= read_ready && s_axil_arvalid;
-      read_response <= read_response_next;
-    end
-  end
-
-  // PIN HANDSHAKES
-  // The pins' copies of the readies and valids, cleared at once by the reset. Nothing
-  // inside reads them.
-  logic write_ready_pin;
+  assign write_busy = write_ready || write_stage || s_axil_bvalid;
 
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
-      write_ready_pin <= 1'b0;
+      write_ready <= 1'b0;
       s_axil_bvalid <= 1'b0;
-      s_axil_arready <= 1'b0;
-      s_axil_rvalid <= 1'b0;
     end else begin
-      write_ready_pin <= write_ready_next;
-      s_axil_bvalid <= write_response_next;
-      s_axil_arready <= read_ready_next;
-      s_axil_rvalid <= read_response_next;
+      write_ready <= s_axil_awvalid && s_axil_wvalid && !write_busy;
+      s_axil_bvalid <= write_stage || (s_axil_bvalid && !s_axil_bready);
     end
   end
 
-  assign s_axil_awready = write_ready_pin;
-  assign s_axil_wready = write_ready_pin;
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      write_stage <= 1'b0;
+    end else begin
+      write_stage <= write_ready && s_axil_awvalid && s_axil_wvalid;
+    end
+  end
+
+  assign s_axil_awready = write_ready;
+  assign s_axil_wready = write_ready;
+
+  // READ HANDSHAKE
+  logic read_stage;
+  logic read_busy;
+
+  assign read_busy = s_axil_arready || read_stage || s_axil_rvalid;
+
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      s_axil_arready <= 1'b0;
+      s_axil_rvalid <= 1'b0;
+    end else begin
+      s_axil_arready <= s_axil_arvalid && !read_busy;
+      s_axil_rvalid <= read_stage || (s_axil_rvalid && !s_axil_rready);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      read_stage <= 1'b0;
+    end else begin
+      read_stage <= s_axil_arready && s_axil_arvalid;
+    end
+  end
 
   // WRITE DECODE
   logic                 write_context;

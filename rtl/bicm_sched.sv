@@ -223,7 +223,7 @@ module bicm_sched
       req_desc <= '0;
     end else begin
       request_valid <= request_valid_next;
-      req_start <= request_valid && w_req_ready;
+      req_start <= w_req_valid && w_req_ready;
       if (raise) begin
         req_desc.pipe <= candidate_pipe;
         req_desc.rate <= selected_rate;
@@ -236,7 +236,9 @@ module bicm_sched
   assign w_req_pipe = req_desc.pipe;
 
   // PIN VALID
-  // The pin's copy of request_valid, cleared at once by the reset. Nothing inside reads it.
+  // The pin's copy of request_valid, cleared at once by the reset. A request starts only
+  // when the pin shows it transferring. Raising follows request_valid, which changes only
+  // at edges.
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
       w_req_valid <= 1'b0;

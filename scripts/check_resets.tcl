@@ -66,10 +66,60 @@ foreach cell $registers {
   if {[llength $found]} { dict set async_flops [get_full_name $cell] $found }
 }
 
+# The flop whose output is a fan-in start point, or nothing for a port. A data pin tied to a
+# constant is its own start point.
+proc start_flop {start} {
+  if {[llength [get_ports -quiet [get_full_name $start]]]} { return "" }
+  if {[lindex [split [get_full_name $start] /] end] eq "D"} { return "" }
+  set name [get_full_name [get_cells -of_objects $start]]
+  return [expr {[dict exists $::register_names $name] ? $name : ""}]
+}
+
+# ASSERTION ON AN EDGE
+# A clear asserted on a clock edge comes from a flop without a clear of its own. Its reset
+# port is found through the data pins of that flop and of the stages before it.
+set edge_of [dict create]
+proc data_ports {cell depth} {
+  set found {}
+  if {$depth > 3} { return $found }
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    if {[lindex [split [get_full_name $pin] /] end] ne "D"} continue
+    foreach start [get_fanin -to $pin -flat -startpoints_only] {
+      set port [get_ports -quiet [get_full_name $start]]
+      if {[llength $port]} {
+        lappend found [get_full_name $port]
+      } elseif {[start_flop $start] ne ""} {
+        lappend found {*}[data_ports [get_cells [start_flop $start]] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc edge_sources {cell} {
+  set found {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {![dict exists $::async_pins [get_full_name $pin]] || [llength [async_sources $pin]]} continue
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $::edge_of $net]} {
+      set ports {}
+      foreach start [get_fanin -to $pin -flat -startpoints_only] {
+        if {[start_flop $start] ne ""} { lappend ports {*}[data_ports [get_cells [start_flop $start]] 0] }
+      }
+      dict set ::edge_of $net [lsort -unique $ports]
+    }
+    lappend found {*}[dict get $::edge_of $net]
+  }
+  return [lsort -unique $found]
+}
+
 # FANOUT OF EACH ASYNCHRONOUSLY CLEARED FLOP
-# Its output may reach output ports, the clear pins of other flops, and the data pins of
-# flops that the same reset clears at once. A clock-gate enable, a macro input, a latch or
-# any other flop samples a value that can change between its edges.
+# Its output may reach output ports, the clear pins of other flops, the data pins of flops
+# that the same reset clears at once, and the data pins of flops that the same reset clears
+# on a clock edge. Such a flop settles within the cycle and is cleared before anything
+# that outlives the reset reads what it took. A clock-gate enable, a macro input, a latch
+# or any other flop (a context, counter, status or data flop) samples a value that can
+# change between its edges.
 # Scan data and enable pins are left out, since scan_en is held low. So are the scan
 # lockup latches named in CHECK_PORTS_LATCHES, which feed only the next scan data pin,
 # and antenna diodes, which sample nothing.
@@ -86,6 +136,7 @@ proc left_out {pin reader} {
 }
 set counts [dict create]
 set kinds [dict create]
+set edge_readers [dict create]
 dict for {name found} $async_flops {
   set cell [get_cells $name]
   dict incr counts $found
@@ -103,11 +154,15 @@ dict for {name found} $async_flops {
         set kind "macro inputs"
       } elseif {![dict exists $register_names [get_full_name $reader]]} {
         set kind "inputs of other cells ($master)"
-      } elseif {[flop_sources $reader] ne $found} {
-        set kind [expr {[llength [flop_sources $reader]] ? "flops of another asynchronous reset" \
-          : "flops without an asynchronous reset"}]
-      } else {
+      } elseif {[llength [flop_sources $reader]]} {
+        if {[flop_sources $reader] eq $found} continue
+        set kind "flops of another asynchronous reset"
+      } elseif {[edge_sources $reader] eq $found} {
+        dict incr edge_readers [get_full_name $reader]
         continue
+      } else {
+        set kind [expr {[llength [edge_sources $reader]] ? "flops of another reset" \
+          : "flops that no reset clears on an edge"}]
       }
       dict lappend reached $kind $pin_name
     }
@@ -119,15 +174,50 @@ dict for {name found} $async_flops {
   }
 }
 
+# RELEASE
+# One flop alone may take the release of each reset port: the flops that the port reaches
+# through logic alone, at a data or a clear pin, must each take their data from another of
+# them but one. Two that take the port's rise separately can leave reset an edge apart.
+set captures [dict create]
+dict for {name found} $async_flops { foreach port $found { dict set captures $port {} } }
+foreach port [dict keys $captures] {
+  set reached [dict create]
+  foreach pin [get_fanout -from [get_ports $port] -flat -endpoints_only] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {![llength $cell] || ![dict exists $register_names [get_full_name $cell]]} continue
+    set pin_name [lindex [split [get_full_name $pin] /] end]
+    if {$pin_name eq "D" || [dict exists $async_pins [get_full_name $pin]]} {
+      dict set reached [get_full_name $cell] 1
+    }
+  }
+  set roots {}
+  foreach name [dict keys $reached] {
+    set fed 0
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+      if {[lindex [split [get_full_name $pin] /] end] ne "D"} continue
+      foreach start [get_fanin -to $pin -flat -startpoints_only] {
+        if {[dict exists $reached [start_flop $start]]} { set fed 1 }
+      }
+    }
+    if {!$fed} { lappend roots $name }
+  }
+  dict set captures $port $roots
+  if {[llength $roots] != 1} {
+    fail "$port is taken by [llength $roots] flops that leave reset separately: [join [lsort $roots] {, }]"
+  }
+}
+
 # RESULT
 puts "check_resets: [llength $registers] flops, [dict size $async_flops] cleared asynchronously"
 dict for {found count} $counts { puts "  [join $found ,]: $count flops" }
+puts "  reached: [dict size $edge_readers] flops that the same reset clears on an edge"
 dict for {kind count} $kinds { puts "  reached: $count $kind" }
+dict for {port roots} $captures { puts "  $port: release taken by [join $roots {, }]" }
 if {$failures} {
   if {$listed > 40} { puts "... and [expr {$listed - 40}] more" }
-  puts "check_resets: FAIL, $failures asynchronously cleared flops reach what their reset does not clear at once, in $netlist"
+  puts "check_resets: FAIL, $failures faults in the reset structure of $netlist"
   exit 1
 }
 puts "check_resets: PASS, no asynchronously cleared flop reaches a clock gate, a macro or a flop\
-  that its reset does not clear at once"
+  that its reset does not clear, and one flop takes the release of each reset"
 exit 0
