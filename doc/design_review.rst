@@ -997,3 +997,31 @@ same form.
      - The documents give the block's figures, held by ``make test-bank-rate``.
        No change of the RTL, so the requirement stays open (signoff/pending).
      - bank-rate
+
+Release 1.6 corrects the reset structure of D44 again, in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D46
+     - With D44's fix the inside decided each transfer from its own copy of the
+       handshake, which the reset cleared two edges after the pins' copy. A
+       ``CONTROL`` write whose ready cycle the reset cut cleared the counters
+       before it transferred, and a last beat that the reset cut was counted. The
+       two synchronizers of one pin each sampled it, so the pins and the inside
+       could leave reset an edge apart, and a held write could then go unanswered
+       or be answered twice.
+     - serious
+     - The flops that drive the handshake pins clear at once and decide every
+       transfer, and only flops cleared on an edge read them. One synchronizer
+       stage alone samples each reset pin, and both copies follow it (1fd9ccb).
+       ``make test-reset-cut`` failed on the RTL before and passes after it, and
+       ``make check-resets`` fails on release-15's netlist (two flops take each
+       release).
+     - reset-cut, check-resets

@@ -161,16 +161,20 @@ Clocks and resets
 Both clocks are synchronous and related, so every path between them is timed.
 Nothing inside the block crosses between unrelated clocks.
 
-Each reset pin is taken through two two-stage synchronizers in its own domain. The
-first is asserted at once and clears only the pins' copies of the handshake outputs
-(``w_bb_tready``, ``w_req_valid``, ``e_cell_tvalid`` and the AXI4-Lite readies and
-valids), which nothing inside reads. The second is asserted at the second clock edge
-after the pin falls and clears every other flop that has a reset, through its clear
-pin or, for state that the other domain reads, through its data input at the third
-edge. No flop or
-clock gate inside therefore samples a value that a reset changes between edges, and
-a reset of one domain never changes the other domain's view between edges. Both
-synchronizers release at the same edge.
+Each reset pin is taken through one synchronizer in its own domain, whose first stage
+alone samples the pin. It gives two copies of the reset. The first is asserted at once
+and clears the flops that drive the handshake outputs (``w_bb_tready``,
+``w_req_valid``, ``e_cell_tvalid`` and the AXI4-Lite readies and valids) and the
+AXI4-Lite response data. The second is asserted at the second clock edge after the pin
+falls and clears every other flop that has a reset, through its clear pin or, for state
+that the other domain reads, through its data input at the third edge. Every transfer
+is decided from the flops that drive the pins, so from the moment a pin falls the block
+acts on exactly the transfers that its pins show. Those flops are read only by flops
+that the second copy clears. No clock gate, macro input or flop that outlives the clear
+therefore samples a value that a reset changes between edges, and a reset of one domain
+never changes the other domain's view between edges. Both copies follow the first
+stage, so they leave reset at the same edge wherever the pin's rise falls, provided that
+the first stage settles within one cycle, as any synchronizer requires.
 
 .. list-table::
    :header-rows: 1
@@ -184,10 +188,10 @@ synchronizers release at the same edge.
        pipe state is cleared (no pipe has blocks left until its next strobe) and the
        counters and status read zero. ``w_bb_tready``, ``w_req_valid`` and
        ``e_cell_tvalid`` are low while the reset is low. Behind them the core runs
-       on for two ``clk_core`` edges before it is cleared, and takes its inputs as
-       if those pins were not held, so a counter can count an event of those edges
-       that the pins did not show. After release the parity memories are cleared
-       for 240 cycles before the first request can be made. The contexts are kept.
+       on for two ``clk_core`` edges before it is cleared and acts only on transfers
+       that the pins show, so a beat, a request or a last beat that the reset cut is
+       neither taken nor counted. After release the parity memories are cleared for
+       240 cycles before the first request can be made. The contexts are kept.
    * - ``rst_cfg_n``
      - 4 ``clk_cfg`` cycles
      - Every context returns to zero, so every pipe is disabled and no new request
@@ -197,17 +201,15 @@ synchronizers release at the same edge.
        up to and including that edge, and never rises for it afterwards. Frames in
        flight finish with the parameters they were requested with. The AXI4-Lite
        readies and responses are low while the reset is low, and a response that was
-       pending is lost. The register slave runs on behind them for two ``clk_cfg``
-       edges, so a write whose ready cycle began before ``rst_cfg_n`` fell takes
-       effect whole at the edge at which its ``BVALID`` would have risen, even when
-       the reset fell within the ready cycle and the pins show no transfer. Its
-       response is lost. A later write has no effect. The counters are kept, and a
-       reset never acts as a counter clear, although such a write to ``CONTROL``
-       clears them as any write does.
+       pending is lost. A write whose address and data transferred before
+       ``rst_cfg_n`` fell takes effect whole at the edge at which its ``BVALID``
+       would have risen, and its response is lost. A write that has not transferred
+       has no effect. The counters are kept, and a reset never acts as a counter
+       clear, although such a write to ``CONTROL`` clears them as any write does.
 
 ``rst_core_n`` is the reset of the chip's core domain, so mode adaptation and the
 frame builder are reset with it and both streams restart at a frame boundary. The
-minimum lengths cover the two-stage synchronizers and one further cycle with the
+minimum lengths cover the two-stage synchronizer and one further cycle with the
 synchronous clear asserted. With ``test_mode`` high the synchronizers are bypassed
 and every SRAM chip select is held inactive.
 
@@ -632,8 +634,9 @@ Requests that meet
        core acts on at its rising edge only.
    * - ``rst_core_n`` during a register read
      - Counters and status change at core edges only and are cleared at the third
-       edge at which the reset is low, so the read returns either the old value (an
-       event of the two edges before the clear counted) or zero.
+       edge at which the reset is low, so the read returns either the old value or
+       zero. A counter counts only what the pins showed, so a block whose last beat
+       the reset cut is not counted.
 
 Test
 ----

@@ -154,6 +154,30 @@ variables ``BANK_RATE_QPSK``, ``BANK_RATE_16QAM``, ``BANK_RATE_64QAM`` and
 unit bench's figures in their place, all four runs failed (run bank-rate). The build
 and the four runs take about 10 s, and ``make ci`` runs them.
 
+Block reset-cut bench
+---------------------
+
+``tests/block/reset_cut_tb.sv`` (``make test-reset-cut``, Verilator with the kit's
+SRAM model) drives the whole block with one pipe at 256-QAM and lets a reset fall
+between two edges, inside the cycle of a transfer that the pins then refuse. Its
+monitors count transfers and responses at the pins at every edge, and a run fails on
+a response without a transfer before it, a second response, address and data
+transferring at different edges, or a ready or valid high in reset.
+
+* ``cfg_cut_first`` and ``cfg_cut_second``: with ``CNT_BLOCKS`` at 2, a ``CONTROL``
+  write of 1 reaches its ready cycle and ``rst_cfg_n`` falls 5 ns or 19 ns into it.
+  The master holds the write, and a ``CNT_BLOCKS`` read rises during the reset.
+  After the release the read must return 2 and a second read 0.
+* ``core_cut``: ``rst_core_n`` falls in the cycle in which a block's last beat is on
+  the east pins with ``e_cell_tready`` high. A ``CNT_BLOCKS`` read whose data is taken
+  two cycles later must return the count before the cut or zero. After the reset
+  every counter must read zero, and one more block must leave and be counted.
+
+On the RTL before the mend of the reset split (486eb56) the three runs failed: the
+held read returned 0 in both cfg runs, and the core run read 2 where 1 or 0 was
+allowed. A cut of the ingress or of the request port shows at no counter, so no run
+covers them. The build and the three runs take about 15 s, and ``make ci`` runs them.
+
 Pause revision
 --------------
 
@@ -331,14 +355,17 @@ seen to fail once on a bad input, as stated.
   constant (R14). It failed on a netlist with a combinational ARREADY.
 * ``make check-resets`` (scripts/check_resets.tcl, OpenSTA): every flop whose clear or
   preset an input port can assert between clock edges, through logic or through
-  another such flop, reaches only output ports, clear pins and the data pins of
-  flops that the same port clears at once. A clock-gate enable, a macro input or any
-  other flop in its fanout fails. Scan data and enable pins and the listed lockup
-  latches are left out, with scan_en held low. On the synthesized netlist of the
-  RTL before the reset split (8d9a44c) it failed with 1,048 such flops reaching
-  57,399 flops without an asynchronous reset, 11,744 clock-gate enables and 446
-  macro inputs (the register slave's ``write_stage`` at the context gates and the
-  drain's ``bank_freed`` at ``cnt_blocks`` among them).
+  another such flop, reaches only output ports, clear pins, the data pins of flops
+  that the same port clears at once and the data pins of flops that the same port
+  clears on a clock edge. A clock-gate enable, a macro input or any other flop in its
+  fanout fails. Scan data and enable pins and the listed lockup latches are left out,
+  with scan_en held low. Of the flops that a reset port reaches through logic alone,
+  at a data or a clear pin, exactly one may take its data from none of the others.
+  On the synthesized netlist of 8d9a44c it failed with 1,048 such flops reaching
+  57,399 flops without a reset on an edge, 11,744 clock-gate enables and 446 macro
+  inputs, and on that of release-15 (abfdd3d) it failed because two flops took the
+  release of each reset port (``u_rst_core_async.stages[0]`` and
+  ``u_rst_core_sync.stages[0]``, and the same for cfg).
 * ``make check-xsim`` (tests/xsim/reset_xsim_tb.sv, Icarus with the kit's cell
   models, every flop starting unknown): no control output is unknown for 600 cycles
   after both resets. It failed on a netlist with one BVALID reset removed.
@@ -419,6 +446,14 @@ check-floorplan is clean (46.3% utilization without fillers), and check-clocks f
 Known weaknesses
 ----------------
 
+* That both copies of a reset leave reset at the same edge rests on the structure
+  that ``make check-resets`` checks. No simulation delays the first stage's release,
+  so a late or metastable capture is not run.
+* In the two edges between a reset's fall and the clear of the core, the drain's
+  output register, the ingress's request opening and the scheduler's raising follow
+  their own copies of the handshake, which can still act on a transfer that the pins
+  refused. The clear at the second edge removes that state, and no port or counter
+  shows it, but no test looks inside during those edges.
 * Three mutants survive, each with no effect at the ports found so far:
   the cell queue's entry-3 hold (the queue never holds two cells while a pair is
   pushed and the writer stalls), column 10's fetch-end flag stuck while the column
