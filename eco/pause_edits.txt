@@ -45,26 +45,26 @@ spare spare_path_4 sky130_fd_sc_hd__buf_8 A=net:pause_repeat_3 X=pause_repeat_4
 # cell_hold, the inverse of the pause revision's cell_advance, replaces second_pending
 # wherever the base reads second_pending as the inverse of cell_advance.
 spare spare_writer_3 sky130_fd_sc_hd__or2_2 A=pin:u_cil.u_writer.second_pending_reg/Q B=net:pause_repeat_2 X=u_cil.u_writer.cell_hold
-move _29451_/A net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
-move _28551_/A net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
-move _29541_/A net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
-move _29543_/S net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
-move _29547_/S net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
-move _29560_/S net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
+move _29581_/A net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
+move _28759_/A net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
+move _29671_/A net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
+move _29673_/S net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
+move _29677_/S net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
+move _29690_/S net:u_cil.u_writer.cell_hold u_cil.u_writer.second_pending_reg/Q
 
 # second_pending in its own role: the operation select, issue_valid and its own set
-keep u_cil.u_writer.second_pending_reg/Q _28253_/S _28255_/S _28257_/S _28414_/B1 _28415_/A2 _28427_/A _28428_/A2
-keep u_cil.u_writer.second_pending_reg/Q _28418_/S _28419_/S _28420_/S _28422_/S _28423_/S _28424_/S _28425_/S
-keep u_cil.u_writer.second_pending_reg/Q _28426_/S _28429_/S _28430_/S _28431_/S _28432_/S _28433_/S _28435_/S
-keep u_cil.u_writer.second_pending_reg/Q _28436_/S _28437_/S _28438_/S _28439_/S _28440_/S _28441_/S _28442_/S
-keep u_cil.u_writer.second_pending_reg/Q _28443_/S _28444_/S _29522_/A _29563_/B _29564_/A _29602_/B1 _29603_/A1
+keep u_cil.u_writer.second_pending_reg/Q _28465_/S _28467_/S _28469_/S _28627_/B1 _28628_/A2 _28640_/A _28641_/A2
+keep u_cil.u_writer.second_pending_reg/Q _28631_/S _28632_/S _28633_/S _28635_/S _28636_/S _28637_/S _28638_/S
+keep u_cil.u_writer.second_pending_reg/Q _28639_/S _28642_/S _28643_/S _28644_/S _28645_/S _28646_/S _28648_/S
+keep u_cil.u_writer.second_pending_reg/Q _28649_/S _28650_/S _28651_/S _28652_/S _28653_/S _28654_/S _28655_/S
+keep u_cil.u_writer.second_pending_reg/Q _28656_/S _28657_/S _29652_/A _29693_/B _29694_/A _29735_/B1 _29736_/A1
 
 # stage4_valid where it enters issue_valid and the set of second_pending
 spare spare_writer_4 sky130_fd_sc_hd__inv_2 A=net:pause_repeat_2 Y=u_cil.u_writer.pause_n
 spare spare_writer_2 sky130_fd_sc_hd__and2_2 A=pin:u_cil.u_writer.stage4_valid_reg/Q B=net:u_cil.u_writer.pause_n X=u_cil.u_writer.stage4_issue
-move _29522_/B net:u_cil.u_writer.stage4_issue u_cil.u_writer.stage4_valid_reg/Q
-move _29563_/C_N net:u_cil.u_writer.stage4_issue u_cil.u_writer.stage4_valid_reg/Q
-keep u_cil.u_writer.stage4_valid_reg/Q _29560_/A1
+move _29652_/B net:u_cil.u_writer.stage4_issue u_cil.u_writer.stage4_valid_reg/Q
+move _29693_/C_N net:u_cil.u_writer.stage4_issue u_cil.u_writer.stage4_valid_reg/Q
+keep u_cil.u_writer.stage4_valid_reg/Q _29690_/A1
 
 # PARITY ACCUMULATOR
 spare spare_entry_3 sky130_fd_sc_hd__or2_2 A=pin:u_ldpc.window_count[0]_reg/Q B=pin:u_ldpc.window_count[1]_reg/Q X=u_ldpc.window_low

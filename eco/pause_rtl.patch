@@ -10,8 +10,8 @@ diff -ru a/rtl/bicm.sv b/rtl/bicm.sv
  
    // FRAME-START STROBES (NORTH)
    input  logic [3:0]  fs_strobe,
-@@ -85,6 +85,18 @@
-     .rst_sync_n  (rst_cfg_sync_n)
+@@ -98,6 +98,18 @@
+     .rst_out_n (rst_cfg_sync_n)
    );
  
 +  // REFRESH PAUSE
@@ -29,7 +29,7 @@ diff -ru a/rtl/bicm.sv b/rtl/bicm.sv
    // SRAM TEST HOLD
    // Every chip select is held inactive in test mode, so scan shift never disturbs a macro.
    logic sram_off;
-@@ -284,6 +296,7 @@
+@@ -297,6 +309,7 @@
      .clk         (clk_core),
      .rst_n       (rst_core_sync_n),
      .sram_off    (sram_off),
@@ -37,7 +37,7 @@ diff -ru a/rtl/bicm.sv b/rtl/bicm.sv
      .cw_start    (cw_start),
      .cw_desc     (cw_desc),
      .cw_words    (cw_words),
-@@ -334,6 +347,7 @@
+@@ -347,6 +360,7 @@
      .rst_n         (rst_core_sync_n),
      .rst_async_n   (rst_core_async_n),
      .sram_off      (sram_off),

@@ -62,27 +62,40 @@ module bicm
   // RESET SYNCHRONIZERS
   // Every flop inside takes the reset that is asserted on a clock edge, so no flop changes
   // between edges while another flop or a clock gate samples it. The asynchronously asserted
-  // copy clears the flops that drive the handshake pins, which the transfers inside are
-  // decided from. Both copies of one pin leave reset at the same edge.
+  // copy clears the flops that drive the handshake pins, which every transfer inside is
+  // decided from. Their next state stays idle until the synchronously asserted copy has
+  // released, so no transfer starts before both copies have, whichever releases first.
   logic rst_core_async_n;  // asserted at once, released on clk_core
   logic rst_core_sync_n;   // asserted and released on clk_core
   logic rst_cfg_async_n;
   logic rst_cfg_sync_n;
 
-  bicm_rst_sync u_rst_core (
-    .clk         (clk_core),
-    .rst_in_n    (rst_core_n),
-    .test_mode   (test_mode),
-    .rst_async_n (rst_core_async_n),
-    .rst_sync_n  (rst_core_sync_n)
+  bicm_rst_sync #(.ASYNC_ASSERT(1)) u_rst_core_async (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_core_async_n)
   );
 
-  bicm_rst_sync u_rst_cfg (
-    .clk         (clk_cfg),
-    .rst_in_n    (rst_cfg_n),
-    .test_mode   (test_mode),
-    .rst_async_n (rst_cfg_async_n),
-    .rst_sync_n  (rst_cfg_sync_n)
+  bicm_rst_sync #(.ASYNC_ASSERT(0)) u_rst_core_sync (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_core_sync_n)
+  );
+
+  bicm_rst_sync #(.ASYNC_ASSERT(1)) u_rst_cfg_async (
+    .clk       (clk_cfg),
+    .rst_in_n  (rst_cfg_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_cfg_async_n)
+  );
+
+  bicm_rst_sync #(.ASYNC_ASSERT(0)) u_rst_cfg_sync (
+    .clk       (clk_cfg),
+    .rst_in_n  (rst_cfg_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_cfg_sync_n)
   );
 
   // SRAM TEST HOLD

@@ -201,12 +201,12 @@ module bicm_cil_drain (
   // The pin's copy of output_valid, cleared at once by the reset. A block is freed and
   // counted only on a last beat that the pin shows transferring. The output register
   // loads on output_valid, which changes only at edges, because its data flops have no
-  // reset.
+  // reset. The pin stays low until the core has left reset.
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
       e_cell_tvalid <= 1'b0;
     end else begin
-      e_cell_tvalid <= output_valid_next;
+      e_cell_tvalid <= rst_n && output_valid_next;
     end
   end
 

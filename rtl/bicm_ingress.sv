@@ -52,11 +52,12 @@ module bicm_ingress
   // PIN READY
   // The pin's copy of ready, cleared at once by the reset. A beat is taken only when the
   // pin shows it transferring. Request opening follows ready, which changes only at edges.
+  // The pin stays low until the core has left reset.
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
       w_bb_tready <= 1'b0;
     end else begin
-      w_bb_tready <= ready_next;
+      w_bb_tready <= rst_n && ready_next;
     end
   end
 

@@ -85,7 +85,8 @@ module bicm_regs
   // registers hold them through the write cycle, and the response rises with
   // the register update. The flops that drive the handshake pins are cleared at
   // once, and the stages decide each transfer from them, so nothing acts on a
-  // transfer that the pins refused.
+  // transfer that the pins refused. The readies stay low until the stages have
+  // left reset, whichever copy of the reset releases first.
   logic write_ready;
   logic write_stage;
   logic write_busy;
@@ -97,7 +98,7 @@ module bicm_regs
       write_ready <= 1'b0;
       s_axil_bvalid <= 1'b0;
     end else begin
-      write_ready <= s_axil_awvalid && s_axil_wvalid && !write_busy;
+      write_ready <= rst_sync_n && s_axil_awvalid && s_axil_wvalid && !write_busy;
       s_axil_bvalid <= write_stage || (s_axil_bvalid && !s_axil_bready);
     end
   end
@@ -124,7 +125,7 @@ module bicm_regs
       s_axil_arready <= 1'b0;
       s_axil_rvalid <= 1'b0;
     end else begin
-      s_axil_arready <= s_axil_arvalid && !read_busy;
+      s_axil_arready <= rst_sync_n && s_axil_arvalid && !read_busy;
       s_axil_rvalid <= read_stage || (s_axil_rvalid && !s_axil_rready);
     end
   end

@@ -1,35 +1,30 @@
-// Reset synchronizer giving an asynchronously and a synchronously asserted copy of one pin, bypassed in test mode.
-module bicm_rst_sync (
+// Two-stage reset synchronizer, bypassed in test mode.
+module bicm_rst_sync #(
+  parameter bit ASYNC_ASSERT = 1  // 1: asserted at once, released on clk; 0: both on clk
+) (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_async_n,  // asserted at once, released on clk
-  output logic rst_sync_n    // asserted and released on clk
+  output logic rst_out_n
 );
 
-  // STAGES
-  // Only the first stage samples the pin, so both copies leave reset at the same edge
-  // wherever the pin's rise falls. The asynchronous copy's stage is cleared by the pin and
-  // otherwise follows the first stage, as the synchronous copy's stage does.
-  logic capture;
-  logic release_sync;
-  logic release_async;
+  logic [1:0] stages;
 
-  always_ff @(posedge clk) begin
-    capture <= rst_in_n;
-    release_sync <= capture;
-  end
-
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      release_async <= 1'b0;
-    end else begin
-      release_async <= capture;
+  if (ASYNC_ASSERT) begin : g_async
+    always_ff @(posedge clk or negedge rst_in_n) begin
+      if (!rst_in_n) begin
+        stages <= 2'b00;
+      end else begin
+        stages <= {stages[0], 1'b1};
+      end
+    end
+  end else begin : g_sync
+    always_ff @(posedge clk) begin
+      stages <= {stages[0], rst_in_n};
     end
   end
 
   // Scan controls the resets straight from the pin.
-  assign rst_async_n = test_mode ? rst_in_n : release_async;
-  assign rst_sync_n = test_mode ? rst_in_n : release_sync;
+  assign rst_out_n = test_mode ? rst_in_n : stages[1];
 
 endmodule

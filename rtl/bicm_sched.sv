@@ -238,12 +238,12 @@ module bicm_sched
   // PIN VALID
   // The pin's copy of request_valid, cleared at once by the reset. A request starts only
   // when the pin shows it transferring. Raising follows request_valid, which changes only
-  // at edges.
+  // at edges. The pin stays low until the core has left reset.
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
       w_req_valid <= 1'b0;
     end else begin
-      w_req_valid <= request_valid_next;
+      w_req_valid <= rst_n && request_valid_next;
     end
   end
 

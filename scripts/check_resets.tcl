@@ -174,50 +174,16 @@ dict for {name found} $async_flops {
   }
 }
 
-# RELEASE
-# One flop alone may take the release of each reset port: the flops that the port reaches
-# through logic alone, at a data or a clear pin, must each take their data from another of
-# them but one. Two that take the port's rise separately can leave reset an edge apart.
-set captures [dict create]
-dict for {name found} $async_flops { foreach port $found { dict set captures $port {} } }
-foreach port [dict keys $captures] {
-  set reached [dict create]
-  foreach pin [get_fanout -from [get_ports $port] -flat -endpoints_only] {
-    set cell [get_cells -quiet -of_objects $pin]
-    if {![llength $cell] || ![dict exists $register_names [get_full_name $cell]]} continue
-    set pin_name [lindex [split [get_full_name $pin] /] end]
-    if {$pin_name eq "D" || [dict exists $async_pins [get_full_name $pin]]} {
-      dict set reached [get_full_name $cell] 1
-    }
-  }
-  set roots {}
-  foreach name [dict keys $reached] {
-    set fed 0
-    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
-      if {[lindex [split [get_full_name $pin] /] end] ne "D"} continue
-      foreach start [get_fanin -to $pin -flat -startpoints_only] {
-        if {[dict exists $reached [start_flop $start]]} { set fed 1 }
-      }
-    }
-    if {!$fed} { lappend roots $name }
-  }
-  dict set captures $port $roots
-  if {[llength $roots] != 1} {
-    fail "$port is taken by [llength $roots] flops that leave reset separately: [join [lsort $roots] {, }]"
-  }
-}
-
 # RESULT
 puts "check_resets: [llength $registers] flops, [dict size $async_flops] cleared asynchronously"
 dict for {found count} $counts { puts "  [join $found ,]: $count flops" }
 puts "  reached: [dict size $edge_readers] flops that the same reset clears on an edge"
 dict for {kind count} $kinds { puts "  reached: $count $kind" }
-dict for {port roots} $captures { puts "  $port: release taken by [join $roots {, }]" }
 if {$failures} {
   if {$listed > 40} { puts "... and [expr {$listed - 40}] more" }
-  puts "check_resets: FAIL, $failures faults in the reset structure of $netlist"
+  puts "check_resets: FAIL, $failures asynchronously cleared flops reach what their reset does not clear, in $netlist"
   exit 1
 }
 puts "check_resets: PASS, no asynchronously cleared flop reaches a clock gate, a macro or a flop\
-  that its reset does not clear, and one flop takes the release of each reset"
+  that its reset does not clear"
 exit 0
