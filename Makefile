@@ -278,6 +278,10 @@ $(BANK_RATE_DIR)/bank_rate_tb: $(BANK_RATE_DIR)/bank_rate.sha1
 # The whole block with one pipe, a reset falling inside the cycle of a would-be transfer: the counter
 # clear cut by rst_cfg_n in its ready cycle, early and late in that cycle, and the last east beat of a
 # block cut by rst_core_n. A run fails when the block acts on a transfer that its pins refused.
+# The release runs raise a reset pin with transfers offered and one copy of the reset released one
+# edge late (+late=async or sync, none for the reference): a run fails unless each held transfer
+# goes through once and is answered once after it, and no handshake pin rises before both copies
+# have left reset.
 # RESET_CUT_RTL names another folder of the same RTL files, for example a copy of an earlier commit.
 RESET_CUT_DIR ?= build/reset_cut
 RESET_CUT_RTL ?= rtl
@@ -287,7 +291,11 @@ RESET_CUT_FILES = $(patsubst rtl/%,$(RESET_CUT_RTL)/%,$(RTL_FILES)) tests/lockst
   tests/block/reset_cut_tb.sv
 # Name and plusargs of each run
 RESET_CUT_RUNS = cfg_cut_first:+case=cfg_cut:+cut_phase=first cfg_cut_second:+case=cfg_cut:+cut_phase=second \
-  core_cut:+case=core_cut
+  core_cut:+case=core_cut \
+  cfg_release_together:+case=cfg_release:+late=none cfg_release_async_late:+case=cfg_release:+late=async \
+  cfg_release_sync_late:+case=cfg_release:+late=sync \
+  core_release_together:+case=core_release:+late=none core_release_async_late:+case=core_release:+late=async \
+  core_release_sync_late:+case=core_release:+late=sync
 
 .PHONY: test-reset-cut
 test-reset-cut: $(RESET_CUT_RUN_DIR)/reset_cut_tb

@@ -1019,9 +1019,8 @@ Release 1.6 corrects the reset structure of D44 again, in the same form.
        or be answered twice.
      - serious
      - The flops that drive the handshake pins clear at once and decide every
-       transfer, and only flops cleared on an edge read them. One synchronizer
-       stage alone samples each reset pin, and both copies follow it (1fd9ccb).
-       ``make test-reset-cut`` failed on the RTL before and passes after it, and
-       ``make check-resets`` fails on release-15's netlist (two flops take each
-       release).
+       transfer, only flops cleared on an edge read them, and their next state is
+       idle until the second synchronizer has released (0506173). ``make
+       test-reset-cut`` failed on the RTL before and passes after it, with a run for
+       each synchronizer released one edge late.
      - reset-cut, check-resets

@@ -249,9 +249,9 @@ have clock-to-output arcs like the other outputs.
 Resets and test controls
 ------------------------
 
-Both resets are active low and released through a two-stage synchronizer in their
-own domain, whose first stage alone samples the pin, so the chip can drive them from
-any reset source without timing the release. A reset takes the handshake outputs (``w_bb_tready``, ``w_req_valid``,
+Both resets are active low and released through two-stage synchronizers in their
+own domain, so the chip can drive them from any reset source without timing the
+release. A reset takes the handshake outputs (``w_bb_tready``, ``w_req_valid``,
 ``e_cell_tvalid`` and the AXI4-Lite readies and valids) low at once, and clears
 everything else inside at the second rising edge of its clock, as the interface
 document's section on clocks and resets describes. The models give each reset a

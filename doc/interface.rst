@@ -161,20 +161,21 @@ Clocks and resets
 Both clocks are synchronous and related, so every path between them is timed.
 Nothing inside the block crosses between unrelated clocks.
 
-Each reset pin is taken through one synchronizer in its own domain, whose first stage
-alone samples the pin. It gives two copies of the reset. The first is asserted at once
-and clears the flops that drive the handshake outputs (``w_bb_tready``,
-``w_req_valid``, ``e_cell_tvalid`` and the AXI4-Lite readies and valids) and the
-AXI4-Lite response data. The second is asserted at the second clock edge after the pin
-falls and clears every other flop that has a reset, through its clear pin or, for state
-that the other domain reads, through its data input at the third edge. Every transfer
-is decided from the flops that drive the pins, so from the moment a pin falls the block
-acts on exactly the transfers that its pins show. Those flops are read only by flops
-that the second copy clears. No clock gate, macro input or flop that outlives the clear
-therefore samples a value that a reset changes between edges, and a reset of one domain
-never changes the other domain's view between edges. Both copies follow the first
-stage, so they leave reset at the same edge wherever the pin's rise falls, provided that
-the first stage settles within one cycle, as any synchronizer requires.
+Each reset pin is taken through two two-stage synchronizers in its own domain. The
+first is asserted at once and clears the flops that drive the handshake outputs
+(``w_bb_tready``, ``w_req_valid``, ``e_cell_tvalid`` and the AXI4-Lite readies and
+valids) and the AXI4-Lite response data. The second is asserted at the second clock
+edge after the pin falls and clears every other flop that has a reset, through its
+clear pin or, for state that the other domain reads, through its data input at the
+third edge. Every transfer is decided from the flops that drive the pins, so from the
+moment a pin falls the block acts on exactly the transfers that its pins show. Those
+flops are read only by flops that the second synchronizer clears, so no clock gate,
+macro input or flop that outlives the clear samples a value that a reset changes
+between edges, and a reset of one domain never changes the other domain's view between
+edges. The two synchronizers sample the pin separately and can release an edge apart.
+No handshake output rises before the second has released, and while only the second
+has released the pins show no transfer, so each transfer is answered exactly once
+whichever releases first.
 
 .. list-table::
    :header-rows: 1

@@ -471,20 +471,21 @@ timed together. Paths from ``cfg`` to ``core`` have one core period; paths from
 ``core`` to ``cfg`` have one core period when launched on a core edge between two
 cfg edges. No path has an exception.
 
-Each reset pin feeds one two-stage synchronizer in its own domain, whose first
-stage alone samples the pin and gives two copies that leave reset at the same edge.
-One asserts at once and clears the flops that drive the handshake outputs and the
-AXI4-Lite response data. Every transfer is decided from those flops, so nothing acts
-on a transfer that the pins refused. The other asserts at the second edge and clears
-every other flop that has a reset: the core and the register slave's stages through
-clear pins, and the state that the other domain reads (the contexts, the clear pulse,
-the counters and status) through data inputs at the third edge. The flops cleared at
-once are read only by flops that the second copy clears, so no clock gate, macro
-input or flop that outlives the clear samples a value that a reset changes between
-edges, and a reset of one domain never changes what the other reads between its
-edges. ``make check-resets`` checks the structure on the netlist. A counter clear
-crosses from cfg to core as a one-cycle pulse that the core acts on at its rising
-edge, so it acts once, and a cfg reset that drops the pulse acts as nothing. Minimum reset lengths and the effect of each
+Each reset pin feeds two two-stage synchronizers in its own domain. One asserts at
+once and clears the flops that drive the handshake outputs and the AXI4-Lite response
+data. Every transfer is decided from those flops, so nothing acts on a transfer that
+the pins refused, and their next state stays idle until the other synchronizer has
+released, so the order in which the two release does not matter. The other asserts
+at the second edge and clears every other flop that has a reset: the core and the
+register slave's stages through clear pins, and the state that the other domain reads
+(the contexts, the clear pulse, the counters and status) through data inputs at the
+third edge. The flops cleared at once are read only by flops that the second
+synchronizer clears, so no clock gate, macro input or flop that outlives the clear
+samples a value that a reset changes between edges, and a reset of one domain never
+changes what the other reads between its edges. ``make check-resets`` checks the
+structure on the netlist. A counter clear crosses from cfg to core as a one-cycle
+pulse that the core acts on at its rising edge, so it acts once, and a cfg reset
+that drops the pulse acts as nothing. Minimum reset lengths and the effect of each
 reset alone are in the interface document.
 
 Test

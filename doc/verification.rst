@@ -173,10 +173,24 @@ transferring at different edges, or a ready or valid high in reset.
   two cycles later must return the count before the cut or zero. After the reset
   every counter must read zero, and one more block must leave and be counted.
 
-On the RTL before the mend of the reset split (486eb56) the three runs failed: the
-held read returned 0 in both cfg runs, and the core run read 2 where 1 or 0 was
-allowed. A cut of the ingress or of the request port shows at no counter, so no run
-covers them. The build and the three runs take about 15 s, and ``make ci`` runs them.
+* ``cfg_release_together``, ``cfg_release_async_late`` and ``cfg_release_sync_late``:
+  a ``CTX_CFG`` write is held from inside a ``rst_cfg_n`` reset, and then a read of
+  ``ID``, and the pin rises with both synchronizers on time or with one of them held
+  one edge late, forced on its output net. Within 20 ``clk_cfg`` cycles there must be
+  exactly one transfer and one response after it, and the register must read back.
+  The bench checks that the forced copy really releases one edge after the other.
+* ``core_release_together``, ``core_release_async_late`` and
+  ``core_release_sync_late``: the same release orders for ``rst_core_n`` with traffic
+  offered on every port, then one block through and counted once.
+
+In every run no handshake output may be high at an edge unless both copies of its
+reset were released at the edge before. On the RTL before the mend of the reset split
+(486eb56) the cut runs failed (the held read returned 0 in both cfg runs, and the
+core run read 2 where 1 or 0 was allowed), ``cfg_release_async_late`` answered a write
+and a read that had not transferred and then answered each again, and
+``cfg_release_sync_late`` let the write transfer with no response. A cut of the
+ingress or of the request port shows at no counter, so no run covers them. The build
+and the nine runs take about 20 s, and ``make ci`` runs them.
 
 Pause revision
 --------------
@@ -359,13 +373,10 @@ seen to fail once on a bad input, as stated.
   that the same port clears at once and the data pins of flops that the same port
   clears on a clock edge. A clock-gate enable, a macro input or any other flop in its
   fanout fails. Scan data and enable pins and the listed lockup latches are left out,
-  with scan_en held low. Of the flops that a reset port reaches through logic alone,
-  at a data or a clear pin, exactly one may take its data from none of the others.
-  On the synthesized netlist of 8d9a44c it failed with 1,048 such flops reaching
-  57,399 flops without a reset on an edge, 11,744 clock-gate enables and 446 macro
-  inputs, and on that of release-15 (abfdd3d) it failed because two flops took the
-  release of each reset port (``u_rst_core_async.stages[0]`` and
-  ``u_rst_core_sync.stages[0]``, and the same for cfg).
+  with scan_en held low. On the synthesized netlist of 8d9a44c it failed with 1,048
+  such flops reaching 57,399 flops that no reset clears on an edge, 11,744
+  clock-gate enables and 446 macro inputs (the register slave's ``write_stage`` at the
+  context gates and the drain's ``bank_freed`` at ``cnt_blocks`` among them).
 * ``make check-xsim`` (tests/xsim/reset_xsim_tb.sv, Icarus with the kit's cell
   models, every flop starting unknown): no control output is unknown for 600 cycles
   after both resets. It failed on a netlist with one BVALID reset removed.
@@ -446,9 +457,14 @@ check-floorplan is clean (46.3% utilization without fillers), and check-clocks f
 Known weaknesses
 ----------------
 
-* That both copies of a reset leave reset at the same edge rests on the structure
-  that ``make check-resets`` checks. No simulation delays the first stage's release,
-  so a late or metastable capture is not run.
+* The release order of a reset's two synchronizers is run only as a release delayed
+  by exactly one edge, forced on a synchronizer's whole output net in the reset-cut
+  bench. A first stage that settles late within a cycle, skew between the loads of
+  one copy, and an assertion taken one edge late are not simulated.
+* The core release runs cannot tell a good structure from a bad one: after a
+  ``rst_core_n`` release nothing in the core offers a transfer for hundreds of cycles,
+  so they passed on 486eb56's RTL too. They show only that the pins stay low and that
+  one block then goes through.
 * In the two edges between a reset's fall and the clear of the core, the drain's
   output register, the ingress's request opening and the scheduler's raising follow
   their own copies of the handshake, which can still act on a transfer that the pins

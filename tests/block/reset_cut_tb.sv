@@ -1,4 +1,5 @@
-// Block reset-cut bench: a reset falls inside the cycle of a would-be transfer.
+// Block reset-cut bench: a reset falls inside the cycle of a would-be transfer, or one copy of a
+// reset leaves reset one edge after the other.
 module reset_cut_tb
   import bicm_pkg::*;
 #(
@@ -10,6 +11,7 @@ module reset_cut_tb
   localparam real CORE_HALF = 6.076;
   localparam real CFG_PERIOD = 4.0 * CORE_HALF;
 
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CONTROL = 12'h004;
   localparam logic [11:0] ADDRESS_CNT_BLOCKS = 12'h010;
   localparam logic [11:0] ADDRESS_CNT_TDEST = 12'h014;
@@ -19,6 +21,9 @@ module reset_cut_tb
   localparam logic [11:0] ADDRESS_CONFIG = 12'h100 + 12'(8 * PIPE);
   localparam logic [11:0] ADDRESS_DEADLINE = 12'h104 + 12'(8 * PIPE);
 
+  localparam logic [31:0] ID_VALUE = {16'h4243, 8'h01, 8'(NUM_PIPES)};
+  localparam int          RESPONSE_WINDOW = 20;  // clk_cfg cycles after a release
+
   // SETTINGS
   string  case_name = "";
   string  cut_phase = "first";  // half of the clk_cfg ready cycle in which rst_cfg_n falls
@@ -26,6 +31,7 @@ module reset_cut_tb
   int     constellation = 3;
   int     rate = 5;
   longint limit = 60_000;       // watchdog, in cycles
+  string  late = "none";        // copy released one edge late: none, async or sync
 
   // CLOCKS
   // clk_cfg is clk_core divided by two, with its rising edges on clk_core's.
@@ -125,6 +131,15 @@ module reset_cut_tb
   logic        rvalid_before = 1'b0;
   longint      cycle_before = 0;
 
+  // The reset pin and its two copies as the flops see them, and the first edge after each was
+  // low at which each is seen high.
+  logic        cfg_pin_before = 1'b0;
+  logic        cfg_async_before = 1'b0;
+  logic        cfg_sync_before = 1'b0;
+  longint      cfg_pin_edge = 0;
+  longint      cfg_async_edge = 0;
+  longint      cfg_sync_edge = 0;
+
   always @(posedge clk_cfg) begin
     logic in_reset;
     logic address_transfer;
@@ -140,6 +155,22 @@ module reset_cut_tb
     if (in_reset && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)) begin
       fail($sformatf("AXI4-Lite readies or responses high at clk_cfg edge %0d in reset (AW %b W %b AR %b B %b R %b)",
                      cfg_edge, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+    end
+
+    if (!(cfg_async_before && cfg_sync_before) &&
+        (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)) begin
+      fail($sformatf("AXI4-Lite readies or responses high at clk_cfg edge %0d, a copy of rst_cfg_n was low at the edge before (async %b sync %b; AW %b W %b AR %b B %b R %b)",
+                     cfg_edge, cfg_async_before, cfg_sync_before, s_axil_awready, s_axil_wready, s_axil_arready,
+                     s_axil_bvalid, s_axil_rvalid));
+    end
+    if (rst_cfg_n && !cfg_pin_before) begin
+      cfg_pin_edge = longint'(cfg_edge);
+    end
+    if (dut.rst_cfg_async_n && !cfg_async_before) begin
+      cfg_async_edge = longint'(cfg_edge);
+    end
+    if (dut.rst_cfg_sync_n && !cfg_sync_before) begin
+      cfg_sync_edge = longint'(cfg_edge);
     end
 
     // Responses
@@ -184,12 +215,17 @@ module reset_cut_tb
     bvalid_before = s_axil_bvalid;
     rvalid_before = s_axil_rvalid;
     cycle_before = cycle;
+    cfg_pin_before = rst_cfg_n;
+    cfg_async_before = dut.rst_cfg_async_n;
+    cfg_sync_before = dut.rst_cfg_sync_n;
     cfg_settle = !rst_cfg_n ? 0 : cfg_settle < 2 ? cfg_settle + 1 : 2;
   end
 
   // CORE SCOREBOARD
   // The core ports are in reset while rst_core_n is low and for two clk_core edges after it rises.
-  // Mode adaptation and the frame builder are reset with the core.
+  // Mode adaptation and the frame builder are reset with the core. With offer_west, beat 0 of the
+  // next frame waits on the west pins between frames and through a reset. Edges are counted by
+  // cycle, which this block sees before the edge updates it.
   int     core_settle = 0;
   int     requests = 0;
   int     frames_queued = 0;
@@ -200,6 +236,13 @@ module reset_cut_tb
   int     blocks_out = 0;
   longint last_beat_cycle = 0;
   logic [15:0] last_block_user = '0;
+  logic   offer_west = 1'b0;
+  logic   core_pin_before = 1'b0;
+  logic   core_async_before = 1'b0;
+  logic   core_sync_before = 1'b0;
+  longint core_pin_edge = 0;
+  longint core_async_edge = 0;
+  longint core_sync_edge = 0;
 
   always @(posedge clk_core) begin
     logic in_reset;
@@ -210,6 +253,23 @@ module reset_cut_tb
                      w_bb_tready, w_req_valid, e_cell_tvalid));
     end
 
+    if (!(core_async_before && core_sync_before) && (w_bb_tready || w_req_valid || e_cell_tvalid)) begin
+      fail($sformatf("core handshake outputs high, a copy of rst_core_n was low at the edge before (async %b sync %b; w_bb_tready %b, w_req_valid %b, e_cell_tvalid %b)",
+                     core_async_before, core_sync_before, w_bb_tready, w_req_valid, e_cell_tvalid));
+    end
+    if (rst_core_n && !core_pin_before) begin
+      core_pin_edge = cycle;
+    end
+    if (dut.rst_core_async_n && !core_async_before) begin
+      core_async_edge = cycle;
+    end
+    if (dut.rst_core_sync_n && !core_sync_before) begin
+      core_sync_edge = cycle;
+    end
+    core_pin_before = rst_core_n;
+    core_async_before = dut.rst_core_async_n;
+    core_sync_before = dut.rst_core_sync_n;
+
     // Requests and baseband frames
     if (w_req_valid && w_req_ready) begin
       if (int'(w_req_pipe) != PIPE) begin
@@ -219,6 +279,9 @@ module reset_cut_tb
       frames_queued++;
     end
     if (w_bb_tvalid && w_bb_tready) begin
+      if (frames_queued <= 0) begin
+        fail($sformatf("a west beat transfers with no request open (%0d requests)", requests));
+      end
       beats_in++;
       if (beat == beats_of(rate) - 1) begin
         beat = 0;
@@ -231,7 +294,7 @@ module reset_cut_tb
       frames_queued = 0;
       beat = 0;
     end
-    w_bb_tvalid <= frames_queued > 0;
+    w_bb_tvalid <= frames_queued > 0 || offer_west;
     w_bb_tdata <= 32'(beat) * 32'h9E37_79B9;
     w_bb_tlast <= beat == beats_of(rate) - 1;
     w_bb_tdest <= 6'(PIPE);
@@ -341,6 +404,84 @@ module reset_cut_tb
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
     repeat (4) @(posedge clk_cfg);
+  endtask
+
+  // LATE RELEASE
+  // Stands in for a first stage that settles one edge late: the late copy's net is held low from
+  // the pin's release, while it is low anyway, to 1 ns after the edge that follows the one at
+  // which its synchronizer releases it. Every load then sees that copy leave reset one edge late.
+  task automatic clock_edge(input string domain);
+    if (domain == "cfg") begin
+      @(posedge clk_cfg);
+    end else begin
+      @(posedge clk_core);
+    end
+    #1;
+  endtask
+
+  function automatic logic synchronizer_out(input string domain);
+    case ({domain, " ", late})
+      "cfg async": return dut.u_rst_cfg_async.stages[1];
+      "cfg sync": return dut.u_rst_cfg_sync.stages[1];
+      "core async": return dut.u_rst_core_async.stages[1];
+      default: return dut.u_rst_core_sync.stages[1];
+    endcase
+  endfunction
+
+  task automatic hold_late_copy(input string domain);
+    if (late == "none") begin
+      return;
+    end
+
+    case ({domain, " ", late})
+      "cfg async": force dut.rst_cfg_async_n = 1'b0;
+      "cfg sync": force dut.rst_cfg_sync_n = 1'b0;
+      "core async": force dut.rst_core_async_n = 1'b0;
+      default: force dut.rst_core_sync_n = 1'b0;
+    endcase
+
+    do clock_edge(domain); while (!synchronizer_out(domain));
+    clock_edge(domain);
+
+    case ({domain, " ", late})
+      "cfg async": release dut.rst_cfg_async_n;
+      "cfg sync": release dut.rst_cfg_sync_n;
+      "core async": release dut.rst_core_async_n;
+      default: release dut.rst_core_sync_n;
+    endcase
+  endtask
+
+  // Raises the pin at a falling clk_core edge with the late copy held.
+  task automatic release_pin(input string domain);
+    @(negedge clk_core);
+    fork
+      hold_late_copy(domain);
+    join_none
+    if (domain == "cfg") begin
+      rst_cfg_n = 1'b1;
+    end else begin
+      rst_core_n = 1'b1;
+    end
+  endtask
+
+  // Each copy is seen high two edges after the pin, the late one three.
+  task automatic check_copies(input string domain, input longint pin_edge, input longint async_edge,
+                              input longint sync_edge);
+    longint async_after;
+    longint sync_after;
+    longint async_expected;
+    longint sync_expected;
+
+    async_after = async_edge - pin_edge;
+    sync_after = sync_edge - pin_edge;
+    async_expected = late == "async" ? 3 : 2;
+    sync_expected = late == "sync" ? 3 : 2;
+    $display("reset_cut_tb: %s: rst_%s_n seen high at edge %0d, the async copy %0d edges later, the sync copy %0d",
+             case_name, domain, pin_edge, async_after, sync_after);
+    if (async_after != async_expected || sync_after != sync_expected) begin
+      fail($sformatf("the copies of rst_%s_n are seen high %0d and %0d edges after the pin, %0d and %0d expected",
+                     domain, async_after, sync_after, async_expected, sync_expected));
+    end
   endtask
 
   // CFG CUT
@@ -584,6 +725,147 @@ module reset_cut_tb
     expect_reg(ADDRESS_CNT_BLOCKS, "CNT_BLOCKS after one more block", 32'd1);
   endtask
 
+  // CFG RELEASE
+  // A write to CTX_CFG, then in a second reset a read of ID, is held from inside a reset of
+  // rst_cfg_n and must transfer once and be answered once after its transfer, within the window.
+  task automatic cfg_release();
+    logic [31:0] written;
+    int          first_write;
+    int          first_write_response;
+    int          first_read;
+    int          first_read_response;
+    int          release_edge;
+
+    // 7 blocks, constellation 2, rate 4, multiplex 1, enabled
+    written = {6'd0, 10'd7, 2'd0, 2'd2, 1'b0, 3'd4, 2'd0, 2'd1, 3'd0, 1'b1};
+    release_resets();
+
+    // Held write
+    @(negedge clk_core);
+    rst_cfg_n = 1'b0;
+    repeat (2) @(posedge clk_cfg);
+    first_write = writes;
+    first_write_response = write_responses;
+    @(negedge clk_core);
+    s_axil_awaddr = ADDRESS_CONFIG;
+    s_axil_wdata = written;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    repeat (2) @(posedge clk_cfg);
+    release_pin("cfg");
+    release_edge = cfg_edge;
+
+    repeat (2 * RESPONSE_WINDOW) begin
+      @(negedge clk_core);
+      if (writes > first_write) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+      end
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+
+    check_copies("cfg", cfg_pin_edge, cfg_async_edge, cfg_sync_edge);
+    $display("reset_cut_tb: %s: held write of CTX_CFG: %0d write transfers, %0d write responses in %0d clk_cfg cycles after the release",
+             case_name, writes - first_write, write_responses - first_write_response, RESPONSE_WINDOW);
+    $display("reset_cut_tb: %s: held write of CTX_CFG: %s, %s", case_name,
+             writes > first_write ? $sformatf("transfer at edge %0d after the release", write_edge - release_edge) :
+                                    "no transfer",
+             write_responses > first_write_response ?
+                 $sformatf("BVALID rises at edge %0d", write_response_edge - release_edge) : "no BVALID");
+    if (writes - first_write != 1 || write_responses - first_write_response != 1) begin
+      fail($sformatf("%0d write transfers and %0d write responses from the held write, one each expected",
+                     writes - first_write, write_responses - first_write_response));
+    end else if (write_response_edge <= write_edge) begin
+      fail($sformatf("BVALID rises at edge %0d after the release, before the transfer at edge %0d",
+                     write_response_edge - release_edge, write_edge - release_edge));
+    end
+    expect_reg(ADDRESS_CONFIG, "CTX_CFG after the held write", written);
+
+    // Held read
+    @(negedge clk_core);
+    rst_cfg_n = 1'b0;
+    repeat (2) @(posedge clk_cfg);
+    first_read = reads;
+    first_read_response = read_responses;
+    @(negedge clk_core);
+    s_axil_araddr = ADDRESS_ID;
+    s_axil_arvalid = 1'b1;
+    repeat (2) @(posedge clk_cfg);
+    release_pin("cfg");
+    release_edge = cfg_edge;
+
+    repeat (2 * RESPONSE_WINDOW) begin
+      @(negedge clk_core);
+      if (reads > first_read) begin
+        s_axil_arvalid = 1'b0;
+      end
+    end
+    s_axil_arvalid = 1'b0;
+
+    check_copies("cfg", cfg_pin_edge, cfg_async_edge, cfg_sync_edge);
+    $display("reset_cut_tb: %s: held read of ID: %0d read transfers, %0d read responses in %0d clk_cfg cycles after the release",
+             case_name, reads - first_read, read_responses - first_read_response, RESPONSE_WINDOW);
+    $display("reset_cut_tb: %s: held read of ID: %s, %s", case_name,
+             reads > first_read ? $sformatf("transfer at edge %0d after the release", read_edge - release_edge) :
+                                  "no transfer",
+             read_responses > first_read_response ?
+                 $sformatf("RVALID rises at edge %0d and returns %08h", read_response_edge - release_edge, read_data) :
+                 "no RVALID");
+    if (reads - first_read != 1 || read_responses - first_read_response != 1) begin
+      fail($sformatf("%0d read transfers and %0d read responses from the held read, one each expected",
+                     reads - first_read, read_responses - first_read_response));
+    end else if (read_response_edge <= read_edge) begin
+      fail($sformatf("RVALID rises at edge %0d after the release, before the transfer at edge %0d",
+                     read_response_edge - release_edge, read_edge - release_edge));
+    end else if (read_data != ID_VALUE) begin
+      fail($sformatf("the held read of ID returns %08h, %08h expected", read_data, ID_VALUE));
+    end
+    expect_reg(ADDRESS_CONFIG, "CTX_CFG after the second reset", 32'd0);
+  endtask
+
+  // CORE RELEASE
+  // After one block, rst_core_n falls with beat 0 of a frame on the west pins, requests and east
+  // beats taken at once, and rises with one copy late; one more block must then go through.
+  task automatic core_release();
+    logic [31:0] value;
+
+    offer_west = 1'b1;
+    release_resets();
+    start_frame(1);
+    wait (blocks_out == 1);
+    repeat (8) @(posedge clk_cfg);
+    expect_reg(ADDRESS_CNT_BLOCKS, "CNT_BLOCKS after the first block", 32'd1);
+
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (10) @(posedge clk_core);
+    if (!(w_bb_tvalid && w_req_ready && e_cell_tready)) begin
+      fail($sformatf("w_bb_tvalid %b, w_req_ready %b, e_cell_tready %b in reset, all high expected", w_bb_tvalid,
+                     w_req_ready, e_cell_tready));
+    end
+    release_pin("core");
+    repeat (16) @(posedge clk_core);
+    check_copies("core", core_pin_edge, core_async_edge, core_sync_edge);
+    expect_reg(ADDRESS_CNT_BLOCKS, "CNT_BLOCKS after the reset", 32'd0);
+
+    start_frame(1);
+    wait (blocks_out == 2);
+    repeat (8) @(posedge clk_cfg);
+    $display("reset_cut_tb: %s: block after the reset leaves at cycle %0d with e_cell_tuser %04h", case_name,
+             last_beat_cycle, last_block_user);
+    if (last_block_user != {10'd0, 6'(PIPE)}) begin
+      fail($sformatf("block after the reset leaves with e_cell_tuser %04h", last_block_user));
+    end
+    read_reg(ADDRESS_CNT_BLOCKS, value);
+    $display("reset_cut_tb: %s: CNT_BLOCKS after one more block reads %0d, %0d requests", case_name, value,
+             requests);
+    if (value != 1 || requests != 2) begin
+      fail($sformatf("CNT_BLOCKS reads %0d with %0d requests, 1 and 2 expected", value, requests));
+    end
+  endtask
+
   // SEQUENCE
   initial begin
     void'($value$plusargs("case=%s", case_name));
@@ -592,13 +874,22 @@ module reset_cut_tb
     void'($value$plusargs("constellation=%d", constellation));
     void'($value$plusargs("rate=%d", rate));
     void'($value$plusargs("limit=%d", limit));
+    void'($value$plusargs("late=%s", late));
+
+    if (late != "none" && late != "async" && late != "sync") begin
+      $fatal(1, "FAIL reset_cut_tb %s: +late=none, async or sync, not %s", case_name, late);
+    end
 
     if (case_name == "cfg_cut") begin
       cfg_cut();
     end else if (case_name == "core_cut") begin
       core_cut();
+    end else if (case_name == "cfg_release") begin
+      cfg_release();
+    end else if (case_name == "core_release") begin
+      core_release();
     end else begin
-      $fatal(1, "FAIL reset_cut_tb: +case=cfg_cut or core_cut, not '%s'", case_name);
+      $fatal(1, "FAIL reset_cut_tb: +case=cfg_cut, core_cut, cfg_release or core_release, not '%s'", case_name);
     end
 
     repeat (8) @(posedge clk_cfg);
