@@ -98,8 +98,8 @@ Verilator 5.046.
      - 42,601
 
 All twelve runs take about 12 s together. ``signoff run signoff/bicm.toml --only
-lock,design,bench,coverage,mutants`` passes: lines 99.9%, branches 99.8%, mutants
-28 of 30 and control mutants 19 of 20.
+lock,design,bench,coverage,mutants`` passes on 0506173's RTL: lines 99.9%, branches
+99.8%, mutants 27 of 30 and control mutants 19 of 20.
 
 Gate-level runs
 ---------------
@@ -470,11 +470,16 @@ Known weaknesses
   their own copies of the handshake, which can still act on a transfer that the pins
   refused. The clear at the second edge removes that state, and no port or counter
   shows it, but no test looks inside during those edges.
-* Three mutants survive, each with no effect at the ports found so far:
+* Four mutants survive the bench, each with no effect at the ports found so far:
   the cell queue's entry-3 hold (the queue never holds two cells while a pair is
   pushed and the writer stalls), column 10's fetch-end flag stuck while the column
-  has finished (a finished column issues no read), and the drain's slot counter
-  without a reset (it is forced to 0 whenever the drain is idle).
+  has finished (a finished column issues no read), the drain's slot counter
+  without a reset (it is forced to 0 whenever the drain is idle), and
+  ``u_rst_cfg_async``'s test-mode select inverted, which releases the pin flops
+  straight from the pin (their next state stays idle until the other synchronizer
+  releases). The reset-cut bench fails on that last one, because each copy of a
+  reset must leave reset at a clock edge, two edges after the pin (seen on a copy of
+  the RTL with the select inverted in both asynchronously asserted synchronizers).
 * The block bank-rate bench runs one constellation at one rate in each frame, so a
   block that follows a 64-QAM block, which the cell unit bench shows losing 2 or 3
   cycles more, is not measured at the ports.

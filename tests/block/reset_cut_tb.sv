@@ -105,6 +105,28 @@ module reset_cut_tb
     end
   endfunction
 
+  // RELEASE AT AN EDGE
+  // Each copy of a reset leaves reset only at a rising edge of its clock, even though the
+  // pins rise between edges. A forced late release is exempt, since the force ends after
+  // the edge.
+  realtime core_edge_time = 0.0;
+  realtime cfg_edge_time = 0.0;
+
+  always @(posedge clk_core) core_edge_time = $realtime;
+  always @(posedge clk_cfg) cfg_edge_time = $realtime;
+
+  always @(posedge dut.rst_core_async_n or posedge dut.rst_core_sync_n) begin
+    if (late == "none" && $realtime != core_edge_time) begin
+      fail($sformatf("a copy of rst_core_n left reset at %0.3f ns, between clk_core edges", $realtime));
+    end
+  end
+
+  always @(posedge dut.rst_cfg_async_n or posedge dut.rst_cfg_sync_n) begin
+    if (late == "none" && $realtime != cfg_edge_time) begin
+      fail($sformatf("a copy of rst_cfg_n left reset at %0.3f ns, between clk_cfg edges", $realtime));
+    end
+  end
+
   function automatic int beats_of(input int code);
     return (int'(kbch_of(3'(code))) + 31) / 32;
   endfunction
