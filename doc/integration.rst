@@ -7,9 +7,9 @@ from two related clocks, ``clk_core`` at 12.152 ns and ``clk_cfg`` at twice that
 and every port is registered at a flip-flop inside. The chip places it as a hard
 macro from the views that ``make views`` writes.
 
-Release 1.5 is release-15, one ``make signoff`` from a clean checkout of abfdd3d in one
-pass (runs/release-15.rst), which signed off both revisions, and the release bars
-passed on both. The figures below are release-15's: its sign-off of the base, the
+Release 1.6 is release-16, one ``make signoff`` from a clean checkout of 0506173 in one
+pass (runs/release-16.rst), which signed off both revisions, and the release bars
+passed on both. The figures below are release-16's: its sign-off of the base, the
 project's clock check on its final database, and the base's hand-off views that the
 same run wrote (``make views`` inside ``make signoff``).
 
@@ -121,30 +121,30 @@ the block's mean insertion delay.
      - ``clk_core`` mean arrival (ns)
      - ``clk_cfg`` mean arrival (ns)
    * - ss
-     - 2.863
-     - 2.911
+     - 2.904
+     - 2.967
    * - tt
-     - 1.624
-     - 1.624
+     - 1.652
+     - 1.657
    * - ff
-     - 1.081
-     - 1.076
+     - 1.098
+     - 1.092
 
-These are release-15's views, mean arrivals at the registers counted from an ideal
+These are release-16's views, mean arrivals at the registers counted from an ideal
 edge at the pin, as the view script logs them.
 
 Sign-off assumed a 50% duty cycle at the ``clk_core`` pin, the SDC's default
 waveform. The SRAMs launch their read data on the falling edge of their clock, so
 every read leg, the parity read-XOR-write loop among them, has only the low phase.
-At ss the worst of the 608 such endpoints (``u_ldpc.u_par_o``'s ``dout1[17]`` to
-``u_ldpc.write_data_o[17]_reg``) has +2.328 ns of slack, so the low phase may shrink
-by up to 2.33 ns, a high time of up to 69% of the period at the pin. The high phase
-may shrink by up to 4.26 ns before the one other register on the falling edge, the
-scan lockup latch ``scan_lockup_6_0``, needs time borrowed, and by 4.64 ns before a
-flop's minimum pulse width fails: a high time of about 15% or more. The figures include
-the block's own tree and derates (``make half-cycle-legs`` on release-15's final
-database with its ss extraction, whose worst setup slack over every path, +0.317 ns,
-equals sign-off's). ``clk_cfg`` clocks no SRAM; its flops need only their minimum
+At ss the worst of the 608 such endpoints (``u_ldpc.u_par_e``'s ``dout1[14]`` to
+``u_ldpc.write_data_e[14]_reg``) has +1.978 ns of slack, so the low phase may shrink
+by up to 1.97 ns, a high time of up to 66% of the period at the pin. The high phase
+may shrink by up to 4.30 ns before the one other register on the falling edge, the
+scan lockup latch ``scan_lockup_6_0``, needs time borrowed, and by 4.65 ns before
+a flop's minimum pulse width fails: a high time of about 15% or more. The figures
+include the block's own tree and derates (``make half-cycle-legs`` on release-16's
+final database with its ss extraction, whose worst setup slack over every path,
++0.386 ns, equals sign-off's). ``clk_cfg`` clocks no SRAM; its flops need only their minimum
 pulse widths.
 
 The project's clock check measures insertion and skew over the sequential sinks (flop
@@ -153,7 +153,7 @@ SDC's driver at the pin. A clock gate's own pin is a node of the tree, and its e
 is timed by the gate's setup and hold checks. The limits are 3.5 ns of insertion and
 0.7 ns of skew, per clock and over both clocks, since the SDC times ``clk_cfg`` as
 ``clk_core`` divided by two with their edges aligned at the pins. The figures below
-are release-15's (``make check-clocks`` inside ``make signoff``). Insertion and skew
+are release-16's (``make check-clocks`` inside ``make signoff``). Insertion and skew
 are met at every corner.
 
 .. list-table::
@@ -167,45 +167,45 @@ are met at every corner.
      - Gate enables, worst setup and hold slack (ns)
    * - ``clk_core``
      - ss
-     - 2.625 to 3.139
-     - 0.515
-     - 2.444 to 2.839
-     - 0.496, 2.443
+     - 2.755 to 3.158
+     - 0.403
+     - 2.492 to 2.798
+     - 0.511, 2.233
    * - ``clk_core``
      - tt
-     - 1.491 to 1.771
-     - 0.279
-     - 1.390 to 1.599
-     - 6.241, 1.127
+     - 1.550 to 1.812
+     - 0.262
+     - 1.412 to 1.584
+     - 6.181, 1.099
    * - ``clk_core``
      - ff
-     - 0.994 to 1.182
-     - 0.187
-     - 0.922 to 1.057
-     - 8.399, 0.664
+     - 1.029 to 1.201
+     - 0.173
+     - 0.937 to 1.051
+     - 8.320, 0.663
    * - ``clk_cfg``
      - ss
-     - 2.882 to 3.137
-     - 0.255
-     - 2.507 to 2.843
-     - 15.263, 1.688
+     - 2.929 to 3.199
+     - 0.270
+     - 2.546 to 2.852
+     - 16.173, 1.655
    * - ``clk_cfg``
      - tt
-     - 1.602 to 1.742
-     - 0.140
-     - 1.421 to 1.601
-     - 19.875, 0.825
+     - 1.627 to 1.800
+     - 0.173
+     - 1.448 to 1.617
+     - 20.157, 0.787
    * - ``clk_cfg``
      - ff
-     - 1.061 to 1.159
-     - 0.099
-     - 0.946 to 1.062
-     - 21.495, 0.500
+     - 1.071 to 1.193
+     - 0.122
+     - 0.965 to 1.073
+     - 21.604, 0.476
 
-Over both clocks together the skew is 0.515 ns at ss, 0.279 ns at tt and 0.187 ns at
-ff, and the worst clock network slew at ss is 0.417 ns with no pin over the SDC's
+Over both clocks together the skew is 0.444 ns at ss, 0.262 ns at tt and 0.173 ns at
+ff, and the worst clock network slew at ss is 0.437 ns with no pin over the SDC's
 0.75 ns on clock paths. The earliest sequential sink at ss is
-``u_cil.u_writer.channel[165]_reg`` and the latest ``u_ldpc.entry_row[0]_reg``.
+``u_bil.channel1[31]_reg`` and the latest ``u_regs.g_context[22].u_context.rate[2]_reg``.
 
 Port timing
 -----------
@@ -218,29 +218,30 @@ after the pin.
 .. list-table::
    :header-rows: 1
 
-   * - Corner (release-15's views)
+   * - Corner (release-16's views)
      - Clock-to-output (ns)
      - Setup (ns)
      - Hold (ns)
    * - ss
-     - 3.972 to 6.070
-     - -2.303 to 0.607
-     - 0.540 to 2.401
+     - 4.084 to 6.549
+     - -2.457 to 1.423
+     - 0.437 to 2.535
    * - tt
-     - 2.174 to 3.309
-     - -1.365 to 0.057
-     - 0.261 to 1.405
+     - 2.216 to 3.609
+     - -1.438 to 0.665
+     - 0.232 to 1.466
    * - ff
-     - 1.438 to 2.192
-     - -0.919 to -0.028
-     - 0.130 to 0.937
+     - 1.451 to 2.372
+     - -0.962 to 0.317
+     - 0.123 to 0.975
 
 The AXI4-Lite ports are timed against ``clk_cfg`` and the rest against ``clk_core``,
 except that the scan chains that start or end on ``clk_cfg`` flops give ``scan_in[7]``,
 ``scan_out[6]`` and ``scan_out[7]`` arcs to ``clk_cfg``. The longest clock-to-output
-at ss is ``scan_out[3]`` (6.070 ns) and the longest of a functional output
-``w_req_pipe[0]`` (5.471 ns), read from bicm_ss.lib at 10 fF with the view check's
-parser. Ports without any arc are the unread inputs (``e_pause`` in the
+at ss is ``scan_out[6]`` (6.549 ns) and the longest of a functional output
+``e_cell_tlast`` (6.127 ns), read from bicm_ss.lib at 10 fF with the view check's
+parser. The largest setup figure is ``e_cell_tready``'s (+1.423 ns), which reaches the
+drain's output register and the block count. Ports without any arc are the unread inputs (``e_pause`` in the
 base revision, address bits 1 and 0, ``s_axil_wdata[31:26]``) and ``test_mode`` and
 ``scan_en``. ``w_req_pipe[5]``, ``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` never
 leave their reset value of 0, but since release-4 they come from their registers and
@@ -328,7 +329,7 @@ straight onto each SRAM's met4 ring.
      - 58
      - 36.48
 
-release-15's base sign-off found 190.9 mW at tt on the workload, 25.7 mW of it in the
+release-16's base sign-off found 190.6 mW at tt on the workload, 25.4 mW of it in the
 clock and 125.7 mW in the SRAMs (an estimate), and a static IR drop of 0.088% (1.58 mV
 on each rail), with the supply fed at every met5 strap. The chip can reach the straps only at the two edges,
 so the drop there will be larger and this figure is a lower bound. The specification's limit is 2.5%
@@ -344,7 +345,7 @@ therefore estimates:
 
 * every timing path through a macro, at every corner, among them the cell drain's
   read leg, now registered at each bank's pins
-* the SRAMs' share of the 190.9 mW at tt (release-15), and with it the IR drop
+* the SRAMs' share of the 190.6 mW at tt (release-16), and with it the IR drop
 * the load of the SRAM clock pins on the tree at ss and ff, and so the clock figures
   at those pins
 
@@ -354,15 +355,14 @@ a flip-flop. They depend on the SRAM view only through the clock tree.
 Open items
 ----------
 
-Both revisions of release-15 are signed off. Two items stand in signoff/pending with
+Both revisions of release-16 are signed off. Two items stand in signoff/pending with
 their figures: the bank rate, and the placed-cell count over the first planned size.
 These matter at the chip:
 
-* Port skew at the registers passes at every corner (0.167 ns core and 0.099 ns cfg
-  at ss in release-15), and so does clock-pin slew at tt (112.0 ps, 0 of 8,674 pins
-  over 150 ps).
-* The pause revision's worst hold at ff is +0.047 ns
-  (``u_cil.u_writer.merge_op[1]_reg``, release-15), as in the base. Its pause input,
+* Port skew at the registers passes at every corner (0.173 ns at ss in release-16),
+  and so does clock-pin slew at tt (114.5 ps, none over 150 ps).
+* The worst hold at ff is +0.018 ns in both revisions
+  (``u_bil.u_drain.tag_macro[1]_reg``, release-16). Its pause input,
   behind five spare cells of delay, held with +0.035 ns at ff in the pause sign-off
   of release 1.0 (release-3) and was not read apart again.
 * The duty cycle stated under Clocks rests on the SRAMs' typical view, as every path

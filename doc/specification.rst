@@ -368,7 +368,7 @@ runs/size-7.rst), took the count from release 1.3's 42,347 to release-14's 40,37
 found no way to 37,800: the floorplan by data flow, the clock pads and the 800 um cut (size-6a), keeping
 only the settled placement's buffers (size-7a, 303 more cells) and cutting only the nets
 over the antenna ratio (size-7b, 315 fewer at global route). Area recovery in synthesis
-lowers no count. The account of release-15 (``make cell-account``) gives what the
+lowers no count. The account of release-16 (``make cell-account``) gives what the
 function and the layout need:
 
 .. list-table::
@@ -378,30 +378,30 @@ function and the layout need:
      - Cells
      - Added by
    * - Logic, inverters, clock gates, ties
-     - 21,617
+     - 21,631
      - synthesis
    * - Flip-flops and the lockup latch
-     - 8,666
+     - 8,662
      - synthesis, scan
    * - Buffers
-     - 5,977
-     - placement (4,436, most of them the timing-driven placement's rebuffering),
-       scan and tree (105), routing repair (1,394, most of them cuts of nets over 800
-       um), ECO and touch-up (4); synthesis keeps 38
+     - 5,767
+     - placement (4,339, most of them the timing-driven placement's rebuffering),
+       scan and tree (78), routing repair (1,314, most of them cuts of nets over 800
+       um); synthesis keeps 36
    * - SRAM output, port and spare cells
-     - 560, 205, 67
+     - 560, 203, 67
      - placement
    * - Clock tree buffers, pads, gate clones
-     - 1,048, 449, 492
+     - 1,038, 443, 508
      - tree
    * - Hold delay cells and buffers
-     - 66
-     - tree (62), routing (4)
+     - 68
+     - tree (59), routing (9)
    * - Antenna diodes
-     - 1,217
-     - routing (947), ECO (270)
+     - 1,240
+     - routing (1,018), ECO (222)
    * - Total
-     - 40,364
+     - 40,187
      -
 
 Memories

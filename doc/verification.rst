@@ -568,7 +568,7 @@ Known weaknesses
   when it finds no macro, no path from a falling macro clock or a missing input. The
   duty cycle that the integration notes state from it rests on the SRAMs' typical
   view and on the flow's own ss extraction, whose worst setup slack over every path
-  equalled sign-off's in release-15 (+0.317 ns).
+  equalled sign-off's in release-15 (+0.317 ns) and release-16 (+0.386 ns).
 * The release 1.4 flow at placement density 0.45 (b396cfd) routed globally without
   overflow, but its detailed routing still held 3,328 violations at the ninth
   iteration (size-5g), and release-12 was stopped (runs/release-12.rst).

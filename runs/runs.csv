@@ -143,3 +143,4 @@ release-14,2026-12-28,make signoff of 8b82b24 from a clean clone (release 1.4),0
 bank-rate,2026-12-28,block bank-rate bench (make test-bank-rate at 7195259; RTL of 8b82b24),,,,,,,cells per cycle at the ports 0.9991 QPSK 0.9951 16-QAM 0.8818 64-QAM 0.9902 256-QAM (periods 8107 4070 3062 2045); writer idle 7 20 26 20 cycles a block; the cell unit bench's 1.0000 0.9998 0.8896 0.9994 fail the check
 release-15,2026-12-29,make signoff of abfdd3d from a clean clone (release 1.5),0.317,,0.046,0,0,547136,40364 placed cells; SIGNOFF PASS bicm and bicm_pause; 190.88 mW; skew 0.515 ns insertion 3.139 ns; clock-pin slew 112.0 ps; 66 hold cells; half-cycle legs +2.328 ns at ss
 reset-1,2026-12-29,crossings on the synthesized netlists of 1fd9ccb and 0506173,,,,,,,1fd9ccb fails (a synchronizer first stage feeds two flops); 0506173 passes (6 crossings); the release run on 1fd9ccb stopped at placement
+release-16,2026-12-29,make signoff of 0506173 from a clean clone (release 1.6),0.386,,0.018,0,0,542951,40187 placed cells; SIGNOFF PASS bicm and bicm_pause; release bars pass; 190.63 mW; skew 0.444 ns insertion 3.199 ns; clock-pin slew 114.5 ps; 68 hold cells; half-cycle legs +1.978 ns at ss

@@ -4,79 +4,82 @@ bicm is the DVB-T2 BICM encoder of a four-multiplex exciter: BCH and LDPC coding
 16,200-bit FEC blocks at rates 1/3 to 3/4, bit interleaving, demultiplexing into cell
 words for QPSK to 256-QAM and cell interleaving into six output banks, for every pipe
 of the four multiplexes, with an earliest-deadline scheduler in front. It is one flat
-sky130hd block at 82.29 MHz with ten 512x32 SRAMs and 40,364 placed cells (release-15),
+sky130hd block at 82.29 MHz with ten 512x32 SRAMs and 40,187 placed cells (release-16),
 over the first plan of about 36,000, which the specification corrects to about 40,400.
 It comes in two revisions: the base, which ignores the refresh pause, and
 ``bicm_pause``, a functional ECO on the base's routed database that holds the cell
 writer and the parity accumulator while ``e_pause`` is high.
 
-![Final layout, run release-15](runs/release-15-layout.png)
+![Final layout, run release-16](runs/release-16-layout.png)
 
-*Final layout of the base revision from the release run release-15 (make signoff from
-a clean checkout, runs/release-15.rst): SRAMs dark, fillers grey, each unit's cells in
+*Final layout of the base revision from the release run release-16 (make signoff from
+a clean checkout, runs/release-16.rst): SRAMs dark, fillers grey, each unit's cells in
 its own colour.*
 
-**Release 1.5 is release-15, and both revisions are signed off.** One `make signoff
-SIGNOFF_ARGS=--record THREADS=7` from a clean checkout of abfdd3d, run alone in one
-pass (runs/release-15.rst), gave SIGNOFF PASS for bicm (29 passed) and
-bicm_pause (30 passed), with every own check passing and make printing no error, and
-`signoff run --release` passed on both (30 and 31 passed). Against
-release 1.4 (release-14) it has 40,364 placed cells (40,379), setup +0.317 ns
-(+0.130), hold +0.046 ns at ff with 66 hold cells (87), 0.515 ns of skew and 3.139 ns
-of insertion at ss (0.428, 3.196), 112.0 ps of clock-pin slew at tt (118.3) and
-190.88 mW (190.13).
+**Release 1.6 is release-16, and both revisions are signed off.** One `make signoff
+SIGNOFF_ARGS=--record THREADS=7` from a clean checkout of 0506173, run in one pass
+(runs/release-16.rst), gave SIGNOFF PASS for bicm (29 passed) and bicm_pause (30
+passed), with every own check passing and make printing no error, and `signoff run
+--release` passed on both (30 and 31 passed). Against release 1.5 (release-15) it has
+40,187 placed cells (40,364), setup +0.386 ns (+0.317), hold +0.018 ns at ff with 68
+hold cells (+0.046, 66), 0.444 ns of skew and 3.199 ns of insertion at ss (0.515,
+3.139), 114.5 ps of clock-pin slew at tt (112.0) and 190.63 mW (190.88). The commits
+after 0506173 change tests, documents and run records only.
 
-Release 1.5 mends the reset structure (e0e99ae). Every flop inside now clears from the
-reset asserted at the second clock edge; only the pin copies of the handshake outputs
-(`w_bb_tready`, `w_req_valid`, `e_cell_tvalid` and the AXI4-Lite ready and valid
-outputs) clear at once, and nothing inside reads them. So no clock-gate enable and no
-data input samples a value that a reset changes between edges. `make check-resets`
-holds that structure on the netlist. A write whose ready cycle began before
-`rst_cfg_n` fell takes effect whole at the edge where its BVALID would have risen,
-and its response is lost (Interface of bicm, Clocks and resets). The documents give
-the bank rate that the block sustains at its ports, which `make test-bank-rate`
-holds, close the interface's open points on P(r), the TI-blocks served, same-edge
-outcomes and the strobe across the core reset's release, and give the duty cycle of
-`clk_core` that the half-cycle SRAM legs allow (doc/integration.rst, Clocks). The
-pause ECO runs on the new base from eco/pause_rtl.patch and eco/pause_edits.txt,
-which follow the new synthesis. Earlier releases are in runs/ (release 1.4
-is release-14, runs/release-14.rst), each with its record, and runs/runs.csv has a
-row for every run.
+Release 1.6 mends the reset split of release 1.5 (0506173). Every transfer is decided
+from the flops that drive the handshake pins (`w_bb_tready`, `w_req_valid`,
+`e_cell_tvalid` and the AXI4-Lite readies and valids), which clear at once when a
+reset pin falls, so a write or a beat that the reset cut has no effect and a counter
+counts only what the pins showed. Those flops stay idle until the synchronously
+asserted copy of the reset has released, so each transfer is answered exactly once
+whichever of a pin's two synchronizers releases first (Interface of bicm, Clocks and
+resets). `make test-reset-cut` holds both, with resets that fall inside a transfer's
+cycle and releases with one synchronizer forced one edge late, and `make
+check-resets` holds the structure on the netlist. The pause ECO runs on the new base
+from eco/pause_rtl.patch and eco/pause_edits.txt, which follow the new synthesis.
+Earlier releases are in runs/ (release 1.5 is release-15, runs/release-15.rst), each
+with its record, and runs/runs.csv has a row for every run.
 
-| Target (specification) | Release 1.5 base: release-15 (abfdd3d) | Release 1.5 pause revision: release-15 (abfdd3d) | Release 1.4 base: release-14 (8b82b24) |
+| Target (specification) | Release 1.6 base: release-16 (0506173) | Release 1.6 pause revision: release-16 (0506173) | Release 1.5 base: release-15 (abfdd3d) |
 |---|---|---|---|
-| 82.29 MHz (12.152 ns), setup at ss 1.60 V 100 C | +0.317 ns | +0.317 ns | +0.130 ns |
-| Hold at every corner, 50 ps uncertainty | +0.336 ns ss, +0.132 ns tt, +0.046 ns ff; 66 hold cells (release-14: 87) | +0.336 ns ss, +0.133 ns tt, +0.047 ns ff | +0.283 ns ss, +0.092 ns tt, +0.036 ns ff; 87 hold cells |
+| 82.29 MHz (12.152 ns), setup at ss 1.60 V 100 C | +0.386 ns | +0.386 ns | +0.317 ns |
+| Hold at every corner, 50 ps uncertainty | +0.211 ns ss, +0.088 ns tt, +0.018 ns ff; 68 hold cells | +0.212 ns ss, +0.088 ns tt, +0.018 ns ff | +0.336 ns ss, +0.132 ns tt, +0.046 ns ff; 66 hold cells |
 | One FEC frame per 4,000 cycles at 64- and 256-QAM | 3,064 cycles (bench workload) | 3,064 cycles with pause low; 3,992 with the bench's pause pattern | 3,064 cycles |
-| About 36,000 placed cells, 32 pipes (16 to 40 accepted) | over: 40,364 placed cells (make cell-account and sign-off), 32 pipes; planned size corrected to about 40,400 (runs/size-7.rst, signoff/pending) | 40,375 placed cells | over: 40,379 placed cells |
-| Outline 1.3 to 1 from 44% starting utilization | core 2,415.46 x 3,138.88 um fixed; 45.75% against 44 +- 2.5 (check-floorplan clean) | unchanged outline; 45.75% (check-floorplan clean) | 45.72% |
-| Full scan in eight chains | 8 chains, 8,673 flops, 1 lockup latch; shift simulation passes (make check-scan) | 8 chains, 8,673 flops; passes | 8 chains, 8,666 flops, 1 lockup latch |
-| Insertion 3.5 ns, skew 0.7 ns over the sequential sinks of both clocks (own clock check) | insertion 3.139 ns, skew 0.515 ns at ss; skew 0.279 ns tt, 0.187 ns ff (make check-clocks in release-15) | the base's tree (frozen): passes | insertion 3.196 ns, skew 0.428 ns at ss |
-| Clock-pin slew 150 ps at tt; port registers within 0.5 ns (core) and 0.73 ns (cfg) of the mean | 112.0 ps, 0 of 8,674 pins over; port skew 0.167 ns core, 0.099 ns cfg at ss | 112.0 ps; 0.167 ns, 0.099 ns | 118.3 ps; 0.229 ns core, 0.202 ns cfg |
-| Slew (SDC: 1.5 ns on data pins, 0.75 ns on clock pins; SRAM inputs 0.75 ns in the flow) and capacitance | 0 pins over at every corner (worst 0.704 ns at ss, an SRAM write-mask pin); capacitance and fanout pass | as the base | 0 pins over at every corner |
-| Static IR drop 2.5% per rail | 0.088% (1.58 mV), fed over every met5 strap, so a lower bound; 190.9 mW at tt on the workload, SRAMs from their typical view (an estimate) | 0.088%; 190.9 mW (an estimate) | 0.088%; 190.1 mW |
+| About 36,000 placed cells, 32 pipes (16 to 40 accepted) | over: 40,187 placed cells (make cell-account and sign-off), 32 pipes; planned size corrected to about 40,400 (runs/size-7.rst, signoff/pending) | 40,189 placed cells | over: 40,364 placed cells |
+| Outline 1.3 to 1 from 44% starting utilization | core 2,415.46 x 3,138.88 um fixed; 45.70% against 44 +- 2.5 (check-floorplan clean) | unchanged outline; 45.70% (check-floorplan clean) | 45.75% |
+| Full scan in eight chains | 8 chains, 8,669 flops, 1 lockup latch; shift simulation passes (make check-scan) | 8 chains; passes | 8 chains, 8,673 flops, 1 lockup latch |
+| Insertion 3.5 ns, skew 0.7 ns over the sequential sinks of both clocks (own clock check) | insertion 3.199 ns, skew 0.444 ns at ss; skew 0.262 ns tt, 0.173 ns ff (make check-clocks in release-16) | the base's tree (frozen): passes | insertion 3.139 ns, skew 0.515 ns at ss |
+| Clock-pin slew 150 ps at tt; port registers within 0.5 ns (core) and 0.73 ns (cfg) of the mean | 114.5 ps; port skew 0.173 ns at ss | 114.5 ps; 0.173 ns | 112.0 ps; 0.167 ns |
+| Slew (SDC: 1.5 ns on data pins, 0.75 ns on clock pins; SRAM inputs 0.75 ns in the flow) and capacitance | sign-off's electrical checks pass at every corner | as the base | pass |
+| Static IR drop 2.5% per rail | 0.088% (1.58 mV), fed over every met5 strap, so a lower bound; 190.6 mW at tt on the workload, SRAMs from their typical view (an estimate) | 0.088%; 190.6 mW (an estimate) | 0.088%; 190.9 mW |
 | Routing on met1 to met4, DRC and LVS | routing, DRC, LVS and antennas pass | pass | pass |
-| Equivalence with the RTL (sign-off rtl) | passes: 8,705 registers, 590 macro inputs, 99 outputs | passes: 8,706 registers, 590 macro inputs, 99 outputs | 8,698 registers |
-| ECO: at most 150 cells added, 400 moved | | 1 added, 1 removed, 0 moved (sign-off goals); 11 more antenna diodes than the base | 1 added, 0 moved (its pause revision) |
-| One cell per cycle into the banks | open: 0.9991 cells per cycle at QPSK, 0.9951 at 16-QAM, 0.8818 at 64-QAM and 0.9902 at 256-QAM at the ports (0.8820 at 256-QAM rate 3/5, where the LDPC sets the period), because every block waits 7 to 26 cycles for its first cell after the bit interleaver's drain starts, and at 64-QAM one write port cannot place the cells without straddles (see the design review); make test-bank-rate | the base's writer, pause low | the same figures (run bank-rate, on release-14's RTL) |
+| Equivalence with the RTL (sign-off rtl) | passes: 8,701 registers, 590 macro inputs, 99 outputs | passes: 8,702 registers, 590 macro inputs, 99 outputs | 8,705 registers |
+| ECO: at most 150 cells added, 400 moved | | 1 added, 1 removed, 0 moved (sign-off goals); 2 more antenna diodes than the base | 1 added, 1 removed, 0 moved (its pause revision) |
+| One cell per cycle into the banks | open: 0.9991 cells per cycle at QPSK, 0.9951 at 16-QAM, 0.8818 at 64-QAM and 0.9902 at 256-QAM at the ports (0.8820 at 256-QAM rate 3/5, where the LDPC sets the period), because every block waits 7 to 26 cycles for its first cell after the bit interleaver's drain starts, and at 64-QAM one write port cannot place the cells without straddles (see the design review); make test-bank-rate | the base's writer, pause low | the same figures |
 
 Still open or weak (doc/verification.rst lists each):
 
 - The bank rate, as above (signoff/pending). The cell writer waits for every block's
   first cell, so no constellation reaches one cell per cycle at the ports.
-- Size: 40,364 placed cells (release-15) against the first plan of about 36,000
+- Size: 40,187 placed cells (release-16) against the first plan of about 36,000
   (bar 37,800); the planned size is corrected to about 40,400 (signoff/pending).
   Placement's timing-driven rebuffering adds about 4,500 buffers and the 800 um cut
   about 1,300 repeaters; cutting only the nets over the antenna ratio saved 315 cells
   at global route but was not routed in detail and is not in the flow
   (runs/size-7.rst).
-- Each release run is one sample of the flow. release-15's sign-off figures equal
+- Each release run is one sample of the flow. release-15's sign-off figures equalled
   those of an earlier build of the same inputs on another machine
   (runs/release-15.rst), but a clean run of release-5's flow (release-6) once
   oriented two buffers differently in its tree stage (runs/release-6.rst).
+- Hold at ff is +0.018 ns in both revisions (release-16), against +0.046 ns in
+  release-15.
+- The reset-cut bench's core release runs passed on the RTL before the mend too, and
+  a release later than one whole edge within a cycle is not simulated; the bench's new
+  mutant survivor (the asynchronous synchronizer's test-mode select inverted) shows at
+  no port, and only the reset-cut bench fails on it (doc/verification.rst).
 - The flow's stage summaries still time setup from ``test_mode`` at the core clock,
-  which no sign-off mode does: release-15's touch-up reads +0.125 ns there, where its
-  functional summary and sign-off read +0.317 ns. The ECO and touch-up repair setup
+  which no sign-off mode does: release-16's touch-up reads +0.111 ns there, where its
+  functional summary and sign-off read +0.386 ns. The ECO and touch-up repair setup
   with the test controls held low (runs/release-13.rst).
 - The touch-up's splits follow a fixed rule, and the ECO's and touch-up's estimate of
   the nets that they create sees no detour. Antenna repair still moves cells, clock
@@ -98,13 +101,14 @@ The test command, which CI runs (`bash .ci/run`), is:
 
     make ci
 
-It runs the model's tests, the unit benches, the block bank-rate bench, the bench with
+It runs the model's tests, the unit benches, the block bank-rate and reset-cut benches, the bench with
 coverage and mutants under `signoff`, the flow through global placement with its
 checks, the own checks (port structure, reset structure, four-state reset simulation,
 the touch-up's slew report reader) and the early sign-off on the placed database.
-Other targets: `make test` (model, unit benches, block bank-rate bench and bench
-only), `make test-bank-rate` (cells per cycle at the ports at each constellation,
-held to the stated figures), `make synth`, `make place`, `make scan`, `make
+Other targets: `make test` (model, unit benches, block bank-rate and reset-cut benches
+and bench only), `make test-bank-rate` (cells per cycle at the ports at each
+constellation, held to the stated figures), `make test-reset-cut` (resets that fall
+inside a transfer's cycle, and releases with one synchronizer forced one edge late), `make synth`, `make place`, `make scan`, `make
 check-scan`, `make cts`, `make route`, `make eco` (repairs what the routing stage's
 extraction shows and routes again only the nets on the cells it changes), `make
 touch` (a touch-up on the ECO's database that reroutes only the nets it changes),
@@ -120,8 +124,8 @@ clock insertion, skew and slew, floorplan and utilization, the RTL cone proof an
 lockstep run) and then the sign-off command, writes the base's views, and does the
 same for the pause revision after its ECO (`make pause-signoff`); once the block's
 GDS is built, the base's own checks, the base's sign-off and views, and the pause
-revision run as three branches side by side. Not in CI: release-15 took
-2 h 52 min on seven threads, 1 h 59 min of it to the base's GDS. A release run is run
+revision run as three branches side by side. Not in CI: release-16 took
+2 h 24 min on seven threads, 1 h 29 min of it to the base's GDS. A release run is run
 alone: two side by side ran out of the machine's 48 GiB.
 `make signoff SIGNOFF_ARGS=--record` writes the figures of both sign-off runs to
 runs/signoff.csv; the release bars then take runs of their own, `signoff run
