@@ -154,15 +154,14 @@ dict for {name found} $async_flops {
         set kind "macro inputs"
       } elseif {![dict exists $register_names [get_full_name $reader]]} {
         set kind "inputs of other cells ($master)"
-      } elseif {[llength [flop_sources $reader]]} {
-        if {[flop_sources $reader] eq $found} continue
+      } elseif {[llength [set reader_sources [flop_sources $reader]]]} {
+        if {$reader_sources eq $found} continue
         set kind "flops of another asynchronous reset"
-      } elseif {[edge_sources $reader] eq $found} {
+      } elseif {[set reader_sources [edge_sources $reader]] eq $found} {
         dict incr edge_readers [get_full_name $reader]
         continue
       } else {
-        set kind [expr {[llength [edge_sources $reader]] ? "flops of another reset" \
-          : "flops that no reset clears on an edge"}]
+        set kind [expr {[llength $reader_sources] ? "flops of another reset" : "flops that no reset clears on an edge"}]
       }
       dict lappend reached $kind $pin_name
     }

@@ -506,6 +506,19 @@ module reset_cut_tb
     end
   endtask
 
+  // SECOND BLOCK
+  // One more block through the east pins after a core reset.
+  task automatic second_block();
+    start_frame(1);
+    wait (blocks_out == 2);
+    repeat (8) @(posedge clk_cfg);
+    $display("reset_cut_tb: %s: block after the reset leaves at cycle %0d with e_cell_tuser %04h", case_name,
+             last_beat_cycle, last_block_user);
+    if (last_block_user != {10'd0, 6'(PIPE)}) begin
+      fail($sformatf("block after the reset leaves with e_cell_tuser %04h", last_block_user));
+    end
+  endtask
+
   // CFG CUT
   // The counter clear reaches its ready cycle (clk_cfg cycle 1) and rst_cfg_n falls inside it. The
   // write and a read of CNT_BLOCKS are held through the reset and transfer together after it.
@@ -736,14 +749,7 @@ module reset_cut_tb
     expect_reg(ADDRESS_CNT_LONG, "CNT_LONG after the reset", 32'd0);
     expect_reg(ADDRESS_CNT_UNFINISHED, "CNT_UNFINISHED after the reset", 32'd0);
 
-    start_frame(1);
-    wait (blocks_out == 2);
-    repeat (8) @(posedge clk_cfg);
-    $display("reset_cut_tb: %s: block after the reset leaves at cycle %0d with e_cell_tuser %04h", case_name,
-             last_beat_cycle, last_block_user);
-    if (last_block_user != {10'd0, 6'(PIPE)}) begin
-      fail($sformatf("block after the reset leaves with e_cell_tuser %04h", last_block_user));
-    end
+    second_block();
     expect_reg(ADDRESS_CNT_BLOCKS, "CNT_BLOCKS after one more block", 32'd1);
   endtask
 
@@ -872,14 +878,7 @@ module reset_cut_tb
     check_copies("core", core_pin_edge, core_async_edge, core_sync_edge);
     expect_reg(ADDRESS_CNT_BLOCKS, "CNT_BLOCKS after the reset", 32'd0);
 
-    start_frame(1);
-    wait (blocks_out == 2);
-    repeat (8) @(posedge clk_cfg);
-    $display("reset_cut_tb: %s: block after the reset leaves at cycle %0d with e_cell_tuser %04h", case_name,
-             last_beat_cycle, last_block_user);
-    if (last_block_user != {10'd0, 6'(PIPE)}) begin
-      fail($sformatf("block after the reset leaves with e_cell_tuser %04h", last_block_user));
-    end
+    second_block();
     read_reg(ADDRESS_CNT_BLOCKS, value);
     $display("reset_cut_tb: %s: CNT_BLOCKS after one more block reads %0d, %0d requests", case_name, value,
              requests);
