@@ -55,7 +55,7 @@ with its record, and runs/runs.csv has a row for every run.
 | Routing on met1 to met4, DRC and LVS | routing, DRC, LVS and antennas pass | pass | pass |
 | Equivalence with the RTL (sign-off rtl) | passes: 8,701 registers, 590 macro inputs, 99 outputs | passes: 8,702 registers, 590 macro inputs, 99 outputs | 8,705 registers |
 | ECO: at most 150 cells added, 400 moved | | 1 added, 1 removed, 0 moved (sign-off goals); 2 more antenna diodes than the base | 1 added, 1 removed, 0 moved (its pause revision) |
-| One cell per cycle into the banks | open: 0.9991 cells per cycle at QPSK, 0.9951 at 16-QAM, 0.8818 at 64-QAM and 0.9902 at 256-QAM at the ports (0.8820 at 256-QAM rate 3/5, where the LDPC sets the period), because every block waits 7 to 26 cycles for its first cell after the bit interleaver's drain starts, and at 64-QAM one write port cannot place the cells without straddles (see the design review); make test-bank-rate | the base's writer, pause low | the same figures |
+| One cell per cycle into the banks | open: 0.9991 cells per cycle at QPSK, 0.9951 at 16-QAM, 0.8818 at 64-QAM and 0.9902 at 256-QAM at the ports (0.8820 at 256-QAM rate 3/5, where the LDPC sets the period), because every block waits 7 to 26 cycles for its first cell after the bit interleaver's drain starts, and at 64-QAM one write port cannot place the cells without straddles (see the design review); make test-bank-rate in CI at 4837434 | the base's writer, pause low | the same figures (run bank-rate) |
 
 Still open or weak (doc/verification.rst lists each):
 
