@@ -22,6 +22,7 @@ The inverted select releases the pin flops straight from the pin, which the port
 cannot show now that their next state waits for the other synchronizer. The reset-cut
 bench then got a check that each copy of a reset leaves reset at a rising edge of its
 clock. On a copy of the RTL with the select inverted in both asynchronously asserted
-synchronizers, seven of the nine runs fail on it (81177a0); the two runs that force
-the asynchronous copy late are exempt from the check. The main bench still lets the
+synchronizers, seven of the nine runs fail (81177a0). The four runs that force a copy
+late are exempt from the check; the two that force the synchronous copy fail on their
+count of edges from the pin, and the two that force the asynchronous copy pass. The main bench still lets the
 mutant survive, and the known weaknesses list it.
