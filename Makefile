@@ -345,7 +345,29 @@ XSIM_TB := tests/xsim/reset_xsim_tb.sv
 XSIM_MODELS := $(SC_DIR)/verilog/primitives.v $(SC_DIR)/verilog/sky130_fd_sc_hd.v
 XSIM_SRAM := $(CHECKS_DIR)/$(SRAM)_xsim.v
 
-own-checks: check-ports check-resets check-xsim check-slew-report
+own-checks: check-ports check-resets check-xsim check-slew-report check-gds-antenna-test
+
+# Antenna ratios on the GDS, with the metal and gates inside the cells and SRAMs, which
+# check_antennas reads only from the LEF views. Each metal's side area and each cut's area
+# is judged against the technology LEF's limit, piece by piece as the layers are built.
+PYTHON_EXE ?= /opt/eda/bin/python3
+GDS_ANTENNA_GDS ?= $(BUILD_DIR)/final.gds
+.PHONY: check-gds-antennas check-gds-antenna-test
+check-gds-antennas: $(GDS_ANTENNA_GDS)
+	@mkdir -p $(CHECKS_DIR)
+	@echo "check-gds-antennas: $(CHECKS_DIR)/gds_antennas.txt"
+	@$(PYTHON_EXE) scripts/check_gds_antennas.py --gds $(GDS_ANTENNA_GDS) --top $(TOP) --tech-lef $(TECH_LEF) \
+	  --report $(CHECKS_DIR)/gds_antennas.txt > $(CHECKS_DIR)/gds_antennas.log 2>&1 \
+	  || { tail -12 $(CHECKS_DIR)/gds_antennas.log; echo "check-gds-antennas: FAIL"; exit 1; }
+	@tail -9 $(CHECKS_DIR)/gds_antennas.log
+
+# The GDS antenna check on small layouts built from kit cells, good and bad.
+check-gds-antenna-test:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "check-gds-antenna-test: $(CHECKS_DIR)/gds_antenna_test.log"
+	@env CHECKS_DIR=$(CHECKS_DIR) $(PYTHON_EXE) tests/flow/gds_antenna_test.py > $(CHECKS_DIR)/gds_antenna_test.log 2>&1 \
+	  || { tail -30 $(CHECKS_DIR)/gds_antenna_test.log; echo "check-gds-antenna-test: FAIL"; exit 1; }
+	@grep -q '^gds_antenna_test: PASS' $(CHECKS_DIR)/gds_antenna_test.log || { echo "check-gds-antenna-test: FAIL, no pass line"; exit 1; }
 
 # The touch-up's reader of slew reports, on a good, a bad and an empty report.
 check-slew-report:
@@ -641,6 +663,7 @@ signoff-own: $(BUILD_DIR)/final.gds
 	$(MAKE) check-scan $(FINAL_CHECKS) || status=1; \
 	$(MAKE) check-clocks || status=1; \
 	$(MAKE) check-floorplan CHECK_ODB=$(BUILD_DIR)/final.odb || status=1; \
+	$(MAKE) check-gds-antennas || status=1; \
 	$(MAKE) check-rtl-cones || status=1; \
 	$(MAKE) check-lockstep LOCKSTEP_NETLIST=$(BUILD_DIR)/final.v LOCKSTEP_DIR=$(CHECKS_DIR)/lockstep_final || status=1; \
 	exit $$status
@@ -666,6 +689,7 @@ pause-signoff: pause-rtl pause-tb pause-synth pause-gds
 	$(MAKE) check-scan $(PAUSE_CHECKS) || status=1; \
 	$(MAKE) check-clocks CLOCKS_ODB=$(PAUSE_DIR)/final.odb CHECKS_DIR=$(PAUSE_DIR)/checks || status=1; \
 	$(MAKE) check-floorplan CHECK_ODB=$(PAUSE_DIR)/final.odb || status=1; \
+	$(MAKE) check-gds-antennas GDS_ANTENNA_GDS=$(PAUSE_DIR)/final.gds CHECKS_DIR=$(PAUSE_DIR)/checks || status=1; \
 	signoff run signoff/bicm_pause.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) views VIEWS_DIR=$(PAUSE_DIR) VIEWS_UNTIMED="$(filter-out e_pause,$(VIEWS_UNTIMED))" || status=1; \
 	exit $$status
