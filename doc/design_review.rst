@@ -1024,3 +1024,28 @@ Release 1.6 corrects the reset structure of D44 again, in the same form.
        test-reset-cut`` failed on the RTL before and passes after it, with a run for
        each synchronizer released one edge late.
      - reset-cut, check-resets
+
+The layout of release 1.6 breaks the kit's antenna rule, which its checks did not see.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D47
+     - The kit's LEF gives diode_2's pin a gate area of 0.4347 um2, the area of its
+       diffusion; its layout has no poly. The router's antenna repair and check and
+       sign-off's antenna check, which read only the LEF, counted each diode as gate
+       area too, so release 1.6's GDS has 50 metal pieces over the technology LEF's
+       limit, the worst at 1.75 times it (on a rebuild of its flow, antenna-1).
+     - serious
+     - The flow reads the cell LEF from a run-time copy without the gate area of the
+       antenna cells' pins (e690f3a); sign-off reads the flow's database and so the
+       same view. The build antenna-1 has 1,749 diodes and no piece over the limit
+       on either revision. The check on the GDS reads the poly, diffusion and metal
+       inside the cells and SRAMs.
+     - ``make check-gds-antennas`` in ``make signoff``, sign-off antenna (antenna-1)

@@ -13,6 +13,18 @@ passed on both. The figures below are release-16's: its sign-off of the base, th
 project's clock check on its final database, and the base's hand-off views that the
 same run wrote (``make views`` inside ``make signoff``).
 
+Release 1.6's GDS breaks the kit's antenna rule: measured on the layout with the metal
+and gates inside the cells and SRAMs (``make check-gds-antennas``), 50 metal pieces of
+a rebuild of its flow are over the technology LEF's limit, the worst at 1.75 times it
+(runs/antenna-1.rst). The router and sign-off took diode_2's diffusion for gate area as
+the kit's LEF states it. The flow now reads a view without that gate area; its build
+antenna-1 passed sign-off for both revisions and has no piece over the limit (highest
+0.902 of it), with 1,749 diodes in place of 1,240, setup +0.410 ns at ss (+0.386), hold
++0.017 ns at ff (+0.018), skew 0.446 ns and insertion 3.204 ns at ss (0.444, 3.199) and
+190.65 mW at tt (190.63). That build was not a release run, so no
+release carries the corrected layout yet, and release 1.6's ``bicm.gds`` is not to be
+placed.
+
 Views
 -----
 
@@ -355,7 +367,9 @@ a flip-flop. They depend on the SRAM view only through the clock tree.
 Open items
 ----------
 
-Both revisions of release-16 are signed off. Two items stand in signoff/pending with
+Both revisions of release-16 are signed off, but its GDS breaks the antenna rule on 50
+pieces (above); the corrected build antenna-1 passes sign-off and the GDS check. Two
+items stand in signoff/pending with
 their figures: the bank rate, and the placed-cell count over the first planned size.
 These matter at the chip:
 

@@ -368,8 +368,10 @@ runs/size-7.rst), took the count from release 1.3's 42,347 to release-14's 40,37
 found no way to 37,800: the floorplan by data flow, the clock pads and the 800 um cut (size-6a), keeping
 only the settled placement's buffers (size-7a, 303 more cells) and cutting only the nets
 over the antenna ratio (size-7b, 315 fewer at global route). Area recovery in synthesis
-lowers no count. The account of release-16 (``make cell-account``) gives what the
-function and the layout need:
+lowers no count. The account of antenna-1 (``make cell-account`` on the build of
+e690f3a's flow, whose antenna checks count no gate area on diode_2's pin) gives what the
+function and the layout need; the diodes are 509 more than release-16's 1,240, which
+counted each diode's diffusion as gate area too:
 
 .. list-table::
    :header-rows: 1
@@ -398,10 +400,10 @@ function and the layout need:
      - 68
      - tree (59), routing (9)
    * - Antenna diodes
-     - 1,240
-     - routing (1,018), ECO (222)
+     - 1,749
+     - routing (1,220), ECO (529)
    * - Total
-     - 40,187
+     - 40,696
      -
 
 Memories

@@ -394,6 +394,24 @@ seen to fail once on a bad input, as stated.
   and without fillers (R15), macro order, orientation and gaps, channels, keep-outs,
   pin sides and layers, routing layers and scan flops. It failed on a placement with
   ``u_par_e`` turned to R0 (place-3).
+* ``make check-gds-antennas`` (scripts/check_gds_antennas.py, KLayout): the antenna
+  ratios of the final GDS, with the poly, diffusion and metal inside the kit's cells and
+  the SRAMs, which the router's and sign-off's antenna checks read only from the LEF
+  views. Connectivity is built up the stack a layer at a time; each connected piece
+  that holds the layer just added is judged by that layer's side area (or a cut's
+  area) over the gate area joined to it so far, against the technology LEF's limit at
+  the diffusion joined so far, so a diode or driver counts only from the layer that
+  joins it. An error, a missing layer or an unparsed rule ends with exit status 2 and
+  no pass. On a rebuild of 368e81d's flow it failed with 50 pieces over the limit (18
+  on met3, 32 on met4, worst 1.750 of the limit at ``u_ingress.pin_dest[3]_reg/D``),
+  as the kit's LEF gave diode_2 a gate area that its layout does not have
+  (runs/antenna-1.rst). ``make check-gds-antenna-test`` (tests/flow/gds_antenna_test.py,
+  in the own checks of ``make ci``) runs it on small layouts from kit cells: a bare
+  wire, a wire too long for its diode, a diode joined only through met4, a via2 array
+  and a stub joining one of two placements must fail with the expected layer, ratio and
+  pin; a diode on a short wire and a spare buffer must pass; a missing GDS, an unknown
+  top cell, an unparsed limit and a GDS without via3 to met5 must end with exit status
+  2. The check takes about 35 minutes and 3.8 GB on the block.
 * ``make check-clocks`` (scripts/check_clocks.tcl): insertion delay and skew over
   the sequential sinks of both clocks (flop and latch clock pins, the SRAMs' clk0 and
   clk1), per clock and over both, at ss, tt and ff before derates, the slew of every
@@ -572,3 +590,11 @@ Known weaknesses
 * The release 1.4 flow at placement density 0.45 (b396cfd) routed globally without
   overflow, but its detailed routing still held 3,328 violations at the ninth
   iteration (size-5g), and release-12 was stopped (runs/release-12.rst).
+* The GDS antenna check runs only in ``make signoff`` (about 35 minutes a revision);
+  CI runs its fixture test alone. It reads gate area as poly over diffusion and
+  junction area as the other diffusion joined to a piece, from the drawn layers only;
+  it was run on the builds of antenna-1 and on a rebuild of release 1.6's flow, not in
+  a release run. The highest ratio on antenna-1's layout is 0.902 of the limit.
+* The router's and sign-off's antenna checks still read only the LEF views. The
+  cell LEF copy corrects the antenna cells' pins only; any other pin whose LEF gate
+  area differs from its layout would again be caught by the GDS check alone.

@@ -4,7 +4,8 @@ release-16: release 1.6
 release-16 is ``make signoff SIGNOFF_ARGS=--record THREADS=7`` from a clean clone of
 0506173, run in one pass from 16:19 to 18:43 (the base's GDS at 17:48). make printed no
 error: SIGNOFF PASS for bicm (29 passed) and bicm_pause (30 passed), every own check of
-both passing. runs/signoff.csv is its record.
+both passing. runs/signoff.csv was its record until antenna-1's. Its GDS is over the
+kit's antenna limit, which its checks did not see (runs/antenna-1.rst).
 
 ::
 
