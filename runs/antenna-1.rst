@@ -107,3 +107,8 @@ The extra diodes cost 509 placed cells over release-16. Placing them moved 223 c
 the route stage and 42 in the ECO's rounds (two clock leaves among the ECO's). Setup and
 the clock figures moved by less than 0.03 ns; hold at ff is 0.6 ps lower, at the same
 endpoint (``u_bil.u_drain.tag_macro[1]_reg``).
+
+.. image:: antenna-1-layout.png
+
+*Final layout of antenna-1's base, drawn by scripts/layout_png.py: SRAMs dark, fillers
+grey, each unit's cells in its own colour.*
