@@ -21,9 +21,11 @@ the kit's LEF states it. The flow now reads a view without that gate area; its b
 antenna-1 passed sign-off for both revisions and has no piece over the limit (highest
 0.902 of it), with 1,749 diodes in place of 1,240, setup +0.410 ns at ss (+0.386), hold
 +0.017 ns at ff (+0.018), skew 0.446 ns and insertion 3.204 ns at ss (0.444, 3.199) and
-190.65 mW at tt (190.63). That build was not a release run, so no
-release carries the corrected layout yet, and release 1.6's ``bicm.gds`` is not to be
-placed.
+190.65 mW at tt (190.63). release-17, ``make signoff`` from a clean checkout of
+5d58005 in one pass, repeated those netlists and figures and passed sign-off and the GDS
+check on both revisions (runs/release-17.rst). The release bars were not run on it, so
+no release carries the corrected layout yet, and release 1.6's ``bicm.gds`` is not to
+be placed.
 
 Views
 -----

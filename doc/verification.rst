@@ -593,8 +593,9 @@ Known weaknesses
 * The GDS antenna check runs only in ``make signoff`` (about 35 minutes a revision);
   CI runs its fixture test alone. It reads gate area as poly over diffusion and
   junction area as the other diffusion joined to a piece, from the drawn layers only;
-  it was run on the builds of antenna-1 and on a rebuild of release 1.6's flow, not in
-  a release run. The highest ratio on antenna-1's layout is 0.902 of the limit.
+  it was run on antenna-1's builds, on a rebuild of release 1.6's flow and inside
+  release-17's ``make signoff``. The highest ratio on the corrected layout is 0.902 of
+  the limit.
 * The router's and sign-off's antenna checks still read only the LEF views. The
   cell LEF copy corrects the antenna cells' pins only; any other pin whose LEF gate
   area differs from its layout would again be caught by the GDS check alone.

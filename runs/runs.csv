@@ -146,3 +146,4 @@ reset-1,2026-12-29,crossings on the synthesized netlists of 1fd9ccb and 0506173,
 release-16,2026-12-29,make signoff of 0506173 from a clean clone (release 1.6),0.386,,0.018,0,0,542951,40187 placed cells; SIGNOFF PASS bicm and bicm_pause; release bars pass; 190.63 mW; skew 0.444 ns insertion 3.199 ns; clock-pin slew 114.5 ps; 68 hold cells; half-cycle legs +1.978 ns at ss
 reset-cut-1,2026-12-29,make test-reset-cut on 486eb56 and 0506173; coverage and mutants on 0506173,,,,,,,486eb56 fails 5 of 9 runs and 0506173 passes 9; mutants 27 of 30 with a new survivor (u_rst_cfg_async test-mode select) that the bench edge check then fails on a mutated copy (7 of 9 runs)
 antenna-1,2026-12-30,"make signoff of e690f3a, built by stage (cts, route, gds) from an empty build folder; GDS antenna check on it and on a rebuild of 368e81d",0.410,,0.017,0,0,544229,"40696 placed cells, 1749 diodes; SIGNOFF PASS bicm and bicm_pause; GDS antenna check: 0 pieces over on both revisions, 50 on the rebuild of 368e81d (worst 1.750 of the limit on met3); release bars not run"
+release-17,2026-12-30,make signoff of 5d58005 from a clean clone in one pass,0.410,,0.017,0,0,544229,"SIGNOFF PASS bicm and bicm_pause; same final netlists and sign-off figures as antenna-1; GDS antenna check passes on both (highest 0.902 of the limit); release bars not run"

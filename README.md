@@ -26,8 +26,11 @@ without that gate area. Its build antenna-1 (e690f3a's flow, built stage by stag
 an empty build folder, not a release run) gave SIGNOFF PASS for bicm (29 passed) and
 bicm_pause (30 passed), every own check that its `make signoff` ran passing, and the
 GDS check finds no piece over the limit on either revision, with 1,749 antenna diodes
-against release-16's 1,240. The release bars were not run on it. runs/signoff.csv is
-its record.
+against release-16's 1,240. release-17, `make signoff SIGNOFF_ARGS=--record THREADS=7`
+from a clean clone of 5d58005 in one pass (runs/release-17.rst), gave the same final
+netlists and sign-off figures, SIGNOFF PASS for both revisions and the GDS check passing
+on both; runs/signoff.csv is its record. The release bars were not run on either
+build, so neither is a release.
 
 Release 1.6 is release-16, and both revisions are signed off. One `make signoff
 SIGNOFF_ARGS=--record THREADS=7` from a clean checkout of 0506173, run in one pass
@@ -74,8 +77,8 @@ Still open or weak (doc/verification.rst lists each):
 
 - The bank rate, as above (signoff/pending). The cell writer waits for every block's
   first cell, so no constellation reaches one cell per cycle at the ports.
-- Release 1.6's GDS is over the antenna limit (above); the corrected flow has been
-  built and signed off only stage by stage (antenna-1), not in a release run.
+- Release 1.6's GDS is over the antenna limit (above); the corrected flow is signed
+  off in antenna-1 and release-17, but the release bars have not been run on it.
 - Size: 40,696 placed cells (antenna-1) against the first plan of about 36,000
   (bar 37,800); the planned size is corrected to about 40,400 (signoff/pending).
   The corrected antenna view added 509 diodes over release-16.
