@@ -93,7 +93,8 @@ The worst pieces on the rebuild's base GDS, ratio against limit:
 technology LEF's PWL at the diffusion joined to the piece: 2,774 is one diode's 0.4347
 um2 and nothing else, so the router had added diodes and judged them as gates too. The
 check counts pieces, one per metal piece over its limit, so a net with several such
-pieces counts several times.
+pieces counts several times. runs/antenna-1-gds-antennas.txt holds excerpts of the
+reports.
 
 Every own check that ``make signoff`` ran on both revisions passed (check-ports,
 check-resets, check-xsim, check-scan with the clocks aligned and with cfg late,

@@ -4,7 +4,8 @@ release-17: make signoff of 5d58005 from a clean clone
 release-17 is ``make signoff SIGNOFF_ARGS=--record THREADS=7`` from a clean clone of
 5d58005, the first commit whose flow reads the corrected diode view and whose ``make
 signoff`` runs the GDS antenna check, run in one pass from 14:59 to 19:56 (the base's
-GDS at 18:01). For its first 33 minutes a CI run shared the machine. make printed no error and exited with status 0.
+GDS at 18:01). For its first 33 minutes a CI run shared the machine. make printed no
+error and exited with status 0.
 
 ::
 
@@ -28,7 +29,8 @@ therefore stand for release-17.
 
 The GDS antenna check, inside ``make signoff`` this time, passed on both revisions:
 no piece over the limit, highest 0.902 of it on the base (met3), the same per-layer
-summary as antenna-1's base, in 1,704 s at 3.6 GB (the pause revision 1,733 s). Every other own check of both
+summary as antenna-1's base, in 1,704 s at 3.6 GB (the pause revision 1,733 s).
+Excerpts of the reports are in runs/antenna-1-gds-antennas.txt. Every other own check of both
 revisions passed: check-ports, check-resets (47 flops cleared asynchronously),
 check-xsim, check-scan with the clocks aligned and with cfg late (8 chains, 8,669
 flops), check-clocks at ss, tt and ff, check-floorplan, check-rtl-cones (41 points

@@ -56,7 +56,7 @@ from eco/pause_rtl.patch and eco/pause_edits.txt, which follow the new synthesis
 Earlier releases are in runs/ (release 1.5 is release-15, runs/release-15.rst), each
 with its record, and runs/runs.csv has a row for every run.
 
-| Target (specification) | Release 1.6 base: release-16 (0506173) | Release 1.6 pause revision: release-16 (0506173) | antenna-1 (e690f3a, built by stage, not a release run): base; pause revision |
+| Target (specification) | Release 1.6 base: release-16 (0506173) | Release 1.6 pause revision: release-16 (0506173) | antenna-1 (e690f3a, built by stage) and release-17 (5d58005, clean clone), same netlists and figures; neither a release: base; pause revision |
 |---|---|---|---|
 | 82.29 MHz (12.152 ns), setup at ss 1.60 V 100 C | +0.386 ns | +0.386 ns | +0.410 ns; +0.410 ns |
 | Hold at every corner, 50 ps uncertainty | +0.211 ns ss, +0.088 ns tt, +0.018 ns ff; 68 hold cells | +0.212 ns ss, +0.088 ns tt, +0.018 ns ff | +0.249 ns ss, +0.089 ns tt, +0.017 ns ff, 68 hold cells; +0.249, +0.089, +0.018 ns |
